@@ -1,0 +1,87 @@
+Thuban-TIC design review
+========================
+
+The plan was reviewed against the requirements before design work began, by reviewers who had no part in it. Each finding
+below comes with the case that fails, and each names the test or run that now covers it. Bench runs are named by their
+``+test`` argument of ``tb/tic_top_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The FIR window had no samples of cycle k-1. Partition 0 needs x(4k-2) and x(4k-1), which are lanes 2 and 3 of the
+       previous cycle, and at 7 taps one cycle's outputs span 10 samples.
+     - high
+     - Raw samples of cycles k-1, k and k+1 are kept, and the window is formed one cycle late.
+     - bench ``impulse`` (an impulse at x(4k-2) appears in y(4k) with the weight of tap -2); model self-test at 3, 5 and 7 taps
+   * - R2
+     - An update mixed two coefficient sets in about 16 outputs per lane, because a sample corrected once sits in five
+       windows and the taps switched three stages after the gains.
+     - medium
+     - Every window sample is corrected with the output's set, and an apply tag travels with the data.
+     - bench ``apply_step`` (lane 1 gain 1.0 to 1.25, an offset and the taps at one marker, every output compared)
+   * - R3
+     - Bin sums kept across measurements and a stepped update form a double integrator, so a 1% gain error at step 1/4 still
+       swings by 1% after 40 measurements.
+     - medium
+     - Records and bin sums are cleared at the start of each measurement.
+     - bench ``converge_gain`` (1% gain error, residual below 0.05% within 40 measurements)
+   * - R4
+     - The solver assumed every lane sees the same fill. Four bunches 248 buckets apart in L = 992 all fall in lane 0, so
+       magnitude equalization drives lanes 1 to 3 to saturation, and m = 0 reads a fill step as a 19-code offset.
+     - high
+     - Gain and skew come from the lane bins at listed harmonics, lanes below a programmed fraction of the strongest are
+       left out, and offsets come from a programmed range of empty buckets.
+     - bench ``converge_bunches`` and ``converge_train`` (gains bounded, offsets within 0.5 code)
+   * - R5
+     - An APB reset alone in band L cleared the band select to H, so clk_smp switched to 119 MHz while the ADC kept
+       88.05 MHz, and the turn lengths were lost.
+     - high
+     - The band select and the turn lengths are cleared only while both resets are asserted.
+     - bench ``apb_reset`` (band L stream with ``rst_apb_n`` pulsed alone: period and stream unchanged)
+   * - R6
+     - Case analysis on the band register does not pass through the mux's synchronizers, so both ADC clocks reached the
+       clk_smp registers in every mode. The test mux had the same fault.
+     - medium
+     - All four source clocks are defined in every mode, with case analysis on the gating cells' enable pins.
+     - ``signoff run --early`` on every level in CI, and the crossings check of the first full run
+   * - R7
+     - A band switch during accumulation mixed H revolutions of 1,024 buckets with L revolutions of 512 and updated the L
+       bank from the mix.
+     - medium
+     - A band switch aborts the measurement, and the next one starts at the first marker of the new band.
+     - bench ``band_abort`` (the L bank is unchanged until a full L measurement ends)
+   * - R8
+     - Bin sums wrapped at n = 16, L = 4,096, and lost 60 dB images at n = 0, L = 64 under any fixed shift.
+     - medium
+     - Correlator sums are normalized by their sample count with rounding, and the bin add saturates.
+     - model self-test at n = 16, L = 4,096 and at n = 0, L = 64
+   * - R9
+     - The top SRAMs were placed mirrored, which turned their bottom-edge pins toward the die's north edge, away from 324
+       nets that must reach the estimator.
+     - medium
+     - The top SRAMs are placed R0, pins facing south.
+     - the CI floorplan check of macro orientation, and global route of ``tic_top``
+   * - R10
+     - Sizing the partition core from the first synthesis at 52% ends at 58 to 60% once scan, the tree and repairs are in.
+     - medium
+     - The core is sized from the expected final area, about 1.3 times the synthesized area, and 52% is measured on the
+       final placed design without fill.
+     - the CI floorplan check on the placed partition, and the utilization script on the routed one
+   * - R11
+     - The top's unit estimates summed to about 10,800 cells, not 12,000, and the plan misread the locked cell count.
+     - low
+     - Unit estimates add up. The locked count is twice the estimate, and sign-off allows 1.5 times that.
+     - per-module cell counts of the first synthesis against the unit table, in the runs record
+   * - R12
+     - The band mux's synchronizers are falling-edge registers on the raw ADC clocks, so "capture registers first" could pull
+       them into a chain that has no clock in scan_shift.
+     - low
+     - The mux synchronizers stay out of the chains, and the capture registers head theirs.
+     - the CI scan check of chain membership, and the scan shift simulation through every chain

@@ -1,0 +1,439 @@
+Thuban-TIC interface
+====================
+
+This document gives what you see at the ports and registers of Thuban-TIC. The arithmetic, the calibration loop and the
+reset rules behind them are in the Thuban-TIC specification.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Edge
+     - Clock
+     - Description
+   * - ``clk_adc_h``
+     - in
+     - 1
+     - west
+     - 
+     - ADC divider clock, band H, 119.00 MHz
+   * - ``clk_adc_l``
+     - in
+     - 1
+     - west
+     - 
+     - ADC divider clock, band L, 88.05 MHz
+   * - ``adc_data``
+     - in
+     - 48
+     - west
+     - clk_adc_h or clk_adc_l
+     - sub-ADC l in bits 12l+11 to 12l, two's complement, valid 0.6 to 3.4 ns (H) or 0.6 to 4.5 ns (L) after the clock pin
+   * - ``adc_marker``
+     - in
+     - 1
+     - west
+     - clk_adc_h or clk_adc_l
+     - high in the cycle whose lane-0 sample is bucket zero
+   * - ``out_data``
+     - out
+     - 64
+     - east
+     - clk_smp
+     - corrected lane l in bits 16l+15 to 16l, two's complement, 1/16 code
+   * - ``out_marker``
+     - out
+     - 1
+     - east
+     - clk_smp
+     - marker of the output cycle
+   * - ``clk_apb``
+     - in
+     - 1
+     - north
+     - 
+     - APB clock, 50 MHz, asynchronous to the ADC clocks
+   * - ``rst_apb_n``
+     - in
+     - 1
+     - north
+     - asynchronous
+     - APB-side reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - north
+     - clk_apb
+     - APB4 control
+   * - ``apb_paddr``
+     - in
+     - 16
+     - north
+     - clk_apb
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - north
+     - clk_apb
+     - write data
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - north
+     - clk_apb
+     - byte strobes, honoured on every write
+   * - ``apb_pprot``
+     - in
+     - 3
+     - north
+     - clk_apb
+     - ignored
+   * - ``apb_prdata``
+     - out
+     - 32
+     - north
+     - clk_apb
+     - read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - north
+     - clk_apb
+     - transfer done, error
+   * - ``stat_band``
+     - out
+     - 1
+     - north
+     - clk_apb
+     - band in use (0 H, 1 L)
+   * - ``stat_busy``
+     - out
+     - 1
+     - north
+     - clk_apb
+     - a measurement is in progress
+   * - ``stat_marker_error``
+     - out
+     - 1
+     - north
+     - clk_apb
+     - copy of ``MEAS_STATUS.marker_error``
+   * - ``stat_smp_reset``
+     - out
+     - 1
+     - north
+     - clk_apb
+     - the clk_smp side is in reset
+   * - ``rst_smp_n``
+     - in
+     - 1
+     - north
+     - asynchronous
+     - sample-side reset, active low
+   * - ``clk_scan``
+     - in
+     - 1
+     - north
+     - 
+     - scan shift clock, 25 MHz
+   * - ``test_mode``
+     - in
+     - 1
+     - north
+     - static
+     - selects clk_scan for clk_smp and bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - north
+     - clk_scan
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 30
+     - north
+     - clk_scan
+     - bits 5:0 top chains, bits 6i+11 to 6i+6 chains of partition i
+
+The stat outputs are registered on clk_apb from synchronized flags, so each may lag its register bit by up to three clk_apb
+cycles.
+
+Data interface
+--------------
+
+The ADC drives a new word set on every rising edge of the selected ADC clock. There is no valid signal and no backpressure.
+The corrected stream leaves at the same rate, 11 clk_smp cycles after its input, and carries ``out_marker`` where the input
+carried ``adc_marker``. While ``rst_smp_n`` is asserted, ``out_data`` is 0 and ``out_marker`` is low. After its release the
+pipeline refills, so the first 11 output cycles carry zeros.
+
+APB transfers
+-------------
+
+The slave follows APB4 with 32-bit data. Registers at 0x0000 to 0x00FF sit on clk_apb and answer with no wait state. Every
+other address is served through the bridge in clk_smp. The slave holds ``apb_pready`` low until the clk_smp side answers,
+which takes about four clk_apb cycles and four clk_smp cycles, more when the estimator holds an SRAM. Unmapped addresses read
+0, ignore writes and give no error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - ``apb_pready``
+     - ``apb_pslverr``
+     - Effect
+   * - ``rst_apb_n`` asserted or in its release
+     - 0
+     - 0
+     - none, the transfer waits
+   * - clk_apb register
+     - 1 in the access phase
+     - 0
+     - done
+   * - bridged register, clk_smp side running
+     - 1 once answered
+     - 0
+     - done
+   * - bridged register, clk_smp side in reset (``STATUS.smp_reset``)
+     - 1 in the access phase
+     - 1
+     - none, reads 0
+   * - bridged transfer in flight when ``rst_smp_n`` asserts
+     - 1 within a few clk_apb cycles
+     - 1
+     - may or may not have taken effect
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Cleared by
+   * - 0x0000
+     - ID
+     - RO
+     - 31:0 0x54494301
+     - 
+     - 
+   * - 0x0004
+     - STATUS
+     - RO
+     - 0 smp_reset, 1 band, 2 busy, 3 marker_error
+     - 
+     - 
+   * - 0x0008
+     - SCRATCH
+     - RW
+     - 31:0
+     - 0
+     - ``rst_apb_n``
+   * - 0x0100
+     - CTRL
+     - RW
+     - 0 band (0 H, 1 L), 1 cal_enable, 2 fill_balanced
+     - 0
+     - band by both resets, the rest by ``rst_apb_n``
+   * - 0x0104
+     - TURN_H
+     - RW
+     - 10:0 buckets per revolution Lq in band H, writes clamped to 16 to 1,024
+     - 1024
+     - both resets
+   * - 0x0108
+     - TURN_L
+     - RW
+     - 10:0 Lq in band L, clamped as TURN_H
+     - 1024
+     - both resets
+   * - 0x010C
+     - MEASURE
+     - RW
+     - 4:0 turns n (writes above 16 read 16), 13:8 harmonic count - 1, 23:16 lane threshold
+     - 0x00400000
+     - ``rst_apb_n``
+   * - 0x0110
+     - STEP
+     - RW
+     - 3:0 gain shift sg, 7:4 skew shift ss, 11:8 offset shift so
+     - 0x00000222
+     - ``rst_apb_n``
+   * - 0x0114
+     - EMPTY
+     - RW
+     - 9:0 first empty bucket, 26:16 empty count E
+     - 0
+     - ``rst_apb_n``
+   * - 0x0118
+     - COMMAND
+     - WO
+     - 0 apply (load the active bank and apply it at the next marker)
+     - reads 0
+     - 
+   * - 0x011C
+     - MEAS_STATUS
+     - RO, bit 17 W1C
+     - 15:0 measurements completed, 16 busy, 17 marker_error, 18 loader busy, 31:24 aborted measurements
+     - 0
+     - ``rst_smp_n`` (counts, busy), ``rst_apb_n`` (marker_error)
+   * - 0x0200 + 0x40 b + 0x10 i
+     - OFFSET
+     - RW
+     - 15:0 offset of lane i, band b, signed, 1/16 code
+     - 0
+     - ``rst_smp_n``
+   * - 0x0204 + 0x40 b + 0x10 i
+     - GAIN
+     - RW
+     - 15:0 gain, 14 fraction bits
+     - 0x4000
+     - ``rst_smp_n``
+   * - 0x0208 + 0x40 b + 0x10 i
+     - SKEW
+     - RW
+     - 15:0 correction delay, signed, 2^-16 sample
+     - 0
+     - ``rst_smp_n``
+   * - 0x020C + 0x40 b + 0x10 i
+     - INDEX
+     - RO
+     - 7:0 delay-table entry of the present skew
+     - 128
+     - 
+   * - 0x1000 + 0x100 b + 4 h
+     - HARMONIC
+     - RW
+     - 11:0 harmonic number m of list entry h (0 to 63) in band b
+     - 0
+     - ``rst_apb_n``
+   * - 0x8000 + 0x20 e + 4 t
+     - TABLE
+     - RW
+     - 15:0 tap t of delay-table entry e, signed, 14 fraction bits
+     - undefined at power-up
+     - never
+   * - 0xA000 + 8 (4 h + i)
+     - BIN_RE
+     - RO
+     - 31:0 real part of lane i's bin for list entry h
+     - cleared at each measurement start
+     - 
+   * - 0xA004 + 8 (4 h + i)
+     - BIN_IM
+     - RO
+     - 31:0 imaginary part
+     - cleared at each measurement start
+     - 
+
+Band b is 0 for H and 1 for L. Reserved bits read 0 and ignore writes.
+
+Requests that meet
+------------------
+
+Several requesters share the bank registers, the delay table and the bin-sum SRAM. Where two requests meet on one address or
+resource, the outcome is as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - APB access to the delay table or the bin SRAM while the estimator uses it
+     - the estimator goes first, and the APB access waits with ``apb_pready`` low
+   * - APB write to a table entry during a load that reads that entry
+     - order free: the load uses either the old or the new taps, never a mix within one tap
+   * - APB write to a bank register during a measurement
+     - the update at the end of the measurement starts from the written value, so both take effect
+   * - ``COMMAND.apply`` during a measurement or a load
+     - served when the loader is free, with the bank as it then stands
+   * - ``COMMAND.apply`` and a measurement's own apply before one marker
+     - the later apply replaces the earlier one, so a single set is applied at that marker
+   * - band switch during a measurement
+     - the measurement is aborted and the new band's bank is applied at once
+   * - band switch during an APB access
+     - the access completes normally, the bridge waits for the new clock
+   * - APB read of a bin during a measurement
+     - returns the word as it stands, zero after the clear at the measurement start
+
+Partition ports
+---------------
+
+The partition ``tic_channel`` has all its pins on its north edge. Every output comes from a flip-flop, and every input except
+the clock, reset and test pins is registered at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk_smp``
+     - in
+     - 1
+     - sample clock, clk_scan in scan_shift
+   * - ``rst_smp_n``
+     - in
+     - 1
+     - reset, released synchronously to clk_smp by the top
+   * - ``chan_id``
+     - in
+     - 2
+     - lane index i, tied at the top
+   * - ``smp_data``, ``smp_marker``
+     - in
+     - 48, 1
+     - broadcast raw samples and marker
+   * - ``cfg_write``
+     - in
+     - 1
+     - writes ``cfg_data`` to address ``cfg_addr``
+   * - ``cfg_addr``
+     - in
+     - 5
+     - 0 to 3 offsets, 4 to 7 gains, 8 to 8+TAPS-1 taps, 16 Lq, 17 n, 18 first empty bucket, 19 empty count
+   * - ``cfg_data``
+     - in
+     - 24
+     - 
+   * - ``cfg_command``
+     - in
+     - 3
+     - 1 APPLY_MARKER, 2 APPLY_NOW, 3 ACCUMULATE, 4 SWEEP (``cfg_data`` = step4), 5 SWEEP_EMPTY, 6 ABORT
+   * - ``cor_data``, ``cor_marker``
+     - out
+     - 16, 1
+     - corrected sample y(4k+i) and its marker
+   * - ``bin_valid``
+     - out
+     - 1
+     - one-cycle pulse when a sweep result is ready
+   * - ``bin_re``, ``bin_im``
+     - out
+     - 32 each
+     - last sweep result, held
+   * - ``bin_busy``, ``bin_ready``, ``bin_error``
+     - out
+     - 1 each
+     - accumulating or sweeping, record complete, marker fault in the last accumulation
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 6 each
+     - scan chains
+
+Commands other than ABORT are ignored while the partition is busy, and sweeps are ignored until a record is complete. ABORT
+stops any accumulation or sweep and clears ``bin_ready``, ``bin_error`` and ``bin_busy``.

@@ -1,0 +1,400 @@
+Thuban-TIC specification
+========================
+
+Thuban-TIC corrects the offset, gain and sampling-skew mismatch of the four-way interleaved ADC in a bunch-by-bunch beam
+position monitor receiver. Each receiver chip digitizes one pickup button. The ADC delivers four 12-bit sub-ADC words per
+cycle of its divided clock, and Thuban-TIC returns four corrected 16-bit samples per cycle with a fixed latency and no
+backpressure. It estimates the mismatch blind, from the image spurs that the mismatch creates at revolution harmonics of the
+beam's fill pattern, and feeds the estimates back into the correction.
+
+The block is built in IHP SG13G2 for two bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - ADC sample rate
+     - clk_smp
+     - Period
+     - Corrected samples
+   * - H
+     - 476 MS/s
+     - 119.00 MHz (clk_adc_h)
+     - 8.403 ns
+     - 476 MS/s
+   * - L
+     - 352.2 MS/s
+     - 88.05 MHz (clk_adc_l)
+     - 11.357 ns
+     - 352.2 MS/s
+
+Four identical hardened partitions (``tic_channel``, instances ``u_channel0`` to ``u_channel3``) do the per-sample work, one
+for each sub-ADC lane. The top level (``tic_top``) captures the ADC words, broadcasts them to the partitions, runs the
+estimator and the APB4 port, and drives the corrected stream. Ports and registers are listed in the Thuban-TIC interface
+document. The review of this plan is kept in the Thuban-TIC design review.
+
+Sizing
+------
+
+The partition's FIR has ``TAPS`` taps, set in package ``tic_pkg``. The block accepts 3 to 7 taps (odd), and the value used is
+the one that brings the partition nearest its planned size of 16,000 cells. Throughput does not depend on ``TAPS``, and the
+delay table is ``TAPS`` x 16 bits wide. ``CENTER`` is ``(TAPS - 1) / 2``.
+
+Sample stream
+-------------
+
+The raw sample stream is x(n), with n = 4k + l for clk_smp cycle k and lane l. Cycle k carries x(4k) to x(4k+3) on
+``adc_data``, lane l in bits 12l+11 to 12l, in two's complement. ``adc_marker`` is high in the cycle whose lane-0 sample is
+bucket zero of a revolution. A revolution of L buckets lasts Lq = L/4 cycles, and L is a multiple of 4 from 64 to 4,096.
+
+Partition i produces y(4k+i) for every cycle k. The output cycle carries y(4k) to y(4k+3) on ``out_data``, lane l in bits
+16l+15 to 16l, in two's complement units of 1/16 code. ``out_marker`` is high in the output cycle of an input cycle whose
+marker was high.
+
+Correction arithmetic
+---------------------
+
+The window of output y(4k+i) holds w_t = x(4k + i + t - CENTER) for t = 0 to TAPS-1. Sample w_t belongs to lane
+l_t = (i + t - CENTER) mod 4, and it comes from cycle k-1, k or k+1. Each window sample is corrected with its own lane's
+offset and gain, taken from the coefficient set of the output sample, and then filtered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Formula
+     - Width
+   * - Offset
+     - d_t = 16 w_t - offset[l_t]
+     - 17-bit signed
+   * - Gain
+     - z_t = sat16((d_t gain[l_t] + 8192) >>> 14)
+     - product 33-bit signed
+   * - Taps
+     - acc = sum over t of h_t z_t
+     - 35-bit signed
+   * - Output
+     - y = sat16((acc + 8192) >>> 14)
+     - 16-bit signed
+
+Offsets are signed 16-bit in units of 1/16 code. Gains are unsigned 16-bit with 14 fraction bits (1.0 is 16384). Taps are
+signed 16-bit with 14 fraction bits. ``>>>`` is an arithmetic shift (floor), and sat16 clamps to -32768 to 32767. The
+identity set has offsets 0, gains 16384, h_CENTER = 16384 and every other tap 0. It is loaded by ``rst_smp_n``.
+
+Pipeline and latency
+--------------------
+
+The stages below are counted in rising edges of clk_smp after the falling-edge capture of cycle k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Where
+     - Register
+   * - 0.5
+     - top, west
+     - falling-edge capture of ``adc_data`` and ``adc_marker``
+   * - 1
+     - top, west
+     - rising-edge retime, drives the broadcast to all partitions
+   * - 2
+     - partition
+     - input register, after a trip of up to 4.3 mm
+   * - 3
+     - partition
+     - input register holds cycle k+1, delay registers hold k and k-1, so the window of cycle k is complete
+   * - 4
+     - partition
+     - offset subtracted, ``TAPS`` samples
+   * - 5
+     - partition
+     - gain partial products d x gain[7:0] and d x gain[15:8]
+   * - 6
+     - partition
+     - products combined, rounded and saturated (z)
+   * - 7
+     - partition
+     - tap partial products z x h[7:0] and z x h[15:8]
+   * - 8
+     - partition
+     - tap products
+   * - 9
+     - partition
+     - adder tree
+   * - 10
+     - partition
+     - rounded and saturated output (``cor_data``)
+   * - 11
+     - top, east
+     - output register, drives ``out_data`` after a trip of up to 4.3 mm
+
+The latency from the ADC pins to the output pins is therefore exactly 11 clk_smp cycles: y(4k+i) is on ``out_data`` in cycle
+k+11 when x(4k+i) was on ``adc_data`` in cycle k. The count is fixed by construction. It is the same in both bands, and
+neither resets nor coefficient loads change it. The limit is 14 cycles.
+
+Coefficient sets
+----------------
+
+Each partition keeps a shadow set, written by the estimator, and the active set that its stages use. An apply command
+copies the shadow set into a pending set and starts an apply tag that travels with the data. Offsets switch at edge 4,
+gains at edges 5 and 6, and taps at edges 7 and 8, each as the tag passes, so the new set serves every output from one cycle
+k0 on and no output mixes two sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Cycle k0
+   * - APPLY_MARKER
+     - the first cycle after the command whose marker reaches the window stage
+   * - APPLY_NOW
+     - the next cycle at the window stage
+   * - second apply while one is pending
+     - replaces it, and takes the shadow set as it stands when the tag starts
+
+Writes to the shadow set after the tag has started do not disturb the set in flight.
+
+Calibration loop
+----------------
+
+The loop is closed. Each partition accumulates its own corrected output, so the estimator sees the residual mismatch and
+integrates it. The ADC cannot tell a lane gain error from bunches that happen to carry more charge in one lane's buckets,
+because bucket b is always sampled by lane b mod 4. You must therefore tell the block whether the present fill is lane
+balanced (``CTRL.fill_balanced``). Gains and skews are updated only while it is set. Offsets come from a programmed range of
+empty buckets and are updated in every measurement.
+
+A measurement runs as follows while ``CTRL.cal_enable`` is set, in the active band b with Lq = TURN_b, n = MEASURE.turns,
+H = MEASURE.count + 1 harmonics and the shifts sg, ss and so of register STEP.
+
+1. The estimator writes Lq, n and the empty range (first, E) to all partitions, clears the 256 words of the bin-sum SRAM and
+   starts accumulation. Each partition begins at the first marker at its output for which no apply is pending or in flight,
+   and adds y(4j+i) into bucket j of its record for 2^n revolutions. The first revolution writes and later ones add
+   (32-bit sums, which cannot overflow at n = 16). Bank 0 holds even buckets, bank 1 odd ones, at address j/2.
+2. For each listed harmonic m = HARMONIC[b][h] the estimator computes the phase step per sample and a skew weight,
+
+   - step = floor((m 2^24 + 2 Lq) / (4 Lq)), a fraction of a turn in units of 2^-24,
+   - step4 = 4 step mod 2^24,
+   - G = floor(4 Lq 2^28 / (411775 m)), which is L / (2 pi m) with 12 fraction bits,
+
+   and sweeps all partitions. Entries with m = 0, m = Lq or m >= 2 Lq are skipped. Each partition correlates its record with
+   exp(-j 2 pi p_j / 2^24), p_j = j step4 mod 2^24, over j = 0 to Lq-1 (see Correlator), and returns a complex result. The
+   estimator rotates lane i by the angle -i step with the CORDIC below and writes the rotated result B_i into the bin-sum
+   SRAM at word 4h + i, as a saturating add onto the cleared word.
+3. If ``fill_balanced`` is set, the estimator solves harmonic h (see Solver).
+4. If E > 0 and first + E <= Lq, the partitions sweep the empty range with the phase held at zero, and lane i returns o_i.
+   Otherwise o_i = 0.
+5. The bank of band b is updated (see Update), each lane's skew selects a delay-table entry, offsets and gains are written to
+   every partition, each partition gets the taps of its own lane's entry, and all partitions apply them at the next marker.
+   The measurement count is incremented and the next measurement begins.
+
+A marker fault reported by any partition during accumulation aborts the measurement. It is counted, the bank is not
+updated, and a new measurement starts.
+
+Lane bins and images
+~~~~~~~~~~~~~~~~~~~~
+
+Lane i samples x(4j+i), so its correlation at harmonic m, once rotated by exp(-j 2 pi m i / L), is
+B_i = sum over k of X(m + kL/4) exp(j pi k i / 2), where X is the spectrum over one revolution. The four lane bins are the
+discrete Fourier transform of the line at m and its three images at m + kL/4, and the images are recovered as
+(1/4) sum over i of B_i exp(-j pi k i / 2). On a lane-balanced fill the images hold only mismatch. The solver below works on
+the lane bins directly. Correlating each lane's bin with the common line is the same as correlating the images with it, and
+it needs no extra transform.
+
+Correlator
+~~~~~~~~~~
+
+Each partition keeps a phase accumulator and a quarter-wave sine table, Q[k] = floor(32767 sin(2 pi k / 1024) + 0.5) for
+k = 0 to 256. The table index is the top 10 bits of the phase, idx = p[23:14], split into quadrant q = idx[9:8] and
+r = idx[7:0].
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - SIN
+     - COS
+   * - 0
+     - Q[r]
+     - Q[256-r]
+   * - 1
+     - Q[256-r]
+     - -Q[r]
+   * - 2
+     - -Q[r]
+     - -Q[256-r]
+   * - 3
+     - -Q[256-r]
+     - Q[r]
+
+Over the sweep, acc_re adds rec[j] COS and acc_im subtracts rec[j] SIN, exactly (58 bits). The result is
+round_sh(acc, n + b + 7) with b = ceil(log2(count)), where round_sh(v, s) = (v + 2^(s-1)) >>> s and count is Lq for a
+harmonic sweep and E for the empty-bucket sweep (b = 0 for E = 1). The result is saturated to 32 bits. It is the mean of y
+scaled by 2^8 count / 2^b, which lies between 2^7 and 2^8, so 60 dB images keep their precision at n = 0 and a full-scale line
+at n = 16, L = 4,096 cannot wrap. The scale is the same for every lane of one measurement.
+
+CORDIC
+~~~~~~
+
+The rotation of (x, y) by theta, in units of 2^-24 turn, works on X = 16x and Y = 16y (44-bit signed). The quadrant
+q = theta[23:22] is taken first: (X, Y) for 0, (-Y, X) for 1, (-X, -Y) for 2 and (Y, -X) for 3. Then z = theta[21:0], and
+20 iterations k = 0 to 19 follow. If z >= 0, X, Y and z become X - (Y >>> k), Y + (X >>> k) and z - A[k]. Otherwise they
+become X + (Y >>> k), Y - (X >>> k) and z + A[k]. A[k] = round(atan(2^-k) 2^24 / (2 pi)). The result is
+sat32(X >>> 4) and sat32(Y >>> 4). The CORDIC gain of about 1.6468 is common to all lanes and is left in.
+
+Solver
+~~~~~~
+
+For harmonic h with lane bins B_i:
+
+1. mag_i = max(|re|, |im|) + (min(|re|, |im|) >> 1), and maxmag is the largest mag_i.
+2. Lane i qualifies if mag_i > 0 and 256 mag_i >= threshold maxmag, with threshold = MEASURE.threshold. If fewer than two
+   lanes qualify, harmonic h is skipped.
+3. M is the largest |re| or |im| over the qualifying lanes, and sft is the least s >= 0 with (M >> s) <= 32767. Each
+   qualifying bin is scaled, B'_i = B_i >>> sft.
+4. R is the sum of B'_i over the c qualifying lanes, and D = R.re^2 + R.im^2. If D = 0, harmonic h is skipped.
+5. For each qualifying lane, U = c B'_i - R, Nre = U.re R.re + U.im R.im and Nim = U.im R.re - U.re R.im.
+6. g_i = sgn(Nre) min(floor(|Nre| 2^16 / D), 32767) and p_i = sgn(Nim) min(floor(|Nim| 2^16 / D), 32767).
+7. t_i = clamp((p_i G) >>> 12, -32767, 32767).
+8. The lane's sums grow, SG_i += g_i, ST_i += t_i, and its count K_i += 1.
+
+Only lanes above the threshold form the reference R, so an empty lane cannot pull the others (a fill of lanes 0 to 2 alone
+gives g_i = 0 for all three). U sums to zero over the qualifying lanes, so the mean gain of those lanes is kept.
+
+Update
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - New value
+     - Condition
+   * - offset_i
+     - clamp16(offset_i + (o_i >>> (8 + so)))
+     - every completed measurement
+   * - gain_i
+     - clamp(gain_i - (trunc(SG_i / K_i) >>> (2 + sg)), 0, 65535)
+     - ``fill_balanced`` and K_i > 0
+   * - skew_i
+     - clamp16(skew_i - (trunc(ST_i / K_i) >>> ss))
+     - ``fill_balanced`` and K_i > 0
+   * - index_i
+     - clamp(128 + (skew_i >>> 8), 0, 255)
+     - always
+
+trunc divides toward zero. Skew is the correction delay in units of 2^-16 sample, and the loop drives it to the negative of the
+lane's sampling skew. A bank write by software takes effect on the stream only through an apply (``COMMAND.apply``, the
+update of a measurement, or a band switch).
+
+Delay table
+~~~~~~~~~~~
+
+The table has 256 entries of ``TAPS`` taps. Entry k is meant to hold the taps of a fractional delay of (k - 128)/256 sample,
+so the reset index 128 should hold the identity. You load it through APB. A set of Lagrange taps serves, with
+h_t = product over s != t of (d - (s - CENTER)) / ((t - CENTER) - (s - CENTER)), quantized to floor(16384 h_t + 0.5). The
+contents survive every reset.
+
+Band switch
+-----------
+
+Writing a new value to ``CTRL.band`` switches the sample clock and the coefficient bank.
+
+1. The band mux takes the new select through its own synchronizers. The old source's enable falls on a falling edge of the
+   old clock, and only then does the new source's enable rise on a falling edge of the new clock. No clk_smp phase is
+   therefore shorter than half a period of the faster source.
+2. The estimator aborts any measurement in progress (accumulation records are dropped and no bank is updated).
+3. It loads the new band's bank into the partitions and applies it at once (APPLY_NOW), not at a marker.
+4. The next measurement starts afresh, and its accumulation waits for a marker of the new band.
+
+Output is correct within 64 cycles after the first edge of the new clock. The ADC must be delivering data on the new clock
+by then.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in every domain that it clears. Each must
+be held for at least 200 ns, alone or together. That covers the two-stage release in clk_apb (20 ns) and in clk_smp in band L
+(11.357 ns), the synchronous clear of the SRAM-side registers, and the band mux's switch back to H after a reset of both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``rst_smp_n`` alone
+     - partitions, estimator state (banks to identity, measurement aborted), output stream (``out_data`` 0, ``out_marker``
+       low), bridge
+     - register file, band, turn lengths, delay table, clk_smp period
+   * - ``rst_apb_n`` alone
+     - APB slave, register file other than band and turn lengths (``cal_enable`` returns to 0, which stops measurements),
+       bridge
+     - band, turn lengths, banks, delay table, output stream and clk_smp period
+   * - both together
+     - everything above, band (to H) and turn lengths (to 1,024 buckets)
+     - delay table
+
+While the clk_smp side is in reset, an APB access to any register behind the bridge completes with PSLVERR, reads zero and has
+no effect. The APB slave accepts no transfer while ``rst_apb_n`` is asserted or during its two-cycle release.
+
+The registers that drive SRAM pins (address, data, mask and enables) have no asynchronous reset. They are cleared
+synchronously from a registered copy of the reset. An asynchronous assertion therefore never changes an SRAM input between
+clock edges, and the delay table cannot be disturbed by a reset.
+
+Clocking
+--------
+
+clk_adc_h and clk_adc_l both run. The band mux (``u_band_mux``) selects one of them, and a second glitch-free mux
+(``u_test_mux``) selects clk_scan when ``test_mode`` is 1. Its output is clk_smp, which clocks every partition, the top's data
+path, the estimator and the register file. clk_apb clocks the APB slave and the bridge's APB half. Each mux gates its sources
+with kit cells, so the timing constraints can hold exactly one source by case analysis on the gating cells' enable pins. The
+constraints create ``clk_smp`` as a generated clock at the band mux output in func_h and func_l.
+
+One tree serves both bands. Its insertion delay from the ADC clock pins must stay within 5.1 ns, and its skew within 0.7 ns
+over every clk_smp register and SRAM clock pin of the top and all four partitions, at both corners and in both bands.
+
+ADC capture window
+~~~~~~~~~~~~~~~~~~
+
+The ADC words are captured on the falling edge of clk_smp. With capture clock latency Lc from the ADC clock pin, input delay
+d from the data pin to the capture register, setup time ts and hold time th, the capture edge must fall after the latest data
+change and before the next one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Setup condition
+     - Hold condition
+     - Window for Lc (d = 0.3 ns, ts = 0.15 ns, th = 0.05 ns)
+   * - H, 8.403 ns
+     - 3.4 + d + ts + 0.25 <= 4.2015 + Lc
+     - 4.2015 + Lc + th + 0.05 <= 8.403 + 0.6 + d
+     - -0.1 to 5.0 ns
+   * - L, 11.357 ns
+     - 4.5 + d + ts + 0.34 <= 5.6785 + Lc
+     - 5.6785 + Lc + th + 0.05 <= 11.357 + 0.6 + d
+     - -0.4 to 6.2 ns
+
+With the 5% derates applied to the clock and data paths, the band H hold condition limits Lc to about 4.6 ns at the slow
+corner. At the fast corner the tree is faster, so both conditions gain margin. The tree must therefore put the capture
+registers between about 0.5 and 4.5 ns after the ADC clock pin. If the tree's latency grows past that, delay is added on the
+ADC inputs, and none is removed from the tree. No timing exception is needed.
+
+Scan
+----
+
+Scan chains are stitched inside each level, six per partition and six at the top, each to its own pair of top-level
+``scan_in`` and ``scan_out`` bits. Every chain holds fewer than 1,000 flip-flops, and no chain crosses a partition boundary.
+The falling-edge capture registers head their chain. The band mux's synchronizers run on the raw ADC clocks and stay out of
+the chains.
+
+Marker faults
+-------------
+
+A turn counter follows the marker at the top (on the broadcast) and in each partition (at its output). It counts cycles since
+the last marker, from 0 to Lq-1 of the active band. A marker that arrives while the count is not Lq-1 is early, and the count
+restarts at 0. A count of Lq-1 with no marker in the next cycle is a missing marker, and the count wraps to 0 anyway. Either
+fault sets the sticky flag ``MEAS_STATUS.marker_error`` and the ``stat_marker_error`` output, and a fault during accumulation
+aborts the measurement.
