@@ -271,19 +271,20 @@ Update
      - New value
      - Condition
    * - offset_i
-     - clamp16(offset_i + (o_i >>> (8 + so)))
+     - clamp16(offset_i + round_sh(o_i, 8 + so))
      - every completed measurement
    * - gain_i
-     - clamp(gain_i - (trunc(SG_i / K_i) >>> (2 + sg)), 0, 65535)
+     - clamp(gain_i - round_sh(trunc(SG_i / K_i), 2 + sg), 0, 65535)
      - ``fill_balanced`` and K_i > 0
    * - skew_i
-     - clamp16(skew_i - (trunc(ST_i / K_i) >>> ss))
+     - clamp16(skew_i - round_sh(trunc(ST_i / K_i), ss))
      - ``fill_balanced`` and K_i > 0
    * - index_i
      - clamp(128 + (skew_i >>> 8), 0, 255)
      - always
 
-trunc divides toward zero. Skew is the correction delay in units of 2^-16 sample, and the loop drives it to the negative of the
+trunc divides toward zero, and round_sh(v, 0) is v. The steps are rounded rather than floored, because a floored step
+turns every small negative error into a whole step up, and the gains of all lanes would then creep upward together. Skew is the correction delay in units of 2^-16 sample, and the loop drives it to the negative of the
 lane's sampling skew. A bank write by software takes effect on the stream only through an apply (``COMMAND.apply``, the
 update of a measurement, or a band switch).
 
