@@ -44,14 +44,20 @@ Top-level ports
      - out
      - 64
      - east
-     - clk_smp
+     - out_clk
      - corrected lane l in bits 16l+15 to 16l, two's complement, 1/16 code
    * - ``out_marker``
      - out
      - 1
      - east
-     - clk_smp
+     - out_clk
      - marker of the output cycle
+   * - ``out_clk``
+     - out
+     - 1
+     - east
+     - 
+     - clk_smp forwarded beside the data, the clock on which you capture ``out_data`` and ``out_marker``
    * - ``clk_apb``
      - in
      - 1
@@ -169,7 +175,10 @@ Data interface
 
 The ADC drives a new word set on every rising edge of the selected ADC clock. There is no valid signal and no backpressure.
 The corrected stream leaves at the same rate, 11 clk_smp cycles after its input, and carries ``out_marker`` where the input
-carried ``adc_marker``. While ``rst_smp_n`` is asserted, ``out_data`` is 0 and ``out_marker`` is low. After its release the
+carried ``adc_marker``. You capture it on the rising edge of ``out_clk``, which is clk_smp brought out beside the data.
+Output data is valid from the ``out_clk`` edge that launched it until the next edge, less the 4.2 ns (H) or 5.7 ns (L)
+that the receiver needs, so the budget holds whatever the insertion delay of the tree, and the receiver follows a band
+switch without knowing of it. While ``rst_smp_n`` is asserted, ``out_data`` is 0 and ``out_marker`` is low. After its release the
 pipeline refills, so the first 11 output cycles carry zeros.
 
 APB transfers
@@ -314,8 +323,8 @@ Registers
      - HARMONIC
      - RW
      - 11:0 harmonic number m of list entry h (0 to 63) in band b
-     - 0
-     - ``rst_apb_n``
+     - undefined at power-up
+     - never
    * - 0x8000 + 0x20 e + 4 t
      - TABLE
      - RW
@@ -340,7 +349,7 @@ Band b is 0 for H and 1 for L. Reserved bits read 0 and ignore writes.
 Requests that meet
 ------------------
 
-Several requesters share the bank registers, the delay table and the bin-sum SRAM. Where two requests meet on one address or
+Several requesters share the bank registers, the harmonic lists, the delay table and the bin-sum SRAM. Where two requests meet on one address or
 resource, the outcome is as below.
 
 .. list-table::
@@ -348,7 +357,7 @@ resource, the outcome is as below.
 
    * - Requests
      - Outcome
-   * - APB access to the delay table or the bin SRAM while the estimator uses it
+   * - APB access to a harmonic list, the delay table or the bin SRAM while the estimator uses it
      - the estimator goes first, and the APB access waits with ``apb_pready`` low
    * - APB write to a table entry during a load that reads that entry
      - order free: the load uses either the old or the new taps, never a mix within one tap
@@ -362,6 +371,8 @@ resource, the outcome is as below.
      - the measurement is aborted and the new band's bank is applied at once
    * - band switch during an APB access
      - the access completes normally, the bridge waits for the new clock
+   * - APB write to a harmonic list entry during a measurement
+     - order free: the sweep of that entry uses either the old or the new harmonic number
    * - APB read of a bin during a measurement
      - returns the word as it stands, zero after the clear at the measurement start
 

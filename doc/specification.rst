@@ -40,6 +40,59 @@ The partition's FIR has ``TAPS`` taps, set in package ``tic_pkg``. The block acc
 the one that brings the partition nearest its planned size of 16,000 cells. Throughput does not depend on ``TAPS``, and the
 delay table is ``TAPS`` x 16 bits wide. ``CENTER`` is ``(TAPS - 1) / 2``.
 
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - Partition cells, first synthesis (Yosys with Booth multipliers, slow library)
+     - Delay-table macros
+   * - 3
+     - 16,631
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+   * - 5
+     - 23,002
+     - RM_IHPSG13_1P_256x48_c2_bm_bist and RM_IHPSG13_1P_256x32_c2_bm_bist
+   * - 7
+     - about 29,400 (two taps of about 3,200 cells each above 5)
+     - RM_IHPSG13_1P_256x48_c2_bm_bist and RM_IHPSG13_1P_256x64_c2_bm_bist
+
+``TAPS`` is 3, the nearest to 16,000 cells. Each tap costs about 3,200 cells rather than the planned 2,100, because every tap
+has its own corrector (so that a window never mixes coefficient sets) and both of its multipliers are split over two
+pipeline stages for the 8.403 ns cycle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Contents
+   * - partition ``u_bank0``, ``u_bank1``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - revolution record, even and odd buckets
+   * - top ``u_bins``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - lane bins, word 4h + i, imaginary part in bits 63:32
+   * - top ``u_table_low``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.48 x 118.78
+     - delay table, taps 0 to 2
+   * - top ``u_harmonics``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - harmonic lists, word 64b + h, m in bits 11:0
+
+At 3 taps the delay table fits the 256x48 macro alone, so the 256x32 macro holds the two harmonic lists, which would
+otherwise take 1,536 flip-flops and their read multiplexers. At 5 taps and more the table takes a 256x32 (or 256x64) macro
+of its own as well. Every SRAM output is registered by a flip-flop next to its pins with no logic in between, because the
+two-port read access alone is 6.56 ns of the 8.403 ns cycle at the slow corner. The registers that drive SRAM inputs carry
+no asynchronous reset (see Resets).
+
 Sample stream
 -------------
 
@@ -327,14 +380,14 @@ be held for at least 200 ns, alone or together. That covers the two-stage releas
    * - ``rst_smp_n`` alone
      - partitions, estimator state (banks to identity, measurement aborted), output stream (``out_data`` 0, ``out_marker``
        low), bridge
-     - register file, band, turn lengths, delay table, clk_smp period
+     - register file, band, turn lengths, harmonic lists, delay table, clk_smp period
    * - ``rst_apb_n`` alone
      - APB slave, register file other than band and turn lengths (``cal_enable`` returns to 0, which stops measurements),
        bridge
-     - band, turn lengths, banks, delay table, output stream and clk_smp period
+     - band, turn lengths, banks, harmonic lists, delay table, output stream and clk_smp period
    * - both together
      - everything above, band (to H) and turn lengths (to 1,024 buckets)
-     - delay table
+     - harmonic lists and delay table
 
 While the clk_smp side is in reset, an APB access to any register behind the bridge completes with PSLVERR, reads zero and has
 no effect. The APB slave accepts no transfer while ``rst_apb_n`` is asserted or during its two-cycle release.

@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 
 # Pin the numerical library to four threads
@@ -439,9 +440,19 @@ CASES = {
 }
 
 
+def package_taps():
+    """TAPS as the RTL package sets it, so the vectors follow the design."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "tic_pkg.sv")
+    with open(path) as package:
+        found = re.search(r"parameter\s+int\s+TAPS\s*=\s*(\d+)\s*;", package.read())
+    if not found:
+        sys.exit("gen_cases: no TAPS in rtl/tic_pkg.sv")
+    return int(found.group(1))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the test vectors in tests/cases.")
-    parser.add_argument("--taps", type=int, default=5)
+    parser.add_argument("--taps", type=int, default=package_taps())
     parser.add_argument("--output", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                          "..", "tests", "cases"))
     parser.add_argument("cases", nargs="*", default=list(CASES))

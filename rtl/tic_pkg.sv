@@ -3,7 +3,7 @@
 package tic_pkg;
 
   // Sizing
-  parameter int TAPS = 5;
+  parameter int TAPS = 3;
   parameter int CENTER = (TAPS - 1) / 2;
 
   // Scan chains
