@@ -1,0 +1,19 @@
+# Partition constraints for the flow
+
+# Shared part
+# The flow reads a copy of this file from its own results folder, so the mode files are found from PROJECT_ROOT
+# where the flow sets it.
+if {[info exists ::env(PROJECT_ROOT)]} {
+  set constraints_dir [file join $::env(PROJECT_ROOT) constraints]
+} else {
+  set constraints_dir [file dirname [info script]]
+}
+source [file join $constraints_dir tic_channel_func_h.sdc]
+
+# Scan enable
+# The flow closes mode H, the tightest, and shift along with it. Free scan_en and time it like a data input, so that
+# its tree is built and the shift paths get their hold repair. The sign-off modes hold it low outside shift.
+unset_case_analysis [get_ports scan_en]
+set enable_outside [at_mean_arrival clk_smp]
+set_input_delay {*}$enable_outside -max $half_period [get_ports scan_en]
+set_input_delay {*}$enable_outside -min 0.0 [get_ports scan_en]

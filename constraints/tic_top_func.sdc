@@ -1,0 +1,93 @@
+# Top constraints shared by the functional modes
+
+source [file join $constraints_dir tic_top_common.sdc]
+
+# Test pins
+# Hold functional operation: test_mode low selects clk_apb at the APB clock mux and keeps the reset
+# synchronizers in use, and scan_en low selects every flop's functional input.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Clock mux selection
+# A constant on the band register or on test_mode does not pass the muxes' synchronizers (design review, R6), so the
+# selection is set on the gating cells' enable pins. The band mux passes the band's ADC clock alone.
+set_case_analysis $band_gate_h [get_pins u_band_mux/u_gate_a/B]
+set_case_analysis $band_gate_l [get_pins u_band_mux/u_gate_b/B]
+# The test mux passes the band clock alone, for the same reason.
+set_case_analysis 1 [get_pins u_test_mux/u_gate_a/B]
+set_case_analysis 0 [get_pins u_test_mux/u_gate_b/B]
+
+# Sample clock
+# Create clk_smp at the band mux output, so that every sample clock register and partition sees one clock
+# derived from the band's ADC clock.
+create_generated_clock -name clk_smp -source [get_ports $band_clock] -master_clock $band_clock -combinational [get_pins u_band_mux/u_combine/X]
+
+# Forwarded clock
+# out_clk is clk_smp brought out beside the corrected stream, and the receiver captures on it, so the output budget
+# counts from this port and not from the tree.
+create_generated_clock -name out_clk -source [get_pins u_output/u_clock_out/A] -master_clock clk_smp -divide_by 1 [get_ports out_clk]
+
+# Propagation and uncertainty
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# ADC interface
+# The ADC words are valid a fixed time after the ADC clock edge at its pin, so they count from the clock port
+# and not from the tree. The falling-edge capture registers take them.
+set adc_inputs [get_ports {adc_data* adc_marker}]
+set_input_delay -clock $band_clock -max $adc_input_max $adc_inputs
+set_input_delay -clock $band_clock -min 0.6 $adc_inputs
+
+# Output interface
+set out_ports [get_ports {out_data* out_marker}]
+set_output_delay -clock out_clk -max $out_output_max $out_ports
+set_output_delay -clock out_clk -min 0.0 $out_ports
+
+# APB and status interface
+set apb_outside [at_mean_arrival clk_apb]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*}]
+set_input_delay {*}$apb_outside -max 9.0 $apb_inputs
+set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr stat_*}]
+set_output_delay {*}$apb_outside -max 9.0 $apb_outputs
+set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
+
+# APB bridge toggles
+# The request toggle and the acknowledge toggle each enter the other clock through a two-flop synchronizer.
+# Bound the path into each first stage without clock latency, and cut its hold check.
+set bridge_sync_first [get_pins {u_bridge/u_sync_request/stage_first*/D u_bridge/u_sync_acknowledge/stage_first*/D}]
+set_max_delay 8.0 -ignore_clock_latency -to $bridge_sync_first
+set_false_path -hold -to $bridge_sync_first
+
+# APB bridge request and response
+# The request fields stay in clk_apb registers while a request is open, and the response stays in clk_smp registers
+# until the next one, so each is taken only after its toggle has passed the synchronizer. Bound them below the
+# synchronizer's latency and cut their hold check.
+set request_fields [get_cells u_bridge/held_*]
+set request_takers [get_cells {u_bridge/req_write* u_bridge/req_addr* u_bridge/req_wdata* u_bridge/req_strb*}]
+set_max_delay 8.0 -ignore_clock_latency -from $request_fields -to $request_takers
+set_false_path -hold -from $request_fields -to $request_takers
+set response_takers [get_cells u_apb_slave/apb_prdata*]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_smp] -to $response_takers
+set_false_path -hold -from [get_clocks clk_smp] -to $response_takers
+
+# Status synchronizers
+# Band, busy and marker error enter clk_apb through two-flop synchronizers. Bound the path into each first stage
+# without clock latency, and cut its hold check.
+set status_sync_first [get_pins {u_apb_slave/u_sync_band/stage_first*/D u_apb_slave/u_sync_busy/stage_first*/D u_apb_slave/u_sync_marker_error/stage_first*/D}]
+set_max_delay 8.0 -ignore_clock_latency -to $status_sync_first
+set_false_path -hold -to $status_sync_first
+
+# Scan ports
+# With scan_en low no flop selects its scan input, and the scan outputs are not observed outside shift. Give the
+# scan ports a delay on clk_smp, which clocks the chains' flops in these modes, and cut their paths, which are
+# timed in scan_shift.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay -clock clk_smp 0.0 $scan_inputs
+set_output_delay -clock clk_smp 0.0 $scan_outputs
+set_false_path -from $scan_inputs
+set_false_path -to $scan_outputs

@@ -1,0 +1,100 @@
+include = "signoff/tic_top.limits.toml"
+design = "designs/tic_top.json"
+
+[files]
+synth = "build/tic_top/1_synth.v"
+odb = "build/tic_top/6_final.odb"
+gds = "build/tic_top/6_final.gds"
+
+[[mode]]
+name = "func_h"
+sdc = ["constraints/tic_top_func_h.sdc"]
+
+[[mode]]
+name = "func_l"
+sdc = ["constraints/tic_top_func_l.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/tic_top_scan_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "tic_channel"
+lef = "build/tic_channel/tic_channel.lef"
+gds = "build/tic_channel/6_final.gds"
+lib = { slow = "build/tic_channel/tic_channel_slow.lib", typical = "build/tic_channel/tic_channel_typ.lib", fast = "build/tic_channel/tic_channel_fast.lib" }
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n", "rst_apb_n"]
+modes = ["func_h", "func_l"]
+reason = "both reset pins are asynchronous and each is released through a reset synchronizer in every domain it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_smp_n", "rst_apb_n"]
+modes = ["scan_shift"]
+reason = "test_mode passes the reset pins around the reset synchronizers, so that the tester controls every reset directly"
+
+# APB bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge/request_toggle", "u_bridge/acknowledge_toggle"]
+reason = "request and acknowledge toggles of the bridge's handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge/held_*", "u_bridge/access_rdata*"]
+reason = "request fields and response held stable while a request is open, taken when the synchronized toggle changes"
+
+# Status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers/band", "u_registers/status_busy", "u_registers/status_marker_error"]
+to = ["u_apb_slave/u_sync_*"]
+reason = "band, busy and marker error flags read by the APB slave through two-flop synchronizers"
+
+# Band clock mux
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers/band"]
+to = ["u_band_mux/u_sync_*"]
+reason = "band select taken by the band clock mux's own falling-edge synchronizers, which meet another clock only in scan_shift, where the band mux is held at H and the register runs on clk_scan"
+
+# Scan inputs outside shift
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func_h", "func_l"]
+reason = "scan inputs matter only in shift, and in the functional modes scan_en is low, so no flop selects them"
+
+# Functional inputs in shift
+[[crossing]]
+scheme = "other"
+from = ["adc_*", "apb_*"]
+modes = ["scan_shift"]
+reason = "while scan_en is high every flop loads its scan input, so nothing from the functional inputs is captured in shift"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the flow after synthesis, and the RTL ties scan_out low and leaves scan_in unread"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot", "apb_penable"]
+reason = "the specification ignores PPROT, and the slave starts each transfer in the setup phase, so PENABLE adds nothing"
