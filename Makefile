@@ -1,0 +1,171 @@
+# Thuban-TIC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+THREADS ?= 4
+RTL_DIR ?= rtl
+LEVELS := tic_channel tic_top
+SIGNOFF ?= signoff
+
+# Constraints used by the flow, a flow file where the timing engineer provides one
+flow_sdc = $(firstword $(wildcard constraints/$(1)_flow.sdc) constraints/$(1)_func_h.sdc)
+tic_channel_SDC ?= $(call flow_sdc,tic_channel)
+tic_top_SDC ?= $(call flow_sdc,tic_top)
+
+# Constraint files that a level's flow file sources, for the stamps
+sdc_files = $(sort $($(1)_SDC) $(wildcard $(foreach part,func_h func common,constraints/$(1)_$(part).sdc)))
+
+# Keep the clock gate cell usable, since the RTL instantiates it
+DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+COMMON_TCL = flow/common/load.tcl
+
+# ORFS for one level
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs \
+  RTL_DIR=$(abspath $(RTL_DIR)) \
+  SDC_FILE=$(abspath $($(1)_SDC)) \
+  CHANNEL_VIEWS_DIR=$(CURDIR)/$(BUILD)/tic_channel \
+  NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)"
+orfs_results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+orfs_reports = $(BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
+orfs_objects = $(BUILD)/$(1)/orfs/objects/ihp-sg13g2/$(1)/base
+
+# Run one of the project's OpenROAD stages
+stage = source $(BUILD)/$(1)/flow_env.sh && \
+  LEVEL_DIR=$(CURDIR)/$(BUILD)/$(1) FLOW_SDC=$(abspath $($(1)_SDC)) $(3) \
+  openroad -threads $(THREADS) -exit -no_init -log $(BUILD)/$(1)/$(2)$(4).log flow/$(1)/$(2).tcl
+
+# Refresh a stamp only when the content of its inputs changes
+define refresh_stamp
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.next
+@echo "$(DONT_USE_CELLS) $(THREADS)" >> $@.next
+@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "Inputs of $@ changed"; fi
+endef
+
+.PHONY: FORCE all synth floorplan place abstract ci ci-bench ci-channel ci-top ci-bench-top check-floorplan images signoff \
+  $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-scan $(level)-pdn $(level)-place)
+
+all: place
+
+# Stamps
+$(BUILD)/%/config.stamp: FORCE
+	$(call refresh_stamp,flow/$*/config.mk $(call sdc_files,$*))
+
+# Hash only the sources that the level's configuration lists
+$(BUILD)/%/synth.stamp: $(BUILD)/%/flow_env.sh FORCE
+	$(call refresh_stamp,$$(source $(BUILD)/$*/flow_env.sh && echo $$VERILOG_FILES) flow/$*/config.mk $(call sdc_files,$*))
+
+$(BUILD)/%/floorplan.stamp: $(BUILD)/%/1_synth.v $(BUILD)/%/flow_env.sh FORCE
+	$(call refresh_stamp,$(filter-out FORCE,$^) flow/$*/floorplan.tcl $(COMMON_TCL) flow/common/make_tracks.tcl flow/common/fastroute.tcl $(call sdc_files,$*))
+
+$(BUILD)/%/scan.stamp: $(BUILD)/%/2_1_floorplan.odb $(BUILD)/%/flow_env.sh FORCE
+	$(call refresh_stamp,$(filter-out FORCE,$^) flow/$*/scan.tcl flow/common/scan.tcl $(COMMON_TCL))
+
+$(BUILD)/%/pdn.stamp: $(BUILD)/%/2_2_scan.odb $(BUILD)/%/flow_env.sh FORCE
+	$(call refresh_stamp,$(filter-out FORCE,$^) flow/$*/pdn.tcl $(COMMON_TCL))
+
+$(BUILD)/%/place.stamp: $(BUILD)/%/2_3_pdn.odb $(BUILD)/%/flow_env.sh FORCE
+	$(call refresh_stamp,$(filter-out FORCE,$^) flow/$*/place.tcl flow/common/place.tcl $(COMMON_TCL))
+
+# Synthesis
+$(BUILD)/%/1_synth.v: $(BUILD)/%/synth.stamp
+	rm -rf $(call orfs_results,$*) $(call orfs_objects,$*)
+	$(call orfs,$*) $(CURDIR)/$(call orfs_results,$*)/1_2_yosys.v > $(BUILD)/$*/1_synth.log 2>&1 || (tail -40 $(BUILD)/$*/1_synth.log; false)
+	cp $(call orfs_reports,$*)/synth_stat.txt $(BUILD)/$*/1_synth_stat.txt
+	cp $(call orfs_results,$*)/1_2_yosys.v $@
+
+# Flow settings for the project's stages
+$(BUILD)/%/flow_env.sh: $(BUILD)/%/config.stamp
+	$(call orfs,$*) vars > /dev/null
+	grep -v -e '^export ??=' -e '^export REMOVE_CELLS_FOR_LEC=' $(call orfs_objects,$*)/vars.sh > $@
+
+# Project stages
+$(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/floorplan.stamp
+	$(call stage,$*,floorplan)
+
+$(BUILD)/%/2_2_scan.odb: $(BUILD)/%/scan.stamp
+	$(call stage,$*,scan)
+
+$(BUILD)/%/2_3_pdn.odb: $(BUILD)/%/pdn.stamp
+	$(call stage,$*,pdn)
+
+$(BUILD)/%/3_place.odb: $(BUILD)/%/place.stamp
+	$(call stage,$*,place)
+
+# Partition views for the top, written from its placed database, one corner a session
+CHANNEL_VIEWS = $(addprefix $(BUILD)/tic_channel/,tic_channel.lef tic_channel_slow.lib tic_channel_fast.lib)
+
+$(BUILD)/tic_channel/abstract.stamp: $(BUILD)/tic_channel/3_place.odb $(BUILD)/tic_channel/flow_env.sh FORCE
+	$(call refresh_stamp,$(filter-out FORCE,$^) flow/tic_channel/abstract.tcl $(COMMON_TCL))
+
+$(CHANNEL_VIEWS) &: $(BUILD)/tic_channel/abstract.stamp
+	$(call stage,tic_channel,abstract,CORNERS=slow,_slow)
+	$(call stage,tic_channel,abstract,CORNERS=fast,_fast)
+
+$(BUILD)/tic_channel/views.stamp: $(CHANNEL_VIEWS) FORCE
+	$(call refresh_stamp,$(CHANNEL_VIEWS))
+
+# The top's floorplan reruns when the partition's views change
+$(BUILD)/tic_top/floorplan.stamp: $(BUILD)/tic_channel/views.stamp
+
+# Level targets
+$(foreach level,$(LEVELS),$(eval $(level)-synth: $(BUILD)/$(level)/1_synth.v))
+$(foreach level,$(LEVELS),$(eval $(level)-floorplan: $(BUILD)/$(level)/2_1_floorplan.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-scan: $(BUILD)/$(level)/2_2_scan.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-pdn: $(BUILD)/$(level)/2_3_pdn.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-place: $(BUILD)/$(level)/3_place.odb))
+
+synth: $(foreach level,$(LEVELS),$(level)-synth)
+floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
+place: $(foreach level,$(LEVELS),$(level)-place)
+abstract: $(BUILD)/tic_channel/views.stamp
+
+# Floorplan and scan targets on a placed level
+check-floorplan-%: $(BUILD)/%/3_place.odb
+	source $(BUILD)/$*/flow_env.sh && LEVEL_DIR=$(CURDIR)/$(BUILD)/$* \
+	  openroad -threads $(THREADS) -exit -no_init -log $(BUILD)/$*/check_floorplan.log scripts/check_floorplan.tcl
+
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+# Placed layout pictures
+images-%: $(BUILD)/%/3_place.odb
+	QT_QPA_PLATFORM=offscreen LEVEL_DIR=$(CURDIR)/$(BUILD)/$* IMAGE_FILE=$(CURDIR)/runs/$*_placed.png \
+	  openroad -no_init -exit flow/common/image.tcl
+
+images: $(foreach level,$(LEVELS),images-$(level))
+
+# Continuous integration
+CI_OUT = $(BUILD)/ci
+
+ci-bench:
+	$(SIGNOFF) run signoff/tic_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/bench
+
+ci-channel: check-floorplan-tic_channel
+	$(SIGNOFF) run signoff/tic_channel.toml -j $(THREADS) --early $(BUILD)/tic_channel/3_place.odb --out $(CI_OUT)/tic_channel_early
+
+ci-top: $(BUILD)/tic_top/1_synth.v
+	$(SIGNOFF) run signoff/tic_top.toml -j $(THREADS) --early $(BUILD)/tic_top/1_synth.v --out $(CI_OUT)/tic_top_early
+
+# Run the bench and the top beside the partition's flow
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-channel ci-bench-top
+
+ci-bench-top:
+	$(MAKE) --no-print-directory ci-bench
+	$(MAKE) --no-print-directory ci-top
+
+# Sign-off stages after placement are run by their own scripts
+signoff: place
+	$(SIGNOFF) run signoff/tic_channel.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/tic_top.toml -j $(THREADS)
+
+FORCE:

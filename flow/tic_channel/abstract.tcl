@@ -1,0 +1,15 @@
+# Partition views
+
+source $::env(PROJECT_ROOT)/flow/common/load.tcl
+load_stage $::env(LEVEL_DIR)/3_place.odb
+estimate_parasitics -placement
+
+# Write the timing view of the one corner loaded
+set corner $::env(CORNERS)
+write_timing_model -library_name tic_channel_$corner -cell_name tic_channel \
+  $::env(LEVEL_DIR)/tic_channel_$corner.lib
+
+# Write the abstract once, with the slow view
+if { $corner == "slow" } {
+  write_abstract_lef -bloat_occupied_layers $::env(LEVEL_DIR)/tic_channel.lef
+}

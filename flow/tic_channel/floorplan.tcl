@@ -1,0 +1,154 @@
+# Partition floorplan
+
+source $::env(PROJECT_ROOT)/flow/common/load.tcl
+
+# Read the netlist
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef_file $::env(ADDITIONAL_LEFS) {
+  read_lef $lef_file
+}
+read_verilog $::env(LEVEL_DIR)/1_synth.v
+link_design $::env(DESIGN_NAME)
+read_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Check the constraints before any change
+puts "Checking the constraints"
+if { ![check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks] } {
+  error "check_setup found problems"
+}
+
+# Split shared tie cells
+set tie_separation 5
+foreach tie_cell [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+  set master_name [lindex $tie_cell 0]
+  set library [get_name [get_property [lindex [get_lib_cell $master_name] 0] library]]
+  repair_tie_fanout -separation $tie_separation $library/$master_name/[lindex $tie_cell 1]
+}
+
+# Remove the synthesis buffers
+remove_buffers
+
+# Size the core from the expected final area
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr { [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
+  if { [$master isBlock] } {
+    set macro_area [expr { $macro_area + $area }]
+    lappend macros $inst
+  } else {
+    set cell_area [expr { $cell_area + $area }]
+  }
+}
+set core_area [expr { ($::env(CORE_GROWTH) * $cell_area + $macro_area) / ($::env(CORE_UTILIZATION_TARGET) / 100.0) }]
+foreach library [[ord::get_db] getLibs] {
+  set site [$library findSite $::env(PLACE_SITE)]
+  if { $site != "NULL" } {
+    break
+  }
+}
+set site_width [expr { [$site getWidth] / double($dbu) }]
+set row_height [expr { [$site getHeight] / double($dbu) }]
+set side [expr { sqrt($core_area) }]
+set core_width [expr { ceil($side / $site_width) * $site_width }]
+set core_height [expr { ceil($side / $row_height) * $row_height }]
+set margin $::env(CORE_MARGIN)
+puts [format "Cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area [list 0 0 [expr { $core_width + 2 * $margin }] [expr { $core_height + 2 * $margin }]] \
+  -core_area [list $margin $margin [expr { $margin + $core_width }] [expr { $margin + $core_height }]]
+
+source $::env(MAKE_TRACKS)
+source $::env(FASTROUTE_TCL)
+
+# Place the SRAMs on the west side with their pins facing the logic
+set core [$block getCoreArea]
+set core_left [expr { [$core xMin] / double($dbu) }]
+set core_bottom [expr { [$core yMin] / double($dbu) }]
+set core_right [expr { [$core xMax] / double($dbu) }]
+set core_top [expr { [$core yMax] / double($dbu) }]
+set sram_right $core_left
+foreach inst $macros {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  set width [expr { [$master getWidth] / double($dbu) }]
+  set height [expr { [$master getHeight] / double($dbu) }]
+  if { [string match u_bank0/* $name] } {
+    set y [expr { $core_bottom + floor(($core_top - $height - $core_bottom) / $row_height) * $row_height }]
+    place_macro -macro_name $name -location [list $core_left $y] -orientation R0
+  } elseif { [string match u_bank1/* $name] } {
+    place_macro -macro_name $name -location [list $core_left $core_bottom] -orientation MX
+  } else {
+    error "Unexpected macro $name"
+  }
+  set sram_right [expr { max($sram_right, $core_left + $width) }]
+  $inst setPlacementStatus FIRM
+}
+
+# Keep cells out of the halo around the SRAMs
+set halo $::env(MACRO_HALO)
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Group the pins by interface, west to east
+set pin_groups [list \
+  [get_ports {smp_data[*] smp_marker}] \
+  [get_ports {rst_smp_n chan_id[*]}] \
+  [get_ports {cfg_write cfg_addr[*] cfg_data[*] cfg_command[*]}] \
+  [get_ports clk_smp] \
+  [get_ports {cor_data[*] cor_marker}] \
+  [get_ports {bin_valid bin_re[*] bin_im[*] bin_busy bin_ready bin_error}] \
+  [get_ports {test_mode scan_en scan_in[*] scan_out[*]}]]
+set clock_group 3
+
+# Place the pins on the north edge east of the SRAMs, the clock in the middle
+set pin_layer Metal4
+set track [expr { 0.48 }]
+set pin_pitch [expr { 3 * $track }]
+set group_gap [expr { 8 * $track }]
+set region_left [expr { $sram_right + $halo }]
+set region_right [expr { $core_right - $halo }]
+set clock_x [expr { round(($region_left + $region_right) / 2.0 / $track) * $track }]
+set die_top [expr { [[$block getDieArea] yMax] / double($dbu) }]
+set x [expr { $clock_x - $group_gap }]
+for { set group [expr { $clock_group - 1 }] } { $group >= 0 } { incr group -1 } {
+  foreach port [lreverse [lindex $pin_groups $group]] {
+    place_pin -pin_name [get_name $port] -layer $pin_layer -location [list $x $die_top] \
+      -pin_size {0.3 1.0} -force_to_die_boundary
+    set x [expr { $x - $pin_pitch }]
+  }
+  set x [expr { $x - $group_gap + $pin_pitch }]
+}
+set west_end $x
+place_pin -pin_name clk_smp -layer $pin_layer -location [list $clock_x $die_top] \
+  -pin_size {0.3 1.0} -force_to_die_boundary
+set x [expr { $clock_x + $group_gap }]
+for { set group [expr { $clock_group + 1 }] } { $group < [llength $pin_groups] } { incr group } {
+  foreach port [lindex $pin_groups $group] {
+    place_pin -pin_name [get_name $port] -layer $pin_layer -location [list $x $die_top] \
+      -pin_size {0.3 1.0} -force_to_die_boundary
+    set x [expr { $x + $pin_pitch }]
+  }
+  set x [expr { $x + $group_gap - $pin_pitch }]
+}
+if { $west_end < $region_left || $x > $region_right } {
+  error [format "Pins span %.1f to %.1f um, outside %.1f to %.1f um" $west_end $x $region_left $region_right]
+}
+
+# Check that every pin is placed
+foreach bterm [$block getBTerms] {
+  if { [$bterm getFirstPinPlacementStatus] == "NONE" } {
+    error "Pin [$bterm getName] is not placed"
+  }
+}
+
+save_stage 2_1_floorplan
