@@ -85,3 +85,57 @@ below comes with the case that fails, and each names the test or run that now co
      - low
      - The mux synchronizers stay out of the chains, and the capture registers head theirs.
      - the CI scan check of chain membership, and the scan shift simulation through every chain
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found the cases below. Each was checked on the design as it stands,
+and the table gives the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Bucket b is always sampled by lane b mod 4, so an ideal ADC with 10% more charge in lane 1's bunches gives the same
+       samples as a 10% gain error in sub-ADC 1. The loop would lower lane 1's gain and report equal charges.
+     - high
+     - Gains and skews are updated only while ``CTRL.fill_balanced`` says that the fill is lane balanced. Offsets, taken
+       from empty buckets, are updated always.
+     - bench ``unbalanced`` (ideal ADC, lane 1 bunches 10% heavier, ``fill_balanced`` = 0: gains and skews unchanged)
+   * - S2
+     - With lanes 0 to 2 filled and lane 3 empty, images formed from all four bins show a gain error of +1/3 on every
+       filled lane, and the gains run to their limit.
+     - high
+     - The reference is formed only from lanes above the threshold, and a harmonic with fewer than two such lanes is
+       skipped.
+     - bench ``unbalanced`` (lane 3 empty over 16 measurements, gains within 0.2%); model self-test of the skip rule
+   * - S3
+     - The output was timed against clk_smp, whose phase no port gave the receiver. With 4.5 ns of insertion delay a
+       receiver on clk_adc_h misses the 4.2 ns budget by about 1 ns, and it cannot see a band switch.
+     - medium
+     - clk_smp is forwarded on ``out_clk`` beside the data, and ``out_*`` are constrained against that port.
+     - sign-off timing of ``out_*`` against ``out_clk`` in func_h and func_l at both corners
+   * - S4
+     - An asynchronous reset assertion just after a clock edge changed the SRAM address inside the macro's hold window,
+       which could write a wrong delay-table entry that no later reset repairs.
+     - medium
+     - Registers that drive SRAM pins have no asynchronous reset and clear synchronously. The table survives every reset.
+     - ``scripts/check_sram_inputs.tcl`` on each synthesized netlist; bench ``smp_reset`` reads the table back
+   * - S5
+     - At 3 taps the delay table needs only the 256x48 macro, which left the 256x32 macro without a function, while the
+       harmonic lists took 1,536 flip-flops and their read multiplexers in the register file.
+     - low
+     - The harmonic lists are held in the 256x32 macro. They survive resets and are loaded by software.
+     - bench ``resets_registers`` (harmonic list access), and the size check of sign-off
+   * - S6
+     - Floored update steps turn every small negative error into a whole step upward, so the gains of all lanes creep up
+       together (0.6% over 200 measurements in the model).
+     - medium
+     - The update steps are rounded (round_sh).
+     - model self-test of the bank update, and the bank sequences of every calibration run of the bench
