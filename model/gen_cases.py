@@ -158,13 +158,13 @@ def impulse_samples(cycles, first_impulse):
     while position < LANES * (cycles - 40):
         for lane in range(LANES):
             sign = 1 if serial % 2 == 0 else -1
-            samples[position + lane] = sign * (amplitude + 37 * serial)
+            samples[position + lane] = sign * (amplitude + 37 * (serial % 28))
             serial += 1
             position += 16
     for start, level in ((position + 24, 2047), (position + 48, -2048)):
-        samples[start - 1] = -level
+        samples[start - 1] = min(-level, 2047)
         samples[start:start + 3] = [level] * 3
-        samples[start + 3] = -level
+        samples[start + 3] = min(-level, 2047)
     for start in range(position + 72, position + 88):
         samples[start] = 2047 if start % 2 == 0 else -2048
     return samples
@@ -180,13 +180,17 @@ def impulse(taps):
     programmed = bank_set(bank, table, taps)
     outputs = stream_outputs(samples, apply_schedule({0: identity_set(taps), first_marker: programmed}))
 
-    # Confirm the impulse at x(4k-2) shows tap -2 of partition 0
+    # Confirm that every sample fits the ADC word
+    check(all(-2048 <= value <= 2047 for value in samples), "impulse samples exceed 12 bits")
+
+    # Confirm the earliest tap of partition 0 reaches back into cycle k-1
     center = center_of(taps)
-    if taps >= 5:
-        cycle = next(k for k in range(first_marker + 1, cycles) if samples[4 * k - 2] != 0)
-        weight = programmed.taps[0][center - 2]
-        expected = (samples[4 * cycle - 2] * 16 * weight + 8192) >> 14
-        check(outputs[cycle][0] == expected, "impulse at x(4k-2) does not show tap -2")
+    cycle = next(k for k in range(first_marker + 1, cycles) if samples[4 * k - center] != 0)
+    weight = programmed.taps[0][0]
+    gain = programmed.gains[(LANES - center) % LANES]
+    corrected = max(-32768, min(32767, (samples[4 * cycle - center] * 16 * gain + 8192) >> 14))
+    expected = (corrected * weight + 8192) >> 14
+    check(outputs[cycle][0] == expected, "impulse at x(4k-%d) does not show tap -%d" % (center, center))
 
     # Confirm both saturations occur
     flat = [value for row in outputs for value in row]

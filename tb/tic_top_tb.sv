@@ -1,0 +1,2627 @@
+// Top-level testbench
+
+`timescale 1ns / 1ps
+
+module tic_top_tb;
+
+  import tic_pkg::*;
+  import tic_tb_pkg::*;
+
+  // Bench sizes
+  localparam int LATENCY = 11;
+  localparam int RING = 256;
+  localparam int MAX_CYCLES = 1 << 16;
+  localparam int MAX_LINES = 1 << 14;
+  localparam int APB_TIMEOUT = 4000;
+  localparam int REPORT_LIMIT = 40;
+  localparam real RESET_LENGTH = 200.0;
+  localparam real EDGE_TOLERANCE = 0.0005;
+
+  // Stream sources
+  localparam int SOURCE_ZERO = 0;
+  localparam int SOURCE_PROBE = 1;
+  localparam int SOURCE_VECTOR = 2;
+  localparam int SOURCE_SYNTH = 3;
+
+  // Expectation kinds
+  localparam int EXPECT_NONE = 0;
+  localparam int EXPECT_FILE = 1;
+  localparam int EXPECT_IDENTITY = 2;
+  localparam int EXPECT_OLD_NEW = 3;
+
+  // Output check modes
+  localparam int CHECK_OFF = 0;
+  localparam int CHECK_STREAM = 1;
+  localparam int CHECK_ZERO = 2;
+
+  // Clock periods in ns
+  real period_h = 8.403;
+  real period_l = 11.357;
+  real period_apb = 20.0;
+  real period_scan = 40.0;
+
+  // Clocks and resets
+  logic clk_adc_h = 1'b0;
+  logic clk_adc_l = 1'b0;
+  logic clk_apb = 1'b0;
+  logic clk_scan = 1'b0;
+  logic rst_smp_n = 1'b0;
+  logic rst_apb_n = 1'b0;
+
+  // Sample ports
+  logic [47:0] adc_data = '0;
+  logic adc_marker = 1'b0;
+  wire [63:0] out_data;
+  wire out_marker;
+  wire out_clk;
+
+  // APB ports
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [15:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0] apb_pstrb = '0;
+  logic [2:0] apb_pprot = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire stat_band;
+  wire stat_busy;
+  wire stat_marker_error;
+  wire stat_smp_reset;
+
+  // Test ports
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire [SCAN_CHAINS-1:0] scan_out;
+
+  tic_top dut (
+    .clk_adc_h(clk_adc_h),
+    .clk_adc_l(clk_adc_l),
+    .adc_data(adc_data),
+    .adc_marker(adc_marker),
+    .out_data(out_data),
+    .out_marker(out_marker),
+    .out_clk(out_clk),
+    .clk_apb(clk_apb),
+    .rst_apb_n(rst_apb_n),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_pstrb(apb_pstrb),
+    .apb_pprot(apb_pprot),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .stat_band(stat_band),
+    .stat_busy(stat_busy),
+    .stat_marker_error(stat_marker_error),
+    .stat_smp_reset(stat_smp_reset),
+    .rst_smp_n(rst_smp_n),
+    .clk_scan(clk_scan),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run state
+  string test_name = "workload";
+  int error_count = 0;
+  int report_count = 0;
+  bit finished = 1'b0;
+  real watchdog_limit = 100000.0;
+  int unsigned random_state = 32'h1234_5678;
+
+  // Case vectors, two slots
+  logic [51:0] input_0 [MAX_CYCLES];
+  logic [51:0] input_1 [MAX_CYCLES];
+  logic [67:0] expect_0 [MAX_CYCLES];
+  logic [67:0] expect_1 [MAX_CYCLES];
+  logic [67:0] expect_new_0 [MAX_CYCLES];
+  logic [47:0] apb_0 [MAX_LINES];
+  logic [47:0] apb_1 [MAX_LINES];
+  logic [16:0] banks_0 [MAX_LINES];
+  logic [16:0] banks_1 [MAX_LINES];
+  logic [32:0] params_0 [256];
+  logic [32:0] params_1 [256];
+  int input_length [2];
+  int expect_length [2];
+  int expect_new_length;
+  int apb_length [2];
+  int bank_sets [2];
+  int params_length [2];
+  string case_name [2];
+
+  // Clock edges
+  real high_h;
+  real low_h;
+  real edge_time_h = -1.0;
+  real edge_time_l = -1.0;
+
+  // Clock and output monitor
+  bit monitor_enable = 1'b0;
+  bit output_watch = 1'b1;
+  real rise_time = -100.0;
+  real fall_time = -100.0;
+  int rise_count = 0;
+  int classified_count = 0;
+  real smp_edge_time = -100.0;
+  int smp_edge_source = -1;
+  int smp_edges [2];
+  real shortest_high = 1.0e9;
+  real shortest_low = 1.0e9;
+
+  // Stream driver
+  int drive_band = 0;
+  bit follow_clock = 1'b0;
+  int cycle = 0;
+  int source_kind = SOURCE_ZERO;
+  int source_slot = 0;
+  int source_position = 0;
+  bit source_repeat = 1'b0;
+  int expect_mode = EXPECT_NONE;
+  int follow_slot [2];
+  int follow_position [2];
+  int band_change_count = 0;
+  int band_change_cycle = 0;
+  int probe_state = 1;
+
+  // Synthetic periodic turn
+  int synth_period = 64;
+  int synth_phase = 0;
+  int synth_early_at = -1;
+  bit synth_drop = 1'b0;
+  bit synth_marker_sent = 1'b0;
+
+  // Expectation ring, indexed by input cycle
+  int ring_kind [RING];
+  logic [64:0] ring_value [RING];
+  int ring_position [RING];
+  int ring_cycle [RING];
+
+  // Logs, indexed by cycle
+  logic [64:0] out_log [MAX_CYCLES];
+  int position_log [MAX_CYCLES];
+  logic [48:0] input_log [MAX_CYCLES];
+
+  // Output checking
+  int check_mode = CHECK_OFF;
+  bit awaiting_fresh = 1'b0;
+  int fresh_deadline = 0;
+  int fresh_cycle = 0;
+  int settle_until = -1;
+  int settle_last_mismatch = -1;
+  int compared_count = 0;
+  int mismatch_count = 0;
+  real first_compare_time = 0.0;
+  real last_compare_time = 0.0;
+  bit zero_watch = 1'b0;
+  int release_cycle = 0;
+
+  // Apply step classification, indexed by vector position
+  bit old_match [MAX_CYCLES];
+  bit new_match [MAX_CYCLES];
+  bit position_seen [MAX_CYCLES];
+
+  // APB master
+  bit apb_abort = 1'b0;
+  bit apb_trace = 1'b0;
+
+  // Reporting
+
+  task automatic note(string message);
+    if (finished) begin
+      return;
+    end
+    $display("[%0.3f ns] %s: %s", $realtime, test_name, message);
+  endtask
+
+  task automatic fail(string message);
+    if (finished) begin
+      return;
+    end
+    error_count++;
+    if (report_count < REPORT_LIMIT) begin
+      $display("[%0.3f ns] %s: ERROR %s", $realtime, test_name, message);
+    end
+    else if (report_count == REPORT_LIMIT) begin
+      $display("[%0.3f ns] %s: further errors are counted but not printed", $realtime, test_name);
+    end
+    report_count++;
+  endtask
+
+  // Output mismatches have their own print limit, so other errors still show
+  int stream_report_count = 0;
+
+  task automatic fail_stream(string message);
+    if (finished) begin
+      return;
+    end
+    error_count++;
+    if (stream_report_count < REPORT_LIMIT) begin
+      $display("[%0.3f ns] %s: ERROR %s", $realtime, test_name, message);
+    end
+    else if (stream_report_count == REPORT_LIMIT) begin
+      $display("[%0.3f ns] %s: further output mismatches are counted but not printed", $realtime, test_name);
+    end
+    stream_report_count++;
+  endtask
+
+  task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    $display("[%0.3f ns] %s: finished with %0d errors", $realtime, test_name, error_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+
+    // Hold the calling process so nothing runs after the verdict
+    forever #1000.0;
+  endtask
+
+  // Draw pseudo-random numbers (xorshift)
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  // Clock generators
+
+  initial begin
+    int period_ps;
+    void'($value$plusargs("period_ns=%f", period_h));
+    period_ps = $rtoi(period_h * 1000.0 + 0.5);
+    high_h = (period_ps / 2) / 1000.0;
+    low_h = (period_ps - period_ps / 2) / 1000.0;
+    #5.0;
+    forever begin
+      clk_adc_h = 1'b1;
+      #(high_h);
+      clk_adc_h = 1'b0;
+      #(low_h);
+    end
+  end
+
+  initial begin
+    #7.301;
+    forever begin
+      clk_adc_l = 1'b1;
+      #5.678;
+      clk_adc_l = 1'b0;
+      #5.679;
+    end
+  end
+
+  initial begin
+    #3.1;
+    forever begin
+      clk_apb = 1'b1;
+      #(period_apb / 2.0);
+      clk_apb = 1'b0;
+      #(period_apb / 2.0);
+    end
+  end
+
+  initial begin
+    #1.7;
+    forever begin
+      clk_scan = 1'b1;
+      #(period_scan / 2.0);
+      clk_scan = 1'b0;
+      #(period_scan / 2.0);
+    end
+  end
+
+  // Watchdog
+
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_limit) begin
+        fail($sformatf("watchdog expired at %0.0f ns", watchdog_limit));
+        finish_run();
+      end
+    end
+  end
+
+  // Clock phases and output changes
+  // out_clk is clk_smp brought out beside the data, so every phase of clk_smp is measured here with
+  // the resolution of the simulator, and the outputs may change only on its rising edges.
+
+  always @(posedge out_clk) begin
+    if (monitor_enable) begin
+      if (rise_count > classified_count + 1) begin
+        fail($sformatf("clk_smp rose at %0.3f ns away from every ADC clock rising edge", rise_time));
+        classified_count = rise_count - 1;
+      end
+      if (fall_time > rise_time && $realtime - fall_time < shortest_low) begin
+        shortest_low = $realtime - fall_time;
+      end
+      if (fall_time > rise_time && $realtime - fall_time < period_h / 2.0 - 0.002) begin
+        fail($sformatf("clk_smp low phase of %0.3f ns ending at %0.3f ns, shorter than half a clk_adc_h period",
+                       $realtime - fall_time, $realtime));
+      end
+    end
+    rise_time = $realtime;
+    rise_count++;
+  end
+
+  always @(negedge out_clk) begin
+    if (monitor_enable && rise_time > fall_time) begin
+      if ($realtime - rise_time < shortest_high) begin
+        shortest_high = $realtime - rise_time;
+      end
+      if ($realtime - rise_time < period_h / 2.0 - 0.002) begin
+        fail($sformatf("clk_smp high phase of %0.3f ns ending at %0.3f ns, shorter than half a clk_adc_h period",
+                       $realtime - rise_time, $realtime));
+      end
+    end
+    fall_time = $realtime;
+  end
+
+  always @(out_data or out_marker) begin
+    if (monitor_enable && output_watch && ($realtime > rise_time + EDGE_TOLERANCE || $realtime < rise_time - EDGE_TOLERANCE)) begin
+      fail($sformatf("output changed at %0.3f ns, away from a rising edge of out_clk (last at %0.3f ns)", $realtime,
+                     rise_time));
+    end
+  end
+
+  // Classify a clk_smp rising edge by the ADC clock edge it sits on
+  task automatic classify_edge(int source, real edge_at);
+    real other;
+    if (!monitor_enable) begin
+      return;
+    end
+    other = source == 0 ? edge_time_l : edge_time_h;
+
+    // Give an edge that both ADC clocks share to the one the driver follows
+    if (source != drive_band && other > edge_at - EDGE_TOLERANCE && other < edge_at + EDGE_TOLERANCE) begin
+      return;
+    end
+    if (rise_count == classified_count + 1 && rise_time > edge_at - EDGE_TOLERANCE
+        && rise_time < edge_at + EDGE_TOLERANCE) begin
+      classified_count = rise_count;
+      smp_edges[source]++;
+      smp_edge_source = source;
+      smp_edge_time = edge_at;
+      if (!follow_clock && source != drive_band) begin
+        fail($sformatf("clk_smp edge at %0.3f ns comes from clk_adc_%s, expected clk_adc_%s", edge_at,
+                       source == 0 ? "h" : "l", drive_band == 0 ? "h" : "l"));
+      end
+    end
+  endtask
+
+  // Flag a clk_smp edge that no ADC clock edge explains
+  task automatic check_unclassified();
+    if (monitor_enable && rise_count != classified_count && $realtime - rise_time > 0.6) begin
+      fail($sformatf("clk_smp rose at %0.3f ns away from every ADC clock rising edge", rise_time));
+      classified_count = rise_count;
+    end
+  endtask
+
+  task automatic monitor_start();
+    classified_count = rise_count;
+    smp_edge_source = -1;
+    fall_time = -100.0;
+    rise_time = -100.0;
+    monitor_enable = 1'b1;
+  endtask
+
+  // Edge processes
+
+  initial begin
+    forever begin
+      real edge_at;
+      @(posedge clk_adc_h);
+      edge_at = $realtime;
+      edge_time_h = edge_at;
+      #0.5;
+      classify_edge(0, edge_at);
+      #0.5;
+      edge_step(0, edge_at);
+    end
+  end
+
+  initial begin
+    forever begin
+      real edge_at;
+      @(posedge clk_adc_l);
+      edge_at = $realtime;
+      edge_time_l = edge_at;
+      #0.5;
+      classify_edge(1, edge_at);
+      #0.5;
+      edge_step(1, edge_at);
+    end
+  end
+
+  // Zero output during reset
+  initial begin
+    forever begin
+      #0.5;
+      if (zero_watch && {out_marker, out_data} !== 65'd0) begin
+        fail_stream($sformatf("output %h marker %b while rst_smp_n is asserted, expected 0", out_data, out_marker));
+      end
+    end
+  end
+
+  // Stream step on a rising edge of an ADC clock, 1 ns after it
+  task automatic edge_step(int source, real edge_at);
+    bit smp_edge;
+    smp_edge = monitor_enable && smp_edge_source == source && smp_edge_time > edge_at - EDGE_TOLERANCE
+               && smp_edge_time < edge_at + EDGE_TOLERANCE;
+    check_unclassified();
+    if (follow_clock && source != drive_band && smp_edge) begin
+      band_changed(source);
+    end
+    if (source != drive_band) begin
+      return;
+    end
+    cycle_step(!follow_clock || smp_edge);
+  endtask
+
+  // Move the driver to the clock that clk_smp now runs on
+  task automatic band_changed(int band);
+    drive_band = band;
+    band_change_count++;
+    band_change_cycle = cycle + 1;
+    for (int index = 0; index < RING; index++) begin
+      ring_kind[index] = EXPECT_NONE;
+    end
+    settle_until = cycle + 64;
+    settle_last_mismatch = -1;
+    if (follow_slot[band] >= 0) begin
+      source_kind = SOURCE_VECTOR;
+      source_slot = follow_slot[band];
+      source_position = follow_position[band];
+    end
+    note($sformatf("first clk_smp edge from clk_adc_%s at %0.3f ns (cycle %0d)", band == 0 ? "h" : "l",
+                   smp_edge_time, band_change_cycle));
+  endtask
+
+  // One clk_smp cycle: check the output, then drive the next input
+  task automatic cycle_step(bit compare);
+    logic [64:0] sample;
+    cycle++;
+    sample = {out_marker, out_data};
+    if (cycle < MAX_CYCLES) begin
+      out_log[cycle] = sample;
+    end
+    if (compare) begin
+      check_output(sample);
+    end
+    drive_input();
+  endtask
+
+  // Vector access
+
+  function automatic logic [51:0] input_word(int slot, int position);
+    if (slot == 0) begin
+      return input_0[position];
+    end
+    return input_1[position];
+  endfunction
+
+  function automatic logic [67:0] expect_word(int slot, int position);
+    if (slot == 0) begin
+      return expect_0[position];
+    end
+    return expect_1[position];
+  endfunction
+
+  function automatic logic [47:0] apb_line(int slot, int line);
+    if (slot == 0) begin
+      return apb_0[line];
+    end
+    return apb_1[line];
+  endfunction
+
+  function automatic logic [15:0] bank_word(int slot, int line);
+    if (slot == 0) begin
+      return banks_0[line][15:0];
+    end
+    return banks_1[line][15:0];
+  endfunction
+
+  function automatic int param(int slot, int index);
+    if (slot == 0) begin
+      return int'(params_0[index][31:0]);
+    end
+    return int'(params_1[index][31:0]);
+  endfunction
+
+  // Synthetic turn data, lane 1 carries a DC offset of 100 codes
+  function automatic logic [47:0] synth_data(int phase);
+    logic [47:0] word;
+    int value;
+    for (int lane = 0; lane < 4; lane++) begin
+      value = ((phase * 37 + lane * 11) % 64) - 32;
+      if (lane == 1) begin
+        value += 100;
+      end
+      word[12 * lane +: 12] = 12'(value);
+    end
+    return word;
+  endfunction
+
+  // Drive the next input word and record its expected output
+  task automatic drive_input();
+    logic [48:0] word;
+    int kind;
+    int position;
+    int slot;
+    kind = EXPECT_NONE;
+    position = -1;
+    word = '0;
+    case (source_kind)
+      SOURCE_PROBE: begin
+        probe_state = probe_state * 1103515245 + 12345;
+        word = {1'b0, 16'(probe_state >> 8), 16'(probe_state >> 3), 16'(probe_state)};
+      end
+      SOURCE_VECTOR: begin
+        position = source_position;
+        word = input_word(source_slot, position)[48:0];
+        kind = expect_mode;
+        source_position++;
+        if (source_position >= input_length[source_slot]) begin
+          if (source_repeat) begin
+            source_position = 0;
+          end
+          else begin
+            source_kind = SOURCE_ZERO;
+          end
+        end
+      end
+      SOURCE_SYNTH: begin
+        if (synth_early_at >= 0 && synth_phase == synth_early_at) begin
+          synth_phase = 0;
+          synth_early_at = -1;
+          synth_marker_sent = 1'b1;
+          word = {1'b1, synth_data(0)};
+        end
+        else begin
+          word = {synth_phase == 0 && !synth_drop, synth_data(synth_phase)};
+          if (synth_phase == 0 && synth_drop) begin
+            synth_drop = 1'b0;
+            synth_marker_sent = 1'b1;
+          end
+        end
+        synth_phase = (synth_phase + 1) % synth_period;
+      end
+      default: begin
+        word = '0;
+      end
+    endcase
+    adc_data = word[47:0];
+    adc_marker = word[48];
+    slot = cycle % RING;
+    ring_cycle[slot] = cycle;
+    ring_position[slot] = position;
+    ring_kind[slot] = EXPECT_NONE;
+    if (cycle < MAX_CYCLES) begin
+      position_log[cycle] = position;
+      input_log[cycle] = word;
+    end
+    if (kind == EXPECT_FILE && position < expect_length[source_slot]) begin
+      ring_kind[slot] = EXPECT_FILE;
+      ring_value[slot] = expect_word(source_slot, position)[64:0];
+    end
+    else if (kind == EXPECT_IDENTITY || (source_kind != SOURCE_VECTOR && expect_mode == EXPECT_IDENTITY)) begin
+      ring_kind[slot] = EXPECT_IDENTITY;
+      ring_value[slot] = identity_output(word);
+    end
+    else if (kind == EXPECT_OLD_NEW && position < expect_length[0] && position < expect_new_length) begin
+      ring_kind[slot] = EXPECT_OLD_NEW;
+      ring_value[slot] = expect_0[position][64:0];
+    end
+  endtask
+
+  // Compare the output of this cycle with the input cycle LATENCY cycles back
+  task automatic check_output(logic [64:0] sample);
+    int input_cycle;
+    int slot;
+    int position;
+    logic [64:0] expected;
+    bit good;
+    if (check_mode == CHECK_OFF) begin
+      return;
+    end
+    if (check_mode == CHECK_ZERO) begin
+      if (sample !== 65'd0) begin
+        fail_stream($sformatf("cycle %0d: output %h marker %b, expected 0 in reset", cycle, sample[63:0], sample[64]));
+      end
+      return;
+    end
+    input_cycle = cycle - LATENCY;
+    if (input_cycle < 0) begin
+      return;
+    end
+    slot = input_cycle % RING;
+    if (ring_cycle[slot] != input_cycle || ring_kind[slot] == EXPECT_NONE) begin
+      return;
+    end
+    position = ring_position[slot];
+    expected = ring_value[slot];
+    if (ring_kind[slot] == EXPECT_OLD_NEW) begin
+      old_match[position] = sample === expect_0[position][64:0];
+      new_match[position] = sample === expect_new_0[position][64:0];
+      position_seen[position] = 1'b1;
+      if (!old_match[position] && !new_match[position]) begin
+        fail_stream($sformatf("cycle %0d, line %0d: output %h marker %b matches neither set (old %h, new %h)", cycle,
+                       position, sample[63:0], sample[64], expect_0[position][63:0], expect_new_0[position][63:0]));
+      end
+      count_compare();
+      return;
+    end
+    good = sample === expected;
+    if (awaiting_fresh) begin
+      if (good && sample != 65'd0) begin
+        awaiting_fresh = 1'b0;
+        fresh_cycle = cycle;
+        note($sformatf("fresh data on the output at cycle %0d", cycle));
+      end
+      else if (sample !== 65'd0 && !good) begin
+        fail_stream($sformatf("cycle %0d after reset: output %h marker %b, expected 0 or %h marker %b", cycle,
+                       sample[63:0], sample[64], expected[63:0], expected[64]));
+      end
+      else if (cycle > fresh_deadline) begin
+        fail_stream($sformatf("cycle %0d: no fresh data on the output by the deadline", cycle));
+        awaiting_fresh = 1'b0;
+      end
+      return;
+    end
+    if (!good && cycle <= settle_until) begin
+      settle_last_mismatch = cycle;
+      return;
+    end
+    if (!good) begin
+      mismatch_count++;
+      fail_stream($sformatf("cycle %0d (input cycle %0d, line %0d): expected %h marker %b, got %h marker %b", cycle,
+                     input_cycle, position, expected[63:0], expected[64], sample[63:0], sample[64]));
+    end
+    count_compare();
+  endtask
+
+  task automatic count_compare();
+    if (compared_count == 0) begin
+      first_compare_time = $realtime;
+    end
+    last_compare_time = $realtime;
+    compared_count++;
+  endtask
+
+  task automatic reset_counts();
+    compared_count = 0;
+    mismatch_count = 0;
+  endtask
+
+  // Corrected samples per microsecond over the compared cycles
+  function automatic real measured_msps();
+    if (compared_count < 2) begin
+      return 0.0;
+    end
+    return 4.0 * (compared_count - 1) * 1000.0 / (last_compare_time - first_compare_time);
+  endfunction
+
+  // Wait helpers
+
+  task automatic wait_cycles(int count);
+    int target;
+    target = cycle + count;
+    wait (cycle >= target);
+  endtask
+
+  task automatic wait_apb_cycles(int count);
+    repeat (count) @(posedge clk_apb);
+    #1.0;
+  endtask
+
+  // Vector loading
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(int slot, string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    case_name[slot] = name;
+    for (int index = 0; index < MAX_CYCLES; index++) begin
+      if (slot == 0) begin
+        input_0[index] = '1;
+        expect_0[index] = '1;
+        expect_new_0[index] = '1;
+      end
+      else begin
+        input_1[index] = '1;
+        expect_1[index] = '1;
+      end
+    end
+    for (int index = 0; index < MAX_LINES; index++) begin
+      if (slot == 0) begin
+        apb_0[index] = '1;
+        banks_0[index] = '1;
+      end
+      else begin
+        apb_1[index] = '1;
+        banks_1[index] = '1;
+      end
+    end
+    for (int index = 0; index < 256; index++) begin
+      if (slot == 0) begin
+        params_0[index] = '1;
+      end
+      else begin
+        params_1[index] = '1;
+      end
+    end
+    if (!file_exists({folder, "input.hex"}) || !file_exists({folder, "apb.hex"})
+        || !file_exists({folder, "params.hex"})) begin
+      fail($sformatf("case %s is missing input.hex, apb.hex or params.hex", name));
+      finish_run();
+    end
+
+    // Read the files present
+    if (slot == 0) begin
+      $readmemh({folder, "input.hex"}, input_0);
+      $readmemh({folder, "apb.hex"}, apb_0);
+      $readmemh({folder, "params.hex"}, params_0);
+      if (file_exists({folder, "expect.hex"})) $readmemh({folder, "expect.hex"}, expect_0);
+      if (file_exists({folder, "expect_old.hex"})) $readmemh({folder, "expect_old.hex"}, expect_0);
+      if (file_exists({folder, "expect_new.hex"})) $readmemh({folder, "expect_new.hex"}, expect_new_0);
+      if (file_exists({folder, "banks.hex"})) $readmemh({folder, "banks.hex"}, banks_0);
+    end
+    else begin
+      $readmemh({folder, "input.hex"}, input_1);
+      $readmemh({folder, "apb.hex"}, apb_1);
+      $readmemh({folder, "params.hex"}, params_1);
+      if (file_exists({folder, "expect.hex"})) $readmemh({folder, "expect.hex"}, expect_1);
+      if (file_exists({folder, "banks.hex"})) $readmemh({folder, "banks.hex"}, banks_1);
+    end
+
+    // Count the lines read
+    input_length[slot] = 0;
+    while (input_length[slot] < MAX_CYCLES && input_word(slot, input_length[slot])[51:49] == 3'b000) begin
+      input_length[slot]++;
+    end
+    expect_length[slot] = 0;
+    while (expect_length[slot] < MAX_CYCLES && expect_word(slot, expect_length[slot])[67:65] == 3'b000) begin
+      expect_length[slot]++;
+    end
+    expect_new_length = 0;
+    if (slot == 0) begin
+      while (expect_new_length < MAX_CYCLES && expect_new_0[expect_new_length][67:65] == 3'b000) begin
+        expect_new_length++;
+      end
+    end
+    apb_length[slot] = 0;
+    while (apb_length[slot] < MAX_LINES && apb_line(slot, apb_length[slot]) != '1) begin
+      apb_length[slot]++;
+    end
+    bank_sets[slot] = 0;
+    while ((bank_sets[slot] + 1) * 12 <= MAX_LINES
+           && (slot == 0 ? banks_0[bank_sets[slot] * 12 + 11][16] : banks_1[bank_sets[slot] * 12 + 11][16]) == 1'b0) begin
+      bank_sets[slot]++;
+    end
+    params_length[slot] = 0;
+    while (params_length[slot] < 256 && (slot == 0 ? params_0[params_length[slot]][32] : params_1[params_length[slot]][32]) == 1'b0) begin
+      params_length[slot]++;
+    end
+    note($sformatf("case %s: %0d input, %0d expect, %0d apb, %0d bank sets, %0d params", name, input_length[slot],
+                   expect_length[slot], apb_length[slot], bank_sets[slot], params_length[slot]));
+    if (param(slot, 0) != TAPS) begin
+      fail($sformatf("case %s was written for TAPS = %0d, the package has %0d", name, param(slot, 0), TAPS));
+      finish_run();
+    end
+    if (input_length[slot] == 0 || params_length[slot] < 7) begin
+      fail($sformatf("case %s has no input lines or too few parameters", name));
+      finish_run();
+    end
+  endtask
+
+  // APB master
+  // Signals are driven 1 ns after a clk_apb rising edge and sampled 1 ns before the next one.
+
+  task automatic apb_idle();
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_pstrb = 4'h0;
+  endtask
+
+  task automatic apb_access(input logic write, input logic [15:0] address, input logic [31:0] write_data,
+                            input logic [3:0] strobe, input bit start_now, output logic [31:0] read_data,
+                            output logic error, output bit done);
+    int waited;
+    done = 1'b0;
+    error = 1'b0;
+    read_data = '0;
+    if (!start_now) begin
+      @(posedge clk_apb);
+      #1.0;
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? write_data : 32'h0;
+    apb_pstrb = write ? strobe : 4'h0;
+    @(posedge clk_apb);
+    #1.0;
+    if (apb_abort) begin
+      apb_idle();
+      return;
+    end
+    apb_penable = 1'b1;
+    waited = 0;
+    while (!done) begin
+      #(period_apb - 2.0);
+      if (apb_abort || waited >= APB_TIMEOUT) begin
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        read_data = apb_prdata;
+        error = apb_pslverr;
+        done = 1'b1;
+      end
+      waited++;
+      @(posedge clk_apb);
+      #1.0;
+    end
+    apb_idle();
+    if (!done && !apb_abort) begin
+      fail($sformatf("APB %s of 0x%04h got no PREADY within %0d cycles", write ? "write" : "read", address,
+                     APB_TIMEOUT));
+    end
+    if (apb_trace) begin
+      note($sformatf("APB %s 0x%04h data 0x%08h strobe %b: %s PSLVERR %b", write ? "write" : "read", address,
+                     write ? write_data : read_data, strobe, done ? "done" : "aborted", error));
+    end
+  endtask
+
+  task automatic apb_write_strobe(logic [15:0] address, logic [31:0] data, logic [3:0] strobe);
+    logic [31:0] read_data;
+    logic error;
+    bit done;
+    apb_access(1'b1, address, data, strobe, 1'b0, read_data, error, done);
+    if (done && error !== 1'b0) begin
+      fail($sformatf("APB write of 0x%08h to 0x%04h: PSLVERR %b, expected 0", data, address, error));
+    end
+  endtask
+
+  task automatic apb_write(logic [15:0] address, logic [31:0] data);
+    apb_write_strobe(address, data, 4'hF);
+  endtask
+
+  task automatic apb_read(logic [15:0] address, output logic [31:0] data);
+    logic error;
+    bit done;
+    apb_access(1'b0, address, 32'h0, 4'h0, 1'b0, data, error, done);
+    if (done && error !== 1'b0) begin
+      fail($sformatf("APB read of 0x%04h: PSLVERR %b, expected 0", address, error));
+    end
+  endtask
+
+  // Read a register and compare the bits under a mask
+  task automatic apb_expect(logic [15:0] address, logic [31:0] expected, logic [31:0] mask, string label);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s (0x%04h): read 0x%08h, expected 0x%08h under mask 0x%08h", label, address, data,
+                     expected, mask));
+    end
+  endtask
+
+  // Read a 16-bit bank field; the reserved upper half reads 0
+  task automatic read_bank_field(int band, int lane, int field, output logic [15:0] value);
+    logic [31:0] data;
+    apb_read(bank_address(band, lane, field), data);
+    value = data[15:0];
+    if (data[31:16] != 16'h0) begin
+      fail($sformatf("bank %0d lane %0d field %0d reads 0x%08h, reserved bits not zero", band, lane, field, data));
+    end
+  endtask
+
+  // Read the twelve bank words of one band
+  task automatic read_banks(int band, output logic [15:0] words [12]);
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int field = 0; field < 3; field++) begin
+        read_bank_field(band, lane, field, words[lane * 3 + field]);
+      end
+    end
+  endtask
+
+  // Check the banks of one band against twelve words
+  task automatic expect_banks(int band, logic [15:0] expected [12], string label);
+    logic [15:0] words [12];
+    logic [31:0] index;
+    read_banks(band, words);
+    for (int word = 0; word < 12; word++) begin
+      if (words[word] !== expected[word]) begin
+        fail($sformatf("%s: bank %0d lane %0d %s reads 0x%04h, expected 0x%04h", label, band, word / 3,
+                       word % 3 == 0 ? "offset" : word % 3 == 1 ? "gain" : "skew", words[word], expected[word]));
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      apb_read(bank_address(band, lane, FIELD_INDEX), index);
+      if (index !== 32'(skew_index(words[lane * 3 + 2]))) begin
+        fail($sformatf("%s: bank %0d lane %0d index reads %0d, expected %0d for skew 0x%04h", label, band, lane,
+                       index, skew_index(words[lane * 3 + 2]), words[lane * 3 + 2]));
+      end
+    end
+  endtask
+
+  function automatic void identity_words(output logic [15:0] words [12]);
+    for (int lane = 0; lane < 4; lane++) begin
+      words[lane * 3] = 16'h0000;
+      words[lane * 3 + 1] = GAIN_RESET;
+      words[lane * 3 + 2] = 16'h0000;
+    end
+  endfunction
+
+  // Replay a case's APB writes; a band change in CTRL is done first so the stream can follow it
+  task automatic program_case(int slot, bit skip_ctrl);
+    logic [47:0] line;
+    for (int index = 0; index < apb_length[slot]; index++) begin
+      line = apb_line(slot, index);
+      if (skip_ctrl && line[47:32] == ADDR_CTRL) begin
+        continue;
+      end
+      if (line[47:32] == ADDR_CTRL && int'(line[0]) != drive_band) begin
+        switch_band(int'(line[0]), line[31:0]);
+      end
+      else begin
+        apb_write(line[47:32], line[31:0]);
+      end
+    end
+    wait_loader_idle();
+    note($sformatf("programmed %0d writes of case %s", apb_length[slot], case_name[slot]));
+  endtask
+
+  function automatic logic [31:0] case_ctrl(int slot);
+    logic [47:0] line;
+    for (int index = 0; index < apb_length[slot]; index++) begin
+      line = apb_line(slot, index);
+      if (line[47:32] == ADDR_CTRL) begin
+        return line[31:0];
+      end
+    end
+    return 32'h0;
+  endfunction
+
+  // Write CTRL with a new band and move the driver once clk_smp follows
+  task automatic switch_band(int band, logic [31:0] ctrl_value);
+    real start;
+    int previous_source;
+    previous_source = source_kind;
+    if (source_kind == SOURCE_ZERO) begin
+      source_kind = SOURCE_PROBE;
+    end
+    follow_clock = 1'b1;
+    start = $realtime;
+    apb_write(ADDR_CTRL, ctrl_value);
+    while (drive_band != band && $realtime - start < 5000.0) begin
+      #10.0;
+    end
+    if (drive_band != band) begin
+      fail($sformatf("clk_smp did not move to clk_adc_%s within 5 us of the CTRL write", band == 0 ? "h" : "l"));
+    end
+    wait_cycles(16);
+    follow_clock = 1'b0;
+    if (previous_source == SOURCE_ZERO) begin
+      source_kind = SOURCE_ZERO;
+      wait_cycles(16);
+    end
+  endtask
+
+  // Start a vector stream at the next cycle
+  task automatic start_stream(int slot, int position, bit repeat_stream, int expectation);
+    source_slot = slot;
+    source_position = position;
+    source_repeat = repeat_stream;
+    expect_mode = expectation;
+    source_kind = SOURCE_VECTOR;
+  endtask
+
+  task automatic wait_stream_end();
+    wait (source_kind != SOURCE_VECTOR);
+    wait_cycles(LATENCY + 4);
+  endtask
+
+  // Power-on reset and first checks
+  task automatic bring_up();
+    logic [31:0] data;
+    real start;
+    for (int index = 0; index < RING; index++) begin
+      ring_kind[index] = EXPECT_NONE;
+      ring_cycle[index] = -1;
+    end
+    follow_slot[0] = -1;
+    follow_slot[1] = -1;
+    smp_edges[0] = 0;
+    smp_edges[1] = 0;
+    monitor_enable = 1'b0;
+    check_mode = CHECK_OFF;
+    follow_clock = 1'b0;
+    awaiting_fresh = 1'b0;
+    source_kind = SOURCE_ZERO;
+    expect_mode = EXPECT_NONE;
+    apb_idle();
+    rst_smp_n = 1'b0;
+    rst_apb_n = 1'b0;
+    drive_band = 0;
+    #300.0;
+    rst_apb_n = 1'b1;
+    rst_smp_n = 1'b1;
+    note("resets released");
+    wait_apb_cycles(4);
+    monitor_start();
+    start = $realtime;
+    data = 32'h1;
+    while (data[0] && $realtime - start < 2000.0) begin
+      apb_read(ADDR_STATUS, data);
+    end
+    if (data[0]) begin
+      fail("STATUS.smp_reset still set 2 us after reset release");
+    end
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+  endtask
+
+  // Latency by the marker: first output marker after the first input marker
+  function automatic int latency_by_marker(int first_cycle, int last_cycle);
+    int input_cycle;
+    input_cycle = -1;
+    for (int index = first_cycle; index <= last_cycle && index < MAX_CYCLES; index++) begin
+      if (input_cycle < 0 && input_log[index][48]) begin
+        input_cycle = index;
+      end
+      else if (input_cycle >= 0 && out_log[index][64]) begin
+        return index - input_cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Latency by data: the lag at which the output log matches the expected lines best
+  function automatic int latency_by_data(int slot, int first_cycle, int last_cycle, int lane, output int matched,
+                                         output int considered);
+    int best_lag;
+    int best;
+    int count;
+    int total;
+    int position;
+    logic [64:0] expected;
+    logic [64:0] got;
+    best_lag = -1;
+    best = -1;
+    considered = 0;
+    for (int lag = 1; lag <= 40; lag++) begin
+      count = 0;
+      total = 0;
+      for (int index = first_cycle; index + lag <= last_cycle && index + lag < MAX_CYCLES; index++) begin
+        position = position_log[index];
+        if (position < 0 || position >= expect_length[slot]) begin
+          continue;
+        end
+        expected = expect_word(slot, position)[64:0];
+        got = out_log[index + lag];
+        if (lane >= 0) begin
+          if (expected[16 * lane +: 16] == 16'h0 && got[16 * lane +: 16] == 16'h0) begin
+            continue;
+          end
+          total++;
+          if (expected[16 * lane +: 16] == got[16 * lane +: 16]) begin
+            count++;
+          end
+        end
+        else begin
+          total++;
+          if (expected[63:0] == got[63:0]) begin
+            count++;
+          end
+        end
+      end
+      if (count > best) begin
+        best = count;
+        best_lag = lag;
+        considered = total;
+      end
+    end
+    matched = best;
+    return best_lag;
+  endfunction
+
+  // Runs
+
+  // Sustained func_h stream
+  task automatic run_workload();
+    int first;
+    int last;
+    int by_marker;
+    int by_data;
+    int matched;
+    int considered;
+    watchdog_limit = 60000.0;
+    load_case(0, "workload_h");
+    bring_up();
+    program_case(0, 1'b0);
+    check_mode = CHECK_STREAM;
+    reset_counts();
+    first = cycle + 1;
+    start_stream(0, 0, 1'b0, EXPECT_FILE);
+    note("streaming workload_h");
+    wait_stream_end();
+    last = cycle;
+    note($sformatf("compared %0d outputs, %0d mismatches", compared_count, mismatch_count));
+    if (compared_count != input_length[0]) begin
+      fail($sformatf("compared %0d outputs, expected %0d", compared_count, input_length[0]));
+    end
+    by_marker = latency_by_marker(first, last);
+    by_data = latency_by_data(0, first, last, -1, matched, considered);
+    note($sformatf("latency by marker %0d cycles, by data %0d cycles (%0d of %0d lines)", by_marker, by_data,
+                   matched, considered));
+    if (by_marker != LATENCY || by_data != LATENCY) begin
+      fail($sformatf("measured latency %0d (marker) and %0d (data), specified %0d", by_marker, by_data, LATENCY));
+    end
+    check_rate(measured_msps(), period_h, "band H");
+    $display("FIGURE msps_h %0.2f", measured_msps());
+    $display("FIGURE latency_cycles %0d", by_data);
+    note($sformatf("shortest clk_smp phases seen: high %0.3f ns, low %0.3f ns", shortest_high, shortest_low));
+  endtask
+
+  // Band switch H to L and back with data running
+  task automatic run_band_switch();
+    logic [31:0] status;
+    int previous;
+    real msps_l;
+    int set_start_h;
+    watchdog_limit = 40000.0;
+    load_case(0, "workload_h");
+    load_case(1, "workload_l");
+    set_start_h = param(0, 6);
+    bring_up();
+    program_case(1, 1'b1);
+    program_case(0, 1'b0);
+    check_mode = CHECK_STREAM;
+    reset_counts();
+    start_stream(0, 0, 1'b0, EXPECT_FILE);
+    wait_cycles(300);
+    note($sformatf("H phase: %0d outputs compared, %0d mismatches", compared_count, mismatch_count));
+
+    // Switch to L with data running
+    follow_slot[1] = 1;
+    follow_position[1] = param(1, 6);
+    follow_slot[0] = 0;
+    follow_position[0] = set_start_h;
+    follow_clock = 1'b1;
+    previous = band_change_count;
+    note("writing CTRL.band = L");
+    apb_write(ADDR_CTRL, 32'h1);
+    wait_band_change(previous);
+    expect_mode = EXPECT_FILE;
+    wait_cycles(70);
+    reset_counts();
+    wait_cycles(400);
+    msps_l = measured_msps();
+    report_settle("L");
+    note($sformatf("L phase: %0d outputs compared, %0d mismatches", compared_count, mismatch_count));
+    if (compared_count < 390) begin
+      fail($sformatf("only %0d outputs compared in band L", compared_count));
+    end
+    apb_read(ADDR_STATUS, status);
+    if (status[1] !== 1'b1 || stat_band !== 1'b1) begin
+      fail($sformatf("STATUS 0x%08h, stat_band %b after the switch to L", status, stat_band));
+    end
+    check_rate(msps_l, period_l, "band L");
+    $display("FIGURE msps_l %0.2f", msps_l);
+
+    // Back to H
+    previous = band_change_count;
+    note("writing CTRL.band = H");
+    apb_write(ADDR_CTRL, 32'h0);
+    wait_band_change(previous);
+    wait_cycles(70);
+    reset_counts();
+    wait_cycles(300);
+    report_settle("H");
+    note($sformatf("H phase: %0d outputs compared, %0d mismatches, %0.2f MS/s", compared_count, mismatch_count,
+                   measured_msps()));
+    if (compared_count < 290) begin
+      fail($sformatf("only %0d outputs compared back in band H", compared_count));
+    end
+    apb_read(ADDR_STATUS, status);
+    if (status[1] !== 1'b0 || stat_band !== 1'b0) begin
+      fail($sformatf("STATUS 0x%08h, stat_band %b after the switch back to H", status, stat_band));
+    end
+    follow_clock = 1'b0;
+    note($sformatf("shortest clk_smp phases seen: high %0.3f ns, low %0.3f ns; edges from H %0d, from L %0d",
+                   shortest_high, shortest_low, smp_edges[0], smp_edges[1]));
+  endtask
+
+  // Four corrected samples in every cycle of the ADC clock, with no gap
+  task automatic check_rate(real msps, real period, string label);
+    if (msps < 4000.0 / period - 0.05 || msps > 4000.0 / period + 0.05) begin
+      fail($sformatf("%s: %0.2f corrected MS/s, expected %0.2f", label, msps, 4000.0 / period));
+    end
+  endtask
+
+  task automatic wait_band_change(int previous);
+    real start;
+    start = $realtime;
+    while (band_change_count == previous && $realtime - start < 5000.0) begin
+      #10.0;
+    end
+    if (band_change_count == previous) begin
+      fail("clk_smp did not change its source within 5 us of the CTRL write");
+      finish_run();
+    end
+  endtask
+
+  task automatic report_settle(string band);
+    if (settle_last_mismatch < 0) begin
+      note($sformatf("band %s: every output after the switch matched", band));
+    end
+    else begin
+      note($sformatf("band %s: last mismatch %0d cycles after the first edge of the new clock", band,
+                     settle_last_mismatch - band_change_cycle));
+    end
+  endtask
+
+  // Wait until the loader is idle, as the case conventions ask before streaming
+  task automatic wait_loader_idle();
+    logic [31:0] status;
+    real start;
+    start = $realtime;
+    status = 32'h0004_0000;
+    while (status[18] && $realtime - start < 20000.0) begin
+      apb_read(ADDR_MEAS_STATUS, status);
+    end
+    if (status[18]) begin
+      fail("MEAS_STATUS.loader_busy still set 20 us after programming");
+    end
+  endtask
+
+  // Apply at a marker in mid-stream
+  task automatic run_apply_step();
+    int start_line;
+    int last_marker;
+    int switch_line;
+    int first_new;
+    int seen;
+    watchdog_limit = 40000.0;
+    load_case(0, "apply_step");
+    for (int index = 0; index < MAX_LINES; index++) begin
+      apb_1[index] = '1;
+    end
+    if (!file_exists("tests/cases/apply_step/apb_new.hex")) begin
+      fail("case apply_step has no apb_new.hex");
+      finish_run();
+    end
+    $readmemh("tests/cases/apply_step/apb_new.hex", apb_1);
+    apb_length[1] = 0;
+    while (apb_length[1] < MAX_LINES && apb_1[apb_length[1]] != '1) begin
+      apb_length[1]++;
+    end
+    case_name[1] = "apply_step (new set)";
+    start_line = param(0, 7);
+    last_marker = param(0, 8);
+    if (expect_new_length != input_length[0] || expect_length[0] != input_length[0]) begin
+      fail("apply_step needs expect_old.hex and expect_new.hex as long as input.hex");
+      finish_run();
+    end
+    for (int index = 0; index < MAX_CYCLES; index++) begin
+      old_match[index] = 1'b0;
+      new_match[index] = 1'b0;
+      position_seen[index] = 1'b0;
+    end
+    bring_up();
+    program_case(0, 1'b0);
+    check_mode = CHECK_STREAM;
+    reset_counts();
+    start_stream(0, 0, 1'b0, EXPECT_OLD_NEW);
+    note("streaming apply_step");
+    wait (source_kind != SOURCE_VECTOR || source_position >= start_line);
+    note($sformatf("writing the new set from input line %0d", source_position));
+    program_case(1, 1'b0);
+    wait_stream_end();
+
+    // Find the one switch from the old set to the new set
+    seen = 0;
+    first_new = -1;
+    for (int line = 0; line < input_length[0]; line++) begin
+      if (position_seen[line]) begin
+        seen++;
+      end
+      if (first_new < 0 && position_seen[line] && new_match[line] && !old_match[line]) begin
+        first_new = line;
+      end
+    end
+    if (seen != input_length[0]) begin
+      fail($sformatf("compared %0d of %0d output lines", seen, input_length[0]));
+    end
+    if (first_new < 0) begin
+      fail("the new set never reached the output");
+      return;
+    end
+    switch_line = first_new;
+    while (switch_line > 0 && !input_0[switch_line][48] && new_match[switch_line - 1]) begin
+      switch_line--;
+    end
+    if (!input_0[switch_line][48]) begin
+      fail($sformatf("the new set starts at line %0d, which is not a marker line", first_new));
+    end
+    for (int line = 0; line < input_length[0]; line++) begin
+      if (line < switch_line && !old_match[line]) begin
+        fail($sformatf("line %0d before the switch at line %0d does not match the old set", line, switch_line));
+      end
+      if (line >= switch_line && !new_match[line]) begin
+        fail($sformatf("line %0d after the switch at line %0d does not match the new set", line, switch_line));
+      end
+    end
+    if (switch_line <= start_line || switch_line > last_marker) begin
+      fail($sformatf("switch at line %0d, outside lines %0d to %0d", switch_line, start_line + 1, last_marker));
+    end
+    note($sformatf("new set from marker line %0d (writes began at line %0d), %0d lines compared", switch_line,
+                   start_line, seen));
+  endtask
+
+  // Datapath sample of a case input, zero outside the stream
+  function automatic int case_sample(int slot, int index);
+    logic [51:0] word;
+    if (index < 0 || index >= 4 * input_length[slot]) begin
+      return 0;
+    end
+    word = input_word(slot, index / 4);
+    return int'($signed(word[12 * (index % 4) +: 12]));
+  endfunction
+
+  function automatic int saturate16(longint value);
+    if (value > 32767) begin
+      return 32767;
+    end
+    if (value < -32768) begin
+      return -32768;
+    end
+    return int'(value);
+  endfunction
+
+  // Coefficients read back from the registers
+  int read_offset [4];
+  int read_gain [4];
+  int read_tap [4][8];
+
+  // Output y(index) from the data path equations
+  function automatic int equation_output(int slot, int index);
+    longint accumulator;
+    longint product;
+    int sample;
+    int lane;
+    int corrected;
+    int partition;
+    partition = index % 4;
+    accumulator = 0;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      sample = case_sample(slot, index + tap - CENTER);
+      lane = ((index + tap - CENTER) % 4 + 4) % 4;
+      product = longint'(sample * 16 - read_offset[lane]) * longint'(read_gain[lane]);
+      corrected = saturate16((product + 8192) >>> 14);
+      accumulator += longint'(read_tap[partition][tap]) * longint'(corrected);
+    end
+    return saturate16((accumulator + 8192) >>> 14);
+  endfunction
+
+  task automatic read_coefficients(int band);
+    logic [15:0] value;
+    logic [31:0] data;
+    int entry;
+    for (int lane = 0; lane < 4; lane++) begin
+      read_bank_field(band, lane, FIELD_OFFSET, value);
+      read_offset[lane] = int'($signed(value));
+      read_bank_field(band, lane, FIELD_GAIN, value);
+      read_gain[lane] = int'(value);
+      apb_read(bank_address(band, lane, FIELD_INDEX), data);
+      entry = int'(data[7:0]);
+      for (int tap = 0; tap < TAPS; tap++) begin
+        apb_read(table_address(entry, tap), data);
+        read_tap[lane][tap] = int'($signed(data[15:0]));
+      end
+      note($sformatf("lane %0d: offset %0d, gain %0d, table entry %0d", lane, read_offset[lane], read_gain[lane],
+                     entry));
+    end
+  endtask
+
+  // Impulses through every tap of every partition
+  task automatic run_impulse();
+    int first;
+    int last;
+    int lag;
+    int matched;
+    int considered;
+    int set_start;
+    int output_cycle;
+    int expected;
+    int got;
+    int nonzero;
+    int nonzero_tap;
+    int weights_checked [4][8];
+    int weight_errors;
+    watchdog_limit = 20000.0;
+    load_case(0, "impulse");
+    if (param(0, 0) != TAPS) begin
+      fail($sformatf("impulse vectors are for TAPS = %0d, the package has %0d", param(0, 0), TAPS));
+    end
+    set_start = param(0, 6);
+    bring_up();
+    program_case(0, 1'b0);
+    check_mode = CHECK_STREAM;
+    reset_counts();
+    first = cycle + 1;
+    start_stream(0, 0, 1'b0, EXPECT_FILE);
+    note("streaming impulse");
+    wait_stream_end();
+    last = cycle;
+    note($sformatf("compared %0d outputs, %0d mismatches", compared_count, mismatch_count));
+
+    // Measure the latency of every partition from its own outputs
+    for (int lane = 0; lane < 4; lane++) begin
+      lag = latency_by_data(0, first, last, lane, matched, considered);
+      note($sformatf("partition %0d: latency %0d cycles, %0d of %0d non-zero outputs match", lane, lag, matched,
+                     considered));
+      if (lag != LATENCY || matched != considered || considered == 0) begin
+        fail($sformatf("partition %0d: latency %0d with %0d of %0d outputs matching, expected %0d with all", lane,
+                       lag, matched, considered, LATENCY));
+      end
+    end
+
+    // Check every output of the programmed set against the equations
+    read_coefficients(0);
+    weight_errors = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int tap = 0; tap < 8; tap++) begin
+        weights_checked[lane][tap] = 0;
+      end
+    end
+    for (int index = 4 * set_start; index < 4 * input_length[0]; index++) begin
+      output_cycle = first + index / 4 + LATENCY;
+      if (output_cycle >= MAX_CYCLES) begin
+        break;
+      end
+      expected = equation_output(0, index);
+      got = int'($signed(out_log[output_cycle][16 * (index % 4) +: 16]));
+      if (got != expected) begin
+        weight_errors++;
+        fail($sformatf("y(%0d) of partition %0d reads %0d, the equations give %0d", index, index % 4, got, expected));
+      end
+      nonzero = 0;
+      nonzero_tap = -1;
+      for (int tap = 0; tap < TAPS; tap++) begin
+        if (case_sample(0, index + tap - CENTER) != 0) begin
+          nonzero++;
+          nonzero_tap = tap;
+        end
+      end
+      if (nonzero == 1 && got == expected && expected != 0) begin
+        weights_checked[index % 4][nonzero_tap]++;
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int tap = 0; tap < TAPS; tap++) begin
+        if (weights_checked[lane][tap] == 0) begin
+          fail($sformatf("tap %0d of partition %0d was never seen alone on an impulse", tap, lane));
+        end
+      end
+    end
+    note($sformatf("impulse weights: %0d outputs off the equations, every tap seen alone %0d times or more",
+                   weight_errors, min_weight(weights_checked)));
+  endtask
+
+  function automatic int min_weight(int counts [4][8]);
+    int result;
+    result = 1 << 30;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int tap = 0; tap < TAPS; tap++) begin
+        if (counts[lane][tap] < result) begin
+          result = counts[lane][tap];
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  // Calibration
+
+  logic [15:0] bank_history [64][12];
+
+  // Poll MEAS_STATUS until the measurement count reaches a target
+  real poll_interval = 1000.0;
+
+  task automatic wait_measurement(int target, real timeout, output logic [31:0] status);
+    real start;
+    start = $realtime;
+    status = '0;
+    apb_read(ADDR_MEAS_STATUS, status);
+    while (int'(status[15:0]) < target && $realtime - start < timeout) begin
+      #(poll_interval);
+      apb_read(ADDR_MEAS_STATUS, status);
+    end
+    if (int'(status[15:0]) < target) begin
+      fail($sformatf("measurement %0d did not complete within %0.0f ns (MEAS_STATUS 0x%08h)", target, timeout,
+                     status));
+      finish_run();
+    end
+  endtask
+
+  // Read the bins of a measurement to help locate a bank mismatch
+  task automatic report_bins(int slot, int measurement);
+    logic [31:0] real_part;
+    logic [31:0] imaginary_part;
+    int harmonics;
+    harmonics = param(slot, 9);
+    for (int harmonic = 0; harmonic < harmonics; harmonic++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        apb_read(bin_address(harmonic, lane, 0), real_part);
+        apb_read(bin_address(harmonic, lane, 1), imaginary_part);
+        note($sformatf("measurement %0d bin slot %0d lane %0d reads re %0d im %0d", measurement + 1, harmonic, lane,
+                       $signed(real_part), $signed(imaginary_part)));
+      end
+    end
+  endtask
+
+  // Run one calibration case and compare every bank update
+  task automatic calibration_case(int slot, string name);
+    logic [31:0] status;
+    logic [15:0] words [12];
+    int measurements;
+    int band;
+    real period;
+    real timeout;
+    real run_start;
+    bit mismatch;
+    load_case(slot, name);
+    if (param(slot, 0) != TAPS || param(slot, 1) != 2) begin
+      fail($sformatf("case %s is not a calibration case for TAPS = %0d", name, TAPS));
+      finish_run();
+    end
+    measurements = param(slot, 7);
+    band = param(slot, 2);
+    period = band == 0 ? period_h : period_l;
+    timeout = 8.0 * param(slot, 15) * period;
+    watchdog_limit = $realtime + timeout + 20000.0;
+    if (bank_sets[slot] < measurements || measurements > 64) begin
+      fail($sformatf("case %s: %0d bank records for %0d measurements", name, bank_sets[slot], measurements));
+      finish_run();
+    end
+    bring_up();
+    if (band == 1) begin
+      apb_write(ADDR_TURN_L, param(slot, 3));
+      switch_band(1, 32'h1);
+    end
+    check_mode = CHECK_OFF;
+    program_case(slot, 1'b1);
+    start_stream(slot, 0, 1'b1, EXPECT_NONE);
+    wait_cycles(8);
+    run_start = $realtime;
+    apb_write(ADDR_CTRL, case_ctrl(slot));
+    note($sformatf("calibration of %s running, %0d measurements", name, measurements));
+    for (int measurement = 0; measurement < measurements; measurement++) begin
+      wait_measurement(measurement + 1, timeout, status);
+      if (int'(status[15:0]) != measurement + 1) begin
+        fail($sformatf("measurement count jumped to %0d before bank %0d was read", status[15:0], measurement + 1));
+      end
+      if (status[31:24] != 8'd0 || status[17] != 1'b0) begin
+        fail($sformatf("MEAS_STATUS 0x%08h shows an aborted measurement or a marker error", status));
+      end
+      read_banks(band, words);
+      mismatch = 1'b0;
+      for (int word = 0; word < 12; word++) begin
+        bank_history[measurement][word] = words[word];
+        if (words[word] !== bank_word(slot, measurement * 12 + word)) begin
+          mismatch = 1'b1;
+          fail($sformatf("%s measurement %0d: lane %0d %s reads 0x%04h, expected 0x%04h", name, measurement + 1,
+                         word / 3, word % 3 == 0 ? "offset" : word % 3 == 1 ? "gain" : "skew", words[word],
+                         bank_word(slot, measurement * 12 + word)));
+        end
+      end
+      note($sformatf("measurement %0d: bank %s", measurement + 1, mismatch ? "differs" : "matches"));
+      if (mismatch && report_count < REPORT_LIMIT) begin
+        report_bins(slot, measurement);
+      end
+    end
+    note($sformatf("%s: %0d measurements in %0.0f ns, %0.0f clk_smp cycles each", name, measurements,
+                   $realtime - run_start, ($realtime - run_start) / period / measurements));
+    if ($realtime - run_start > param(slot, 15) * period) begin
+      note($sformatf("%s took more clk_smp cycles than the case's bound of %0d", name, param(slot, 15)));
+    end
+    apb_write(ADDR_CTRL, 32'(band));
+    source_kind = SOURCE_ZERO;
+  endtask
+
+  // Gain spread of the corrected lanes for injected ADC gains
+  function automatic real gain_spread(int measurement, real adc_gain [4]);
+    real effective [4];
+    real low;
+    real high;
+    real sum;
+    sum = 0.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      effective[lane] = adc_gain[lane] * real'(bank_history[measurement][lane * 3 + 1]) / 16384.0;
+      sum += effective[lane];
+    end
+    low = effective[0];
+    high = effective[0];
+    for (int lane = 1; lane < 4; lane++) begin
+      low = effective[lane] < low ? effective[lane] : low;
+      high = effective[lane] > high ? effective[lane] : high;
+    end
+    return (high - low) / (sum / 4.0);
+  endfunction
+
+  // Gains and skews stay at reset in every measurement
+  task automatic check_gains_unchanged(int measurements, int lane_first, int lane_last, string label);
+    for (int measurement = 0; measurement < measurements; measurement++) begin
+      for (int lane = lane_first; lane <= lane_last; lane++) begin
+        if (bank_history[measurement][lane * 3 + 1] != GAIN_RESET || bank_history[measurement][lane * 3 + 2] != 16'h0) begin
+          fail($sformatf("%s: measurement %0d moved lane %0d to gain 0x%04h, skew 0x%04h", label, measurement + 1,
+                         lane, bank_history[measurement][lane * 3 + 1], bank_history[measurement][lane * 3 + 2]));
+        end
+      end
+    end
+  endtask
+
+  // Final offsets within half a code of the injected ADC offsets
+  task automatic check_offsets(int measurement, real adc_offset [4], string label);
+    real error;
+    real worst;
+    worst = 0.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      error = real'($signed(bank_history[measurement][lane * 3])) / 16.0 - adc_offset[lane];
+      error = error < 0.0 ? -error : error;
+      worst = error > worst ? error : worst;
+      if (error >= 0.5) begin
+        fail($sformatf("%s: lane %0d offset %0.3f code, injected %0.3f", label, lane,
+                       real'($signed(bank_history[measurement][lane * 3])) / 16.0, adc_offset[lane]));
+      end
+    end
+    note($sformatf("%s: offsets within %0.3f code of the injected values", label, worst));
+  endtask
+
+  // Residual gain error from a 1% injected error
+  task automatic run_converge_gain();
+    real adc_gain [4];
+    real spread;
+    int measurements;
+    int below;
+    adc_gain = '{1.0, 1.01, 1.0, 1.0};
+    calibration_case(0, "converge_gain");
+    measurements = param(0, 7);
+
+    // Find the first measurement from which the spread stays below 0.05 %
+    below = measurements + 1;
+    for (int measurement = measurements - 1; measurement >= 0; measurement--) begin
+      if (gain_spread(measurement, adc_gain) >= 0.0005) begin
+        break;
+      end
+      below = measurement + 1;
+    end
+    note($sformatf("gain spread below 0.05 %% from measurement %0d on", below));
+    if (below > 40) begin
+      fail("the gain spread does not stay below 0.05 % within 40 measurements");
+    end
+    spread = gain_spread(measurements - 1, adc_gain);
+    note($sformatf("gain spread %0.4f %% at start, %0.4f %% after %0d measurements", 100.0 * gain_spread_reset(adc_gain),
+                   100.0 * spread, measurements));
+    if (measurements > 40 || spread >= 0.0005) begin
+      fail($sformatf("gain spread %0.4f %% after %0d measurements, the limit is 0.05 %% within 40", 100.0 * spread,
+                     measurements));
+    end
+  endtask
+
+  function automatic real gain_spread_reset(real adc_gain [4]);
+    real low;
+    real high;
+    real sum;
+    sum = 0.0;
+    low = adc_gain[0];
+    high = adc_gain[0];
+    for (int lane = 0; lane < 4; lane++) begin
+      sum += adc_gain[lane];
+      low = adc_gain[lane] < low ? adc_gain[lane] : low;
+      high = adc_gain[lane] > high ? adc_gain[lane] : high;
+    end
+    return (high - low) / (sum / 4.0);
+  endfunction
+
+  // Four bunches that all fall in lane 0
+  task automatic run_converge_bunches();
+    real adc_offset [4];
+    adc_offset = '{4.3, -6.8, 2.6, -9.4};
+    calibration_case(0, "converge_bunches");
+    check_gains_unchanged(param(0, 7), 0, 3, "four bunches");
+    check_offsets(param(0, 7) - 1, adc_offset, "four bunches");
+  endtask
+
+  // 870-bucket train
+  task automatic run_converge_train();
+    real adc_offset [4];
+    adc_offset = '{-3.7, 5.2, -1.9, 7.6};
+    calibration_case(0, "converge_train");
+    check_gains_unchanged(param(0, 7), 0, 3, "870-bucket train");
+    check_offsets(param(0, 7) - 1, adc_offset, "870-bucket train");
+  endtask
+
+  // Unequal lane charges with fill_balanced = 0, then an empty lane
+  task automatic run_unbalanced();
+    int worst;
+    int distance;
+    calibration_case(0, "unbalanced_charge");
+    check_gains_unchanged(param(0, 7), 0, 3, "unequal charges");
+    for (int measurement = 0; measurement < param(0, 7); measurement++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (bank_history[measurement][lane * 3] != 16'h0) begin
+          fail($sformatf("unequal charges: measurement %0d moved the lane %0d offset to 0x%04h", measurement + 1, lane,
+                         bank_history[measurement][lane * 3]));
+        end
+      end
+    end
+    calibration_case(1, "unbalanced_lane");
+    check_gains_unchanged(param(1, 7), 3, 3, "empty lane");
+    worst = 0;
+    for (int measurement = 0; measurement < param(1, 7); measurement++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        distance = int'(bank_history[measurement][lane * 3 + 1]) - int'(GAIN_RESET);
+        distance = distance < 0 ? -distance : distance;
+        worst = distance > worst ? distance : worst;
+      end
+    end
+    note($sformatf("empty lane: gains at most %0d LSB from unity", worst));
+    if (worst > 32) begin
+      fail($sformatf("empty lane: a gain moved by %0d LSB, more than 32 (0.2 %%)", worst));
+    end
+  endtask
+
+  // Band switch in mid-accumulation
+  task automatic run_band_abort();
+    logic [31:0] status;
+    logic [15:0] words [12];
+    logic [15:0] identity [12];
+    logic [15:0] first_bank [12];
+    logic [47:0] line;
+    real switch_time;
+    real update_time;
+    real full_measurement;
+    int turn;
+    int reads;
+    bit changed;
+    load_case(0, "converge_gain");
+    turn = param(0, 3);
+    watchdog_limit = 800000.0;
+    identity_words(identity);
+    for (int word = 0; word < 12; word++) begin
+      first_bank[word] = bank_word(0, word);
+    end
+    bring_up();
+    check_mode = CHECK_OFF;
+    start_stream(0, 0, 1'b1, EXPECT_NONE);
+    wait_cycles(8);
+
+    // Program both bands alike, with 16 turns per measurement
+    program_case(0, 1'b1);
+    apb_write(ADDR_TURN_L, 32'(turn));
+    for (int index = 0; index < apb_length[0]; index++) begin
+      line = apb_line(0, index);
+      if (line[47:32] >= 16'h1000 && line[47:32] < 16'h1100) begin
+        apb_write(line[47:32] + 16'h0100, line[31:0]);
+      end
+    end
+    apb_write(ADDR_MEASURE, (case_ctrl_measure(0) & 32'hFFFF_FFE0) | 32'd4);
+    apb_write(ADDR_CTRL, case_ctrl(0));
+    note("calibration running in band H with 16 turns per measurement");
+
+    // First H measurement, which the turn count does not change for a periodic input
+    wait_measurement(1, 400000.0, status);
+    expect_banks(0, first_bank, "H bank after the first measurement");
+    expect_banks(1, identity, "L bank before the switch");
+
+    // Switch in the middle of the second measurement's accumulation
+    wait_cycles(700);
+    follow_clock = 1'b1;
+    apb_read(ADDR_MEAS_STATUS, status);
+    note($sformatf("MEAS_STATUS 0x%08h, writing CTRL.band = L", status));
+    switch_time = $realtime;
+    apb_write(ADDR_CTRL, case_ctrl(0) | 32'h1);
+    while (drive_band != 1 && $realtime - switch_time < 5000.0) begin
+      #10.0;
+    end
+    if (drive_band != 1) begin
+      fail("clk_smp did not move to clk_adc_l within 5 us of the CTRL write");
+      finish_run();
+    end
+    source_repeat = 1'b1;
+    full_measurement = turn * 16 * period_l;
+
+    // The L bank keeps its reset values until a full L measurement ends
+    reads = 0;
+    changed = 1'b0;
+    status = '0;
+    while (!changed && $realtime - switch_time < 500000.0) begin
+      apb_read(ADDR_MEAS_STATUS, status);
+      read_banks(1, words);
+      reads++;
+      for (int word = 0; word < 12; word++) begin
+        if (words[word] !== identity[word]) begin
+          changed = 1'b1;
+        end
+      end
+    end
+    update_time = $realtime;
+
+    // The count follows the bank update once the new set is loaded
+    while (changed && int'(status[15:0]) < 2 && $realtime - update_time < 50000.0) begin
+      apb_read(ADDR_MEAS_STATUS, status);
+    end
+    note($sformatf("MEAS_STATUS 0x%08h %0.0f ns after the L bank changed", status, $realtime - update_time));
+    note($sformatf("L bank changed %0.0f ns after the switch (MEAS_STATUS 0x%08h, %0d reads)",
+                   update_time - switch_time, status, reads));
+    if (!changed) begin
+      fail("the L bank never changed after the switch");
+    end
+    if (int'(status[15:0]) != 2) begin
+      fail($sformatf("L bank changed with the measurement count at %0d, expected 2", status[15:0]));
+    end
+    if (update_time - switch_time < full_measurement) begin
+      fail($sformatf("L bank changed %0.0f ns after the switch, sooner than one full L accumulation (%0.0f ns)",
+                     update_time - switch_time, full_measurement));
+    end
+    expect_banks(1, first_bank, "L bank after its first measurement");
+    expect_banks(0, first_bank, "H bank after the aborted measurement");
+    apb_write(ADDR_CTRL, 32'h1);
+    follow_clock = 1'b0;
+  endtask
+
+  function automatic logic [31:0] case_ctrl_measure(int slot);
+    logic [47:0] line;
+    for (int index = 0; index < apb_length[slot]; index++) begin
+      line = apb_line(slot, index);
+      if (line[47:32] == ADDR_MEASURE) begin
+        return line[31:0];
+      end
+    end
+    return MEASURE_RESET;
+  endfunction
+
+  // Resets
+
+  // Assert the chosen resets for the minimum length, then release them together
+  task automatic pulse_reset(bit smp, bit apb);
+    if (smp) begin
+      output_watch = 1'b0;
+      check_mode = CHECK_ZERO;
+      expect_mode = EXPECT_IDENTITY;
+    end
+
+    // Both resets also reset the clock muxes, so the phase checks pause until the release
+    if (smp && apb) begin
+      monitor_enable = 1'b0;
+    end
+    if (apb) begin
+      apb_abort = 1'b1;
+      apb_idle();
+      rst_apb_n = 1'b0;
+    end
+    if (smp) begin
+      rst_smp_n = 1'b0;
+    end
+    note(smp && apb ? "asserted rst_smp_n and rst_apb_n" : smp ? "asserted rst_smp_n" : "asserted rst_apb_n");
+    #0.1;
+    zero_watch = smp;
+    #(RESET_LENGTH - 0.1);
+    zero_watch = 1'b0;
+    rst_apb_n = 1'b1;
+    rst_smp_n = 1'b1;
+    apb_abort = 1'b0;
+    release_cycle = cycle;
+    note("released");
+    if (smp && apb) begin
+      monitor_start();
+    end
+    if (smp) begin
+      output_watch = 1'b1;
+      check_mode = CHECK_STREAM;
+      awaiting_fresh = 1'b1;
+      fresh_deadline = cycle + 24;
+    end
+  endtask
+
+  // Access a register in the first clk_apb cycle after a reset ends
+  task automatic first_cycle_access(logic write, logic [15:0] address, logic [31:0] data,
+                                    output logic [31:0] read_data, output logic error);
+    bit done;
+    @(posedge clk_apb);
+    #1.0;
+    apb_access(write, address, data, 4'hF, 1'b1, read_data, error, done);
+    if (!done) begin
+      fail($sformatf("access to 0x%04h in the first cycle after the reset did not complete", address));
+    end
+  endtask
+
+  // A bridged access that may meet a reset of the sample side: error with no effect, or a correct result
+  task automatic check_bridged_outcome(string label, logic error, logic [31:0] read_data, logic [31:0] good_data,
+                                       bit is_read);
+    if (error === 1'b1 && read_data !== 32'h0) begin
+      fail($sformatf("%s: PSLVERR with PRDATA 0x%08h, expected 0", label, read_data));
+    end
+    if (error === 1'b0 && is_read && read_data !== good_data) begin
+      fail($sformatf("%s: read 0x%08h without error, expected 0x%08h", label, read_data, good_data));
+    end
+    if (error !== 1'b0 && error !== 1'b1) begin
+      fail($sformatf("%s: PSLVERR is %b", label, error));
+    end
+  endtask
+
+  task automatic wait_smp_ready();
+    logic [31:0] status;
+    real start;
+    start = $realtime;
+    status = 32'h1;
+    while (status[0] && $realtime - start < 2000.0) begin
+      apb_read(ADDR_STATUS, status);
+    end
+    if (status[0]) begin
+      fail("STATUS.smp_reset still set 2 us after the release");
+    end
+  endtask
+
+  // Non-reset values used by the reset runs
+  localparam logic [31:0] MEASURE_VALUE = 32'h0055_1203;
+  localparam logic [31:0] STEP_VALUE = 32'h0000_0345;
+  localparam logic [31:0] EMPTY_VALUE = 32'h0010_0020;
+  localparam logic [31:0] SCRATCH_VALUE = 32'hC0FF_EE42;
+  localparam logic [31:0] TURN_H_VALUE = 32'd300;
+
+  logic [15:0] table_value [4][8];
+  int table_first_entry;
+
+  task automatic write_table_entries(int first_entry);
+    table_first_entry = first_entry;
+    for (int entry = 0; entry < 4; entry++) begin
+      for (int tap = 0; tap < TAPS; tap++) begin
+        table_value[entry][tap] = 16'(random_next());
+        apb_write(table_address(first_entry + entry, tap), {16'h0, table_value[entry][tap]});
+      end
+    end
+  endtask
+
+  task automatic check_table_entries(int first_entry, string label);
+    for (int entry = 0; entry < 4; entry++) begin
+      for (int tap = 0; tap < TAPS; tap++) begin
+        apb_expect(table_address(first_entry + entry, tap), {16'h0, table_value[entry][tap]}, TABLE_MASK,
+                   $sformatf("%s table entry %0d tap %0d", label, first_entry + entry, tap));
+      end
+    end
+  endtask
+
+  // Write random bank values to one band and return them
+  task automatic write_random_bank(int band, output logic [15:0] words [12]);
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int field = 0; field < 3; field++) begin
+        words[lane * 3 + field] = 16'(random_next());
+        apb_write(bank_address(band, lane, field), {16'h0, words[lane * 3 + field]});
+      end
+    end
+  endtask
+
+  // rst_apb_n alone in a func_l stream
+  task automatic run_apb_reset();
+    logic [31:0] data;
+    logic error;
+    logic [15:0] bank_l [12];
+    logic [15:0] bank_h [12];
+    real msps;
+    int turn_l;
+    watchdog_limit = 60000.0;
+    load_case(0, "workload_l");
+    turn_l = param(0, 3);
+    bring_up();
+    apb_write(ADDR_TURN_H, TURN_H_VALUE);
+    program_case(0, 1'b0);
+
+    // Registers away from their reset values
+    apb_write(ADDR_CTRL, 32'h5);
+    apb_write(ADDR_MEASURE, MEASURE_VALUE);
+    apb_write(ADDR_STEP, STEP_VALUE);
+    apb_write(ADDR_EMPTY, EMPTY_VALUE);
+    apb_write(ADDR_SCRATCH, SCRATCH_VALUE);
+    apb_write(harmonic_address(0, 3), 32'h0000_0123);
+    apb_write(harmonic_address(1, 7), 32'h0000_0ABC);
+    write_table_entries(20);
+    write_random_bank(0, bank_h);
+    read_banks(1, bank_l);
+
+    // Stream the whole case, compared from end to end
+    check_mode = CHECK_STREAM;
+    reset_counts();
+    start_stream(0, 0, 1'b0, EXPECT_FILE);
+    note("streaming workload_l");
+    wait_cycles(150);
+    @(posedge clk_apb);
+    #(3.0 + random_range(0, 14));
+    pulse_reset(1'b0, 1'b1);
+    first_cycle_access(1'b0, ADDR_SCRATCH, 32'h0, data, error);
+    if (error !== 1'b0 || data !== 32'h0) begin
+      fail($sformatf("SCRATCH read in the first cycle after rst_apb_n: 0x%08h, PSLVERR %b, expected 0 and 0", data,
+                     error));
+    end
+
+    // Registers other than band and turns are back at reset
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    apb_expect(ADDR_STATUS, 32'h2, 32'h0000_000F, "STATUS");
+    apb_expect(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL");
+    apb_expect(ADDR_TURN_H, TURN_H_VALUE, 32'hFFFF_FFFF, "TURN_H");
+    apb_expect(ADDR_TURN_L, 32'(turn_l), 32'hFFFF_FFFF, "TURN_L");
+    apb_expect(ADDR_MEASURE, MEASURE_RESET, 32'hFFFF_FFFF, "MEASURE");
+    apb_expect(ADDR_STEP, STEP_RESET, 32'hFFFF_FFFF, "STEP");
+    apb_expect(ADDR_EMPTY, 32'h0, 32'hFFFF_FFFF, "EMPTY");
+    apb_expect(ADDR_COMMAND, 32'h0, 32'hFFFF_FFFF, "COMMAND");
+    apb_expect(ADDR_MEAS_STATUS, 32'h0, 32'h0007_0000, "MEAS_STATUS flags");
+    apb_expect(harmonic_address(0, 3), 32'h0000_0123, 32'hFFFF_FFFF, "HARMONIC H 3 kept");
+    apb_expect(harmonic_address(1, 7), 32'h0000_0ABC, 32'hFFFF_FFFF, "HARMONIC L 7 kept");
+    if (stat_band !== 1'b1 || stat_smp_reset !== 1'b0) begin
+      fail($sformatf("stat_band %b, stat_smp_reset %b after rst_apb_n, expected 1 and 0", stat_band, stat_smp_reset));
+    end
+
+    // Banks and table are kept
+    expect_banks(0, bank_h, "bank H after rst_apb_n");
+    expect_banks(1, bank_l, "bank L after rst_apb_n");
+    check_table_entries(20, "after rst_apb_n");
+
+    // rst_apb_n in every cycle of a bridged write
+    for (int offset = 0; offset < 8; offset++) begin
+      logic [31:0] inflight_data;
+      logic inflight_error;
+      bit inflight_done;
+      apb_write(ADDR_EMPTY, EMPTY_VALUE);
+      fork
+        apb_access(1'b1, ADDR_EMPTY, 32'h0000_0001, 4'hF, 1'b0, inflight_data, inflight_error, inflight_done);
+        begin
+          @(posedge clk_apb);
+          #(period_apb * offset + 2.0 + random_range(0, 15));
+          pulse_reset(1'b0, 1'b1);
+        end
+      join
+      first_cycle_access(1'b0, ADDR_EMPTY, 32'h0, data, error);
+      if (error !== 1'b0 || data !== 32'h0) begin
+        fail($sformatf("EMPTY read in the first cycle after rst_apb_n at offset %0d: 0x%08h, PSLVERR %b", offset, data,
+                       error));
+      end
+      apb_expect(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, $sformatf("CTRL after rst_apb_n at offset %0d", offset));
+    end
+    wait_stream_end();
+    msps = measured_msps();
+    note($sformatf("compared %0d outputs, %0d mismatches, %0.2f MS/s, clk_smp edges from H %0d", compared_count,
+                   mismatch_count, msps, smp_edges[0]));
+    if (compared_count != input_length[0]) begin
+      fail($sformatf("compared %0d outputs, expected %0d", compared_count, input_length[0]));
+    end
+    check_rate(msps, period_l, "band L across rst_apb_n");
+  endtask
+
+  // rst_smp_n alone in a func_l stream
+  task automatic run_smp_reset();
+    logic [31:0] data;
+    logic error;
+    logic [31:0] inflight_data;
+    logic inflight_error;
+    bit inflight_done;
+    logic [15:0] identity [12];
+    logic [15:0] bank_h [12];
+    logic [31:0] harmonic_before;
+    int turn_l;
+    watchdog_limit = 60000.0;
+    load_case(0, "workload_l");
+    turn_l = param(0, 3);
+    identity_words(identity);
+    bring_up();
+    apb_write(ADDR_TURN_H, TURN_H_VALUE);
+    program_case(0, 1'b0);
+    apb_write(ADDR_MEASURE, MEASURE_VALUE);
+    apb_write(ADDR_STEP, STEP_VALUE);
+    apb_write(ADDR_EMPTY, EMPTY_VALUE);
+    apb_write(ADDR_SCRATCH, SCRATCH_VALUE);
+    apb_write(harmonic_address(1, 9), 32'h0000_0456);
+    write_table_entries(40);
+    write_random_bank(0, bank_h);
+
+    check_mode = CHECK_STREAM;
+    reset_counts();
+    start_stream(0, 0, 1'b0, EXPECT_FILE);
+    note("streaming workload_l");
+    wait_cycles(150);
+
+    // Reset during a bridged read, then an access in the first cycle after it
+    fork
+      apb_access(1'b0, ADDR_CTRL, 32'h0, 4'h0, 1'b0, inflight_data, inflight_error, inflight_done);
+      begin
+        @(posedge clk_apb);
+        #(period_apb + 5.0);
+        pulse_reset(1'b1, 1'b0);
+      end
+    join
+    if (!inflight_done) begin
+      fail("the bridged read in flight at rst_smp_n did not complete");
+    end
+    check_bridged_outcome("read in flight at rst_smp_n", inflight_error, inflight_data, 32'h1, 1'b1);
+    first_cycle_access(1'b0, ADDR_CTRL, 32'h0, data, error);
+    check_bridged_outcome("CTRL read in the first cycle after rst_smp_n", error, data, 32'h1, 1'b1);
+    note($sformatf("first access after rst_smp_n: PSLVERR %b, PRDATA 0x%08h", error, data));
+    wait_smp_ready();
+    wait_cycles(30);
+    if (awaiting_fresh) begin
+      fail("no fresh data on the output after rst_smp_n");
+    end
+    note($sformatf("fresh data %0d cycles after the release", fresh_cycle - release_cycle));
+
+    // Accesses during a second reset
+    @(posedge clk_apb);
+    #2.0;
+    fork
+      pulse_reset(1'b1, 1'b0);
+    join_none
+    begin
+      bit done;
+      apb_access(1'b0, ADDR_CTRL, 32'h0, 4'h0, 1'b0, data, error, done);
+      if (error !== 1'b1 || data !== 32'h0) begin
+        fail($sformatf("CTRL read during rst_smp_n: 0x%08h, PSLVERR %b, expected 0 with PSLVERR", data, error));
+      end
+      apb_access(1'b1, ADDR_MEASURE, 32'h0000_001F, 4'hF, 1'b0, data, error, done);
+      if (error !== 1'b1) begin
+        fail($sformatf("MEASURE write during rst_smp_n: PSLVERR %b, expected 1", error));
+      end
+      apb_access(1'b0, ADDR_STATUS, 32'h0, 4'h0, 1'b0, data, error, done);
+      if (error !== 1'b0 || data[1:0] !== 2'b11) begin
+        fail($sformatf("STATUS during rst_smp_n reads 0x%08h, PSLVERR %b, expected smp_reset and band set", data, error));
+      end
+      if (stat_smp_reset !== 1'b1) begin
+        fail("stat_smp_reset is low during rst_smp_n");
+      end
+      if (rst_smp_n !== 1'b0) begin
+        fail("bench: the accesses during rst_smp_n outlasted the reset");
+      end
+    end
+    wait (rst_smp_n === 1'b1);
+    wait_smp_ready();
+
+    // Register file, band and turns are kept; banks are back at identity
+    apb_expect(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL");
+    apb_expect(ADDR_TURN_H, TURN_H_VALUE, 32'hFFFF_FFFF, "TURN_H");
+    apb_expect(ADDR_TURN_L, 32'(turn_l), 32'hFFFF_FFFF, "TURN_L");
+    apb_expect(ADDR_MEASURE, MEASURE_VALUE, 32'hFFFF_FFFF, "MEASURE (written during the reset)");
+    apb_expect(ADDR_STEP, STEP_VALUE, 32'hFFFF_FFFF, "STEP");
+    apb_expect(ADDR_EMPTY, EMPTY_VALUE, 32'hFFFF_FFFF, "EMPTY");
+    apb_expect(ADDR_SCRATCH, SCRATCH_VALUE, 32'hFFFF_FFFF, "SCRATCH");
+    apb_expect(harmonic_address(1, 9), 32'h0000_0456, 32'hFFFF_FFFF, "HARMONIC L 9");
+    apb_expect(ADDR_MEAS_STATUS, 32'h0, 32'hFFFF_FFFF, "MEAS_STATUS");
+    apb_expect(ADDR_STATUS, 32'h2, 32'h0000_000F, "STATUS");
+    if (stat_band !== 1'b1) begin
+      fail("stat_band is low after rst_smp_n");
+    end
+    expect_banks(0, identity, "bank H after rst_smp_n");
+    expect_banks(1, identity, "bank L after rst_smp_n");
+    check_table_entries(40, "after rst_smp_n");
+
+    // rst_smp_n in every cycle of a bridged write
+    for (int offset = 0; offset < 8; offset++) begin
+      logic [31:0] value;
+      value = 32'(random_range(1, 4095));
+      apb_read(harmonic_address(0, 10), harmonic_before);
+      fork
+        apb_access(1'b1, harmonic_address(0, 10), value, 4'hF, 1'b0, inflight_data, inflight_error, inflight_done);
+        begin
+          @(posedge clk_apb);
+          #(period_apb * offset + 2.0 + random_range(0, 15));
+          pulse_reset(1'b1, 1'b0);
+        end
+      join
+      if (!inflight_done) begin
+        fail($sformatf("bridged write with rst_smp_n at offset %0d did not complete", offset));
+      end
+      first_cycle_access(1'b0, ADDR_TURN_L, 32'h0, data, error);
+      check_bridged_outcome($sformatf("TURN_L read in the first cycle after rst_smp_n at offset %0d", offset), error,
+                            data, 32'(turn_l), 1'b1);
+      wait_smp_ready();
+      apb_read(harmonic_address(0, 10), data);
+      if (inflight_error === 1'b0 && data !== value) begin
+        fail($sformatf("HARMONIC H 10 reads 0x%08h after a write accepted at offset %0d, expected 0x%08h", data, offset,
+                       value));
+      end
+      if (inflight_error === 1'b1 && data !== value && data !== harmonic_before) begin
+        fail($sformatf("HARMONIC H 10 reads 0x%08h after a write refused at offset %0d, expected 0x%08h or 0x%08h",
+                       data, offset, harmonic_before, value));
+      end
+    end
+    wait_cycles(30);
+    note($sformatf("compared %0d outputs, %0d mismatches", compared_count, mismatch_count));
+  endtask
+
+  // Both resets from a random state, register access, marker faults
+  task automatic run_resets_registers();
+    logic [31:0] data;
+    logic error;
+    logic [31:0] inflight_data;
+    logic inflight_error;
+    bit inflight_done;
+    logic [15:0] identity [12];
+    logic [15:0] words [12];
+    logic [15:0] harmonic_slot;
+    logic [31:0] harmonic_value;
+    logic [31:0] harmonic_kept [logic [15:0]];
+    watchdog_limit = 800000.0;
+    identity_words(identity);
+    bring_up();
+
+    // Random register state in band L with calibration running
+    synth_period = random_range(16, 48);
+    synth_phase = 0;
+    source_kind = SOURCE_SYNTH;
+    apb_write(ADDR_TURN_H, 32'(random_range(16, 1024)));
+    apb_write(ADDR_TURN_L, 32'(synth_period));
+    switch_band(1, 32'h1);
+    apb_write(ADDR_MEASURE, (random_next() & 32'h00FF_3F00) | 32'(random_range(0, 1)));
+    apb_write(ADDR_STEP, random_next());
+    apb_write(ADDR_EMPTY, random_next() & 32'h000F_000F);
+    apb_write(ADDR_SCRATCH, random_next());
+    for (int index = 0; index < 8; index++) begin
+      harmonic_slot = harmonic_address(random_range(0, 1), random_range(0, 63));
+      harmonic_value = random_next();
+      apb_write(harmonic_slot, harmonic_value);
+      harmonic_kept[harmonic_slot] = harmonic_value & HARMONIC_MASK;
+    end
+    write_table_entries(random_range(60, 200));
+    write_random_bank(0, words);
+    write_random_bank(1, words);
+    apb_write(ADDR_CTRL, 32'h1 | (random_next() & 32'h6));
+    wait_cycles(random_range(20, 200));
+
+    // Both resets in the middle of a bridged write
+    follow_clock = 1'b1;
+    source_kind = SOURCE_PROBE;
+    expect_mode = EXPECT_IDENTITY;
+    fork
+      apb_access(1'b1, ADDR_MEASURE, random_next(), 4'hF, 1'b0, inflight_data, inflight_error, inflight_done);
+      begin
+        @(posedge clk_apb);
+        #(period_apb * random_range(1, 4) + 2.0 + random_range(0, 15));
+        pulse_reset(1'b1, 1'b1);
+      end
+    join
+    fresh_deadline = cycle + 64;
+    first_cycle_access(1'b0, ADDR_ID, 32'h0, data, error);
+    if (error !== 1'b0 || data !== ID_VALUE) begin
+      fail($sformatf("ID read in the first cycle after both resets: 0x%08h, PSLVERR %b", data, error));
+    end
+    wait_smp_ready();
+    if (drive_band != 0) begin
+      wait_band_change(band_change_count);
+    end
+    wait_cycles(80);
+    follow_clock = 1'b0;
+    if (awaiting_fresh) begin
+      fail("no fresh data on the output after both resets");
+    end
+
+    // Every register at its reset value, band back to H
+    note("checking reset values");
+    if ({stat_band, stat_busy, stat_marker_error, stat_smp_reset} !== 4'b0000) begin
+      fail($sformatf("status pins band %b busy %b marker_error %b smp_reset %b after both resets", stat_band, stat_busy,
+                     stat_marker_error, stat_smp_reset));
+    end
+    apb_expect(ADDR_MEAS_STATUS, 32'h0, 32'hFFFF_FFFF, "MEAS_STATUS");
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    apb_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS");
+    apb_expect(ADDR_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH");
+    apb_expect(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL");
+    apb_expect(ADDR_TURN_H, TURN_RESET, 32'hFFFF_FFFF, "TURN_H");
+    apb_expect(ADDR_TURN_L, TURN_RESET, 32'hFFFF_FFFF, "TURN_L");
+    apb_expect(ADDR_MEASURE, MEASURE_RESET, 32'hFFFF_FFFF, "MEASURE");
+    apb_expect(ADDR_STEP, STEP_RESET, 32'hFFFF_FFFF, "STEP");
+    apb_expect(ADDR_EMPTY, 32'h0, 32'hFFFF_FFFF, "EMPTY");
+    apb_expect(ADDR_COMMAND, 32'h0, 32'hFFFF_FFFF, "COMMAND");
+    foreach (harmonic_kept[address]) begin
+      apb_expect(address, harmonic_kept[address], 32'hFFFF_FFFF, $sformatf("HARMONIC 0x%04h kept", address));
+    end
+    expect_banks(0, identity, "bank H after both resets");
+    expect_banks(1, identity, "bank L after both resets");
+
+    // Both resets in every cycle of a bridged write
+    for (int offset = 0; offset < 8; offset++) begin
+      fork
+        apb_access(1'b1, ADDR_TURN_L, 32'd500, 4'hF, 1'b0, inflight_data, inflight_error, inflight_done);
+        begin
+          @(posedge clk_apb);
+          #(period_apb * offset + 2.0 + random_range(0, 15));
+          pulse_reset(1'b1, 1'b1);
+        end
+      join
+      first_cycle_access(1'b0, ADDR_SCRATCH, 32'h0, data, error);
+      if (error !== 1'b0 || data !== 32'h0) begin
+        fail($sformatf("SCRATCH read in the first cycle after both resets at offset %0d: 0x%08h, PSLVERR %b", offset,
+                       data, error));
+      end
+      wait_smp_ready();
+      apb_expect(ADDR_TURN_L, TURN_RESET, 32'hFFFF_FFFF, $sformatf("TURN_L after both resets at offset %0d", offset));
+      apb_expect(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, $sformatf("CTRL after both resets at offset %0d", offset));
+    end
+    wait_cycles(40);
+    if (awaiting_fresh) begin
+      fail("no fresh data on the output after the last reset");
+    end
+
+    // Register access
+    note("checking register access");
+    register_access();
+
+    // Marker faults
+    note("checking marker faults");
+    marker_faults();
+  endtask
+
+  task automatic register_access();
+    logic [31:0] data;
+    logic [31:0] bin_before;
+    logic [15:0] words [12];
+    logic [15:0] unmapped_list [14];
+
+    // APB side registers
+    apb_write(ADDR_ID, 32'h0);
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    apb_expect(16'h0002, ID_VALUE, 32'hFFFF_FFFF, "ID at byte address 0x0002");
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    apb_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after a write");
+    apb_write(ADDR_SCRATCH, 32'hA5C3_0F96);
+    apb_expect(ADDR_SCRATCH, 32'hA5C3_0F96, 32'hFFFF_FFFF, "SCRATCH");
+    apb_write(16'h000B, 32'h5A3C_F069);
+    apb_expect(ADDR_SCRATCH, 32'h5A3C_F069, 32'hFFFF_FFFF, "SCRATCH written at byte address 0x000B");
+    apb_write(ADDR_SCRATCH, 32'hFFFF_FFFF);
+    apb_write_strobe(ADDR_SCRATCH, 32'h1234_5678, 4'b0101);
+    apb_expect(ADDR_SCRATCH, 32'hFF34_FF78, 32'hFFFF_FFFF, "SCRATCH after PSTRB 0101");
+    apb_write_strobe(ADDR_SCRATCH, 32'h0000_0000, 4'b0000);
+    apb_expect(ADDR_SCRATCH, 32'hFF34_FF78, 32'hFFFF_FFFF, "SCRATCH after PSTRB 0000");
+    apb_write_strobe(ADDR_SCRATCH, 32'h0000_0000, 4'b1010);
+    apb_expect(ADDR_SCRATCH, 32'h0034_0078, 32'hFFFF_FFFF, "SCRATCH after PSTRB 1010");
+
+    // Control registers and clamps
+    apb_write(ADDR_CTRL, 32'hFFFF_FFF8);
+    apb_expect(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL undefined bits");
+    apb_write(ADDR_CTRL, 32'h4);
+    apb_expect(ADDR_CTRL, 32'h4, 32'hFFFF_FFFF, "CTRL fill_balanced");
+    apb_write(ADDR_CTRL, 32'h0);
+    foreach (turn_cases[index]) begin
+      apb_write(ADDR_TURN_H, turn_cases[index][0]);
+      apb_expect(ADDR_TURN_H, turn_cases[index][1], 32'hFFFF_FFFF, $sformatf("TURN_H written %0d", turn_cases[index][0]));
+      apb_write(ADDR_TURN_L, turn_cases[index][0]);
+      apb_expect(ADDR_TURN_L, turn_cases[index][1], 32'hFFFF_FFFF, $sformatf("TURN_L written %0d", turn_cases[index][0]));
+    end
+    apb_write(ADDR_MEASURE, 32'h00AB_2A0C);
+    apb_expect(ADDR_MEASURE, 32'h00AB_2A0C, 32'hFFFF_FFFF, "MEASURE");
+    apb_write(ADDR_MEASURE, 32'hFFFF_FFFF);
+    apb_expect(ADDR_MEASURE, 32'h00FF_3F10, 32'hFFFF_FFFF, "MEASURE with turns clamped to 16");
+    apb_write(ADDR_MEASURE, 32'h0000_0011);
+    apb_expect(ADDR_MEASURE, 32'h0000_0010, 32'hFFFF_FFFF, "MEASURE written 17 turns");
+    apb_write(ADDR_MEASURE, MEASURE_RESET);
+    apb_write(ADDR_STEP, 32'hFFFF_FFFF);
+    apb_expect(ADDR_STEP, 32'h0000_0FFF, 32'hFFFF_FFFF, "STEP");
+    apb_write(ADDR_STEP, 32'h0000_0A5C);
+    apb_expect(ADDR_STEP, 32'h0000_0A5C, 32'hFFFF_FFFF, "STEP");
+    apb_write(ADDR_EMPTY, 32'hFFFF_FFFF);
+    apb_expect(ADDR_EMPTY, EMPTY_MASK, 32'hFFFF_FFFF, "EMPTY");
+    apb_write(ADDR_EMPTY, 32'h0);
+    apb_write_strobe(ADDR_EMPTY, 32'h07FF_03FF, 4'b0100);
+    apb_expect(ADDR_EMPTY, 32'h00FF_0000, 32'hFFFF_FFFF, "EMPTY after PSTRB 0100");
+    apb_write_strobe(ADDR_EMPTY, 32'h07FF_03FF, 4'b0001);
+    apb_expect(ADDR_EMPTY, 32'h00FF_00FF, 32'hFFFF_FFFF, "EMPTY after PSTRB 0001");
+    apb_write(ADDR_EMPTY, 32'h0);
+    apb_write(ADDR_COMMAND, 32'h0);
+    apb_expect(ADDR_COMMAND, 32'h0, 32'hFFFF_FFFF, "COMMAND");
+
+    // Harmonic lists
+    for (int index = 0; index < 8; index++) begin
+      int band;
+      int slot;
+      logic [31:0] value;
+      band = index % 2;
+      slot = random_range(0, 63);
+      value = random_next();
+      apb_write(harmonic_address(band, slot), value);
+      apb_expect(harmonic_address(band, slot), value & HARMONIC_MASK, 32'hFFFF_FFFF,
+                 $sformatf("HARMONIC band %0d slot %0d", band, slot));
+      apb_write(harmonic_address(band, slot), 32'h0);
+    end
+    apb_write_strobe(harmonic_address(1, 63), 32'h0000_0FFF, 4'b0010);
+    apb_expect(harmonic_address(1, 63), 32'h0000_0F00, 32'hFFFF_FFFF, "HARMONIC after PSTRB 0010");
+    apb_write(harmonic_address(1, 63), 32'h0);
+
+    // Banks, index and clamps of the index
+    write_random_bank(1, words);
+    words[2] = 16'h7FFF;
+    words[5] = 16'h8000;
+    words[8] = 16'hFF00;
+    words[11] = 16'h00FF;
+    for (int lane = 0; lane < 4; lane++) begin
+      apb_write(bank_address(1, lane, FIELD_SKEW), {16'h0, words[lane * 3 + 2]});
+    end
+    expect_banks(1, words, "bank L written");
+    apb_write(bank_address(1, 0, FIELD_INDEX), 32'h0);
+    apb_expect(bank_address(1, 0, FIELD_INDEX), 32'd255, 32'hFFFF_FFFF, "INDEX after a write");
+    apb_write(bank_address(1, 2, FIELD_GAIN), 32'h0000_4000);
+    apb_write_strobe(bank_address(1, 2, FIELD_GAIN), 32'h0000_12FF, 4'b0001);
+    apb_expect(bank_address(1, 2, FIELD_GAIN), 32'h0000_40FF, 32'hFFFF_FFFF, "GAIN after PSTRB 0001");
+
+    // Delay table
+    write_table_entries(random_range(0, 252));
+    check_table_entries(table_first_entry, "written");
+    apb_write(table_address(255, 0), 32'hFFFF_FFFF);
+    apb_expect(table_address(255, 0), 32'h0000_FFFF, 32'hFFFF_FFFF, "TABLE entry 255 tap 0");
+    apb_write(table_address(255, 1), 32'h0000_1234);
+    apb_write_strobe(table_address(255, 1), 32'h0000_ABCD, 4'b0001);
+    apb_expect(table_address(255, 1), 32'h0000_12CD, 32'hFFFF_FFFF, "TABLE after PSTRB 0001");
+    apb_write_strobe(table_address(255, 1), 32'h0000_ABCD, 4'b0010);
+    apb_expect(table_address(255, 1), 32'h0000_ABCD, 32'hFFFF_FFFF, "TABLE after PSTRB 0010");
+
+    // Bins are read-only
+    apb_read(bin_address(3, 2, 1), bin_before);
+    apb_write(bin_address(3, 2, 1), ~bin_before);
+    apb_expect(bin_address(3, 2, 1), bin_before, 32'hFFFF_FFFF, "BINS after a write");
+
+    // Unmapped addresses read 0 and ignore writes
+    apb_write(ADDR_SCRATCH, 32'h1357_9BDF);
+    apb_write(ADDR_CTRL, 32'h4);
+    unmapped_list = '{16'h000C, 16'h00FC, 16'h0120, 16'h01FC, 16'h0280, 16'h02FC, 16'h0FFC, 16'h1200, 16'h4000,
+                      16'h7FFC, 16'hA800, 16'hC000, 16'hFFFC, 16'h0300};
+    foreach (unmapped_list[index]) begin
+      apb_write(unmapped_list[index], 32'hFFFF_FFFF);
+      apb_expect(unmapped_list[index], 32'h0, 32'hFFFF_FFFF, $sformatf("unmapped 0x%04h", unmapped_list[index]));
+    end
+    apb_expect(ADDR_SCRATCH, 32'h1357_9BDF, 32'hFFFF_FFFF, "SCRATCH after unmapped writes");
+    apb_expect(ADDR_CTRL, 32'h4, 32'hFFFF_FFFF, "CTRL after unmapped writes");
+    apb_write(ADDR_CTRL, 32'h0);
+  endtask
+
+  int turn_cases [5][2] = '{'{600, 600}, '{8, 16}, '{2047, 1024}, '{16, 16}, '{1024, 1024}};
+
+  // Early and missing markers during a measurement
+  task automatic marker_faults();
+    logic [31:0] status;
+    logic [15:0] first_bank [12];
+    logic [15:0] second_bank [12];
+    logic [15:0] identity [12];
+    identity_words(identity);
+    synth_period = 64;
+    synth_phase = 0;
+    synth_early_at = -1;
+    synth_drop = 1'b0;
+    source_kind = SOURCE_SYNTH;
+    check_mode = CHECK_OFF;
+    apb_write(ADDR_TURN_H, 32'd64);
+    apb_write(ADDR_MEASURE, 32'h0040_0004);
+    apb_write(ADDR_EMPTY, 32'h0010_0000);
+    apb_write(ADDR_STEP, STEP_RESET);
+    apb_write(harmonic_address(0, 0), 32'h0);
+    apb_write(ADDR_MEAS_STATUS, 32'h0002_0000);
+    apb_write(ADDR_CTRL, 32'h2);
+
+    // One good measurement, whose offset update is visible
+    wait_measurement(1, 300000.0, status);
+    read_banks(0, first_bank);
+    if (first_bank[3] == 16'h0) begin
+      fail("the first measurement left the lane 1 offset at 0 with a DC level on lane 1");
+    end
+    note($sformatf("first measurement done, lane 1 offset 0x%04h", first_bank[3]));
+
+    // Early marker in the second measurement's accumulation
+    wait_cycles(700);
+    synth_marker_sent = 1'b0;
+    synth_early_at = 20;
+    wait (synth_marker_sent);
+    note("early marker sent");
+    wait_abort(1, status);
+    if (status[17] !== 1'b1 || int'(status[15:0]) != 1) begin
+      fail($sformatf("after an early marker MEAS_STATUS reads 0x%08h, expected marker_error and count 1", status));
+    end
+    expect_banks(0, first_bank, "bank H after the early marker");
+    apb_expect(ADDR_STATUS, 32'h8, 32'h8, "STATUS.marker_error after the early marker");
+    if (stat_marker_error !== 1'b1) begin
+      fail("stat_marker_error is low after the early marker");
+    end
+
+    // Marker error is write-one-to-clear
+    apb_write(ADDR_MEAS_STATUS, 32'hFFFD_FFFF);
+    apb_expect(ADDR_MEAS_STATUS, 32'h0002_0000, 32'h0002_0000, "MEAS_STATUS.marker_error after writing 0");
+    apb_write(ADDR_MEAS_STATUS, 32'h0002_0000);
+    apb_expect(ADDR_MEAS_STATUS, 32'h0, 32'h0002_0000, "MEAS_STATUS.marker_error after writing 1");
+    wait_apb_cycles(4);
+    apb_expect(ADDR_STATUS, 32'h0, 32'h8, "STATUS.marker_error after the clear");
+    if (stat_marker_error !== 1'b0) begin
+      fail("stat_marker_error is still high after the clear");
+    end
+
+    // Missing marker in the next measurement
+    wait_measurement(2, 300000.0, status);
+    read_banks(0, second_bank);
+    wait_cycles(700);
+    synth_marker_sent = 1'b0;
+    synth_drop = 1'b1;
+    wait (synth_marker_sent);
+    note("marker left out");
+    wait_abort(2, status);
+    if (status[17] !== 1'b1 || int'(status[15:0]) != 2) begin
+      fail($sformatf("after a missing marker MEAS_STATUS reads 0x%08h, expected marker_error and count 2", status));
+    end
+    expect_banks(0, second_bank, "bank H after the missing marker");
+    apb_write(ADDR_CTRL, 32'h0);
+  endtask
+
+  task automatic wait_abort(int target, output logic [31:0] status);
+    real start;
+    start = $realtime;
+    status = '0;
+    while (int'(status[31:24]) < target && $realtime - start < 20000.0) begin
+      apb_read(ADDR_MEAS_STATUS, status);
+    end
+    if (int'(status[31:24]) != target) begin
+      fail($sformatf("aborted measurement count reads %0d, expected %0d (MEAS_STATUS 0x%08h)", status[31:24], target,
+                     status));
+    end
+  endtask
+
+  // Run selection
+
+  initial begin
+    int seed;
+    void'($value$plusargs("test=%s", test_name));
+    apb_trace = $test$plusargs("apb_trace");
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = seed == 0 ? 32'h1234_5678 : seed;
+    end
+    #1.0;
+    note("start");
+    case (test_name)
+      "workload": run_workload();
+      "band_switch": run_band_switch();
+      "converge_gain": run_converge_gain();
+      "converge_bunches": run_converge_bunches();
+      "converge_train": run_converge_train();
+      "unbalanced": run_unbalanced();
+      "apply_step": run_apply_step();
+      "impulse": run_impulse();
+      "band_abort": run_band_abort();
+      "apb_reset": run_apb_reset();
+      "smp_reset": run_smp_reset();
+      "resets_registers": run_resets_registers();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
