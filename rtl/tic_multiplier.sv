@@ -1,4 +1,4 @@
-// Serial shift-add multiplier
+// Serial carry-save multiplier
 
 module tic_multiplier #(
   parameter int MULTIPLICAND_WIDTH = 32,
@@ -14,37 +14,101 @@ module tic_multiplier #(
   output logic [MULTIPLICAND_WIDTH+MULTIPLIER_WIDTH-1:0] product
 );
 
+  localparam int PRODUCT_WIDTH = MULTIPLICAND_WIDTH + MULTIPLIER_WIDTH;
+  localparam int LOW_WIDTH = MULTIPLICAND_WIDTH / 2;
+  localparam int HIGH_WIDTH = MULTIPLICAND_WIDTH - LOW_WIDTH;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    ACCUMULATE,
+    ADD_LOW,
+    ADD_HIGH
+  } state_t;
+
+  state_t                        state;
+  logic                          start_q;
+  logic [MULTIPLICAND_WIDTH-1:0] multiplicand_in;
+  logic [MULTIPLIER_WIDTH-1:0]   multiplier_in;
   logic [MULTIPLICAND_WIDTH-1:0] multiplicand_q;
+  logic [MULTIPLICAND_WIDTH-1:0] sum_bits;
+  logic [MULTIPLICAND_WIDTH-1:0] carry_bits;
   logic [COUNT_WIDTH-1:0]        count;
-  logic                          running;
-  logic [MULTIPLICAND_WIDTH:0]   sum;
+  logic                          low_carry;
+  logic [MULTIPLICAND_WIDTH-1:0] addend;
+  logic [MULTIPLICAND_WIDTH-1:0] sum_next;
+  logic [MULTIPLICAND_WIDTH-1:0] carry_next;
+  logic [LOW_WIDTH:0]            low_next;
+  logic [HIGH_WIDTH-1:0]         high_next;
 
-  // Add the multiplicand when the next multiplier bit is set
-  assign sum = {1'b0, product[MULTIPLICAND_WIDTH+MULTIPLIER_WIDTH-1:MULTIPLIER_WIDTH]}
-             + (product[0] ? {1'b0, multiplicand_q} : '0);
-
-  // Shift the product right one bit per cycle
+  // Register the request at the port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      start_q <= 1'b0;
+      multiplicand_in <= '0;
+      multiplier_in <= '0;
+    end else begin
+      start_q <= start;
+      multiplicand_in <= multiplicand;
+      multiplier_in <= multiplier;
+    end
+  end
+
+  // Add the multiplicand when the next multiplier bit is set, keeping the carries apart
+  assign addend = product[0] ? multiplicand_q : '0;
+  assign sum_next = sum_bits ^ carry_bits ^ addend;
+  assign carry_next = (sum_bits & carry_bits) | (sum_bits & addend) | (carry_bits & addend);
+
+  // Resolve the upper product half, low part first, the high part with its carry in the next cycle
+  assign low_next = {1'b0, sum_bits[LOW_WIDTH-1:0]} + {1'b0, carry_bits[LOW_WIDTH-1:0]};
+  assign high_next = sum_bits[MULTIPLICAND_WIDTH-1:LOW_WIDTH] + carry_bits[MULTIPLICAND_WIDTH-1:LOW_WIDTH]
+                   + HIGH_WIDTH'(low_carry);
+
+  // Shift one product bit out per cycle, then resolve the rest
+  // Suppress the done of an operation in flight when a new one is requested, so no stale done follows the request.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
       multiplicand_q <= '0;
+      sum_bits <= '0;
+      carry_bits <= '0;
       product <= '0;
       count <= '0;
-      running <= 1'b0;
+      low_carry <= 1'b0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
-      if (start) begin
-        multiplicand_q <= multiplicand;
-        product <= {{MULTIPLICAND_WIDTH{1'b0}}, multiplier};
+      if (start_q) begin
+        multiplicand_q <= multiplicand_in;
+        sum_bits <= '0;
+        carry_bits <= '0;
+        product <= {{MULTIPLICAND_WIDTH{1'b0}}, multiplier_in};
         count <= COUNT_WIDTH'(MULTIPLIER_WIDTH - 1);
-        running <= 1'b1;
-      end else if (running) begin
-        product <= {sum, product[MULTIPLIER_WIDTH-1:1]};
-        count <= count - 1'b1;
-        if (count == '0) begin
-          running <= 1'b0;
-          done <= 1'b1;
-        end
+        state <= ACCUMULATE;
+      end else begin
+        case (state)
+          ACCUMULATE: begin
+            sum_bits <= {1'b0, sum_next[MULTIPLICAND_WIDTH-1:1]};
+            carry_bits <= carry_next;
+            product[MULTIPLIER_WIDTH-1:0] <= {sum_next[0], product[MULTIPLIER_WIDTH-1:1]};
+            count <= count - 1'b1;
+            if (count == '0) begin
+              state <= ADD_LOW;
+            end
+          end
+          ADD_LOW: begin
+            product[MULTIPLIER_WIDTH+LOW_WIDTH-1:MULTIPLIER_WIDTH] <= low_next[LOW_WIDTH-1:0];
+            low_carry <= low_next[LOW_WIDTH];
+            state <= ADD_HIGH;
+          end
+          ADD_HIGH: begin
+            product[PRODUCT_WIDTH-1:MULTIPLIER_WIDTH+LOW_WIDTH] <= high_next;
+            done <= !start;
+            state <= IDLE;
+          end
+          default: begin
+            state <= IDLE;
+          end
+        endcase
       end
     end
   end
