@@ -45,7 +45,7 @@ module tic_estimator
   input  logic [3:0]   bin_error
 );
 
-  typedef enum logic [4:0] {
+  typedef enum logic [5:0] {
     IDLE,
     CONFIG,
     CLEAR,
@@ -63,6 +63,7 @@ module tic_estimator
     ROTATE_WAIT,
     BINS_READ,
     BINS_WAIT,
+    BINS_SUM,
     BINS_ADD,
     SOLVE,
     SOLVE_WAIT,
@@ -74,6 +75,8 @@ module tic_estimator
     ROUND_LOAD,
     ROUND_SHIFT,
     ROUND_STORE,
+    UPDATE_READ,
+    UPDATE_SUM,
     UPDATE_WRITE,
     LOAD,
     LOAD_WAIT
@@ -104,6 +107,7 @@ module tic_estimator
   // Measurement sequence
   state_t             state;
   logic               band_active;
+  logic               band_known;
   logic               band_switch;
   logic               enable_abort;
   logic [7:0]         counter;
@@ -184,13 +188,19 @@ module tic_estimator
   logic [63:0]        bins_data;
   logic [63:0]        bins_read_data;
   logic               bins_busy;
-  logic [31:0]        sum_re;
-  logic [31:0]        sum_im;
+  logic [32:0]        sum_re;
+  logic [32:0]        sum_im;
+  logic [1:0]         bins_overflow;
+  logic               bins_hold;
 
   // Arithmetic units
   logic               cordic_done;
   logic [31:0]        rotated_re;
   logic [31:0]        rotated_im;
+  logic               solver_clear;
+  logic               solver_setup;
+  logic               solver_solve;
+  logic               solver_average;
   logic               solver_done;
   logic               solver_read;
   logic [1:0]         solver_lane;
@@ -249,10 +259,11 @@ module tic_estimator
   end
 
   // Detect a band switch and a cleared enable
-  assign band_switch = (band != band_active);
+  // Take the band as found in the first cycle after a reset, since the band register survives the sample reset alone.
+  assign band_switch = band_known && (band != band_active);
   assign enable_abort = !cal_enable && (state inside {CONFIG, CLEAR, ACCUMULATE, ACCUMULATE_WAIT, HARMONIC_FETCH,
                                                       HARMONIC_WAIT, HARMONIC_TAKE, HARMONIC_CHECK, SETUP, SETUP_WAIT, SWEEP, SWEEP_WAIT, ROTATE,
-                                                      ROTATE_WAIT, BINS_READ, BINS_WAIT, BINS_ADD, SOLVE, SOLVE_WAIT,
+                                                      ROTATE_WAIT, BINS_READ, BINS_WAIT, BINS_SUM, BINS_ADD, SOLVE, SOLVE_WAIT,
                                                       HARMONIC_NEXT, OFFSET_SWEEP, OFFSET_WAIT});
   assign turns_band = band_active ? turns_l : turns_h;
 
@@ -264,18 +275,12 @@ module tic_estimator
   assign harmonic_skip = (harmonic_q == '0) || (harmonic_q == 12'(turns_q)) || (harmonic_q >= 12'({turns_q, 1'b0}));
   assign empty_fits = (empty_q != '0) && (11'(first_q) + empty_q <= turns_q);
 
-  // Add the rotated lane onto its bin with saturation
-  assign sum_re = add_saturate(bins_read_data[31:0], rotated_re);
-  assign sum_im = add_saturate(bins_read_data[63:32], rotated_im);
+  // Add the rotated lane onto its bin
+  assign sum_re = {bins_read_data[31], bins_read_data[31:0]} + {rotated_re[31], rotated_re};
+  assign sum_im = {bins_read_data[63], bins_read_data[63:32]} + {rotated_im[31], rotated_im};
 
-  function automatic logic [31:0] add_saturate(input logic [31:0] a, input logic [31:0] b);
-    logic [32:0] total;
-    total = {a[31], a} + {b[31], b};
-    if (total[32] != total[31]) begin
-      add_saturate = total[32] ? 32'h80000000 : 32'h7fffffff;
-    end else begin
-      add_saturate = total[31:0];
-    end
+  function automatic logic [31:0] saturate(input logic [31:0] value, input logic overflow);
+    saturate = overflow ? {~value[31], {31{value[31]}}} : value;
   endfunction
 
   // Run one measurement after another
@@ -283,6 +288,7 @@ module tic_estimator
     if (!rst_n) begin
       state <= IDLE;
       band_active <= 1'b0;
+      band_known <= 1'b0;
       counter <= '0;
       lane <= '0;
       harmonic_index <= '0;
@@ -301,12 +307,18 @@ module tic_estimator
       gain_delta <= '0;
       skew_delta <= '0;
       gain_change <= 1'b0;
+      offset_sum <= '0;
+      gain_sum <= '0;
+      skew_sum <= '0;
       marker_error <= 1'b0;
       measure_count <= '0;
       abort_count <= '0;
     end else begin
       marker_error <= 1'b0;
-      if (band_switch || enable_abort) begin
+      if (!band_known) begin
+        band_active <= band;
+        band_known <= 1'b1;
+      end else if (band_switch || enable_abort) begin
         band_active <= band;
         state <= IDLE;
         if (state != IDLE) begin
@@ -421,8 +433,11 @@ module tic_estimator
           BINS_WAIT: begin
             counter <= counter + 1'b1;
             if (counter == 8'd1) begin
-              state <= BINS_ADD;
+              state <= BINS_SUM;
             end
+          end
+          BINS_SUM: begin
+            state <= BINS_ADD;
           end
           BINS_ADD: begin
             lane <= lane + 1'b1;
@@ -504,8 +519,24 @@ module tic_estimator
             state <= ROUND_LOAD;
             if (round_field == 2'd2) begin
               round_field <= '0;
-              state <= UPDATE_WRITE;
+              state <= UPDATE_READ;
             end
+          end
+
+          // Read, add and clamp in separate cycles
+          UPDATE_READ: begin
+            offset_sum <= 25'($signed(bank_offset[band_active][lane]));
+            gain_sum <= {2'b0, bank_gain[band_active][lane]};
+            skew_sum <= 17'($signed(bank_skew[band_active][lane]));
+            state <= UPDATE_SUM;
+          end
+          UPDATE_SUM: begin
+            offset_sum <= offset_sum + 25'(offset_delta);
+            if (gain_change) begin
+              gain_sum <= gain_sum - 18'(gain_delta);
+              skew_sum <= skew_sum - 17'(skew_delta);
+            end
+            state <= UPDATE_WRITE;
           end
           UPDATE_WRITE: begin
             lane <= lane + 1'b1;
@@ -536,11 +567,7 @@ module tic_estimator
   assign busy = (state != IDLE);
   assign loader_busy = !loader_idle;
 
-  // Form the new coefficients of the lane
-  assign offset_sum = 25'($signed(bank_offset[band_active][lane])) + 25'(offset_delta);
-  assign gain_sum = $signed({2'b0, bank_gain[band_active][lane]}) - 18'(gain_delta);
-  assign skew_sum = 17'($signed(bank_skew[band_active][lane])) - 17'(skew_delta);
-
+  // Clamp the new coefficients of the lane
   always_comb begin
     if (offset_sum > 25'sd32767) begin
       offset_next = 16'h7fff;
@@ -549,18 +576,14 @@ module tic_estimator
     end else begin
       offset_next = offset_sum[15:0];
     end
-    if (!gain_change) begin
-      gain_next = bank_gain[band_active][lane];
-    end else if (gain_sum > 18'sd65535) begin
+    if (gain_sum > 18'sd65535) begin
       gain_next = 16'hffff;
     end else if (gain_sum < 18'sd0) begin
       gain_next = 16'h0000;
     end else begin
       gain_next = gain_sum[15:0];
     end
-    if (!gain_change) begin
-      skew_next = bank_skew[band_active][lane];
-    end else if (skew_sum > 17'sd32767) begin
+    if (skew_sum > 17'sd32767) begin
       skew_next = 16'h7fff;
     end else if (skew_sum < -17'sd32768) begin
       skew_next = 16'h8000;
@@ -574,10 +597,16 @@ module tic_estimator
   assign access_table = (access_addr[15:13] == 3'b100) && (access_addr[4:2] < 3'(TAPS));
   assign access_bins = (access_addr[15:11] == 5'b10100);
   assign access_harmonic = (access_addr[15:9] == 7'b0001000);
-  assign bank_serve = access_pending && access_bank && (state != UPDATE_WRITE);
+
+  // Hold software bank accesses from the read to the write of an update, so that none is lost
+  assign bank_serve = access_pending && access_bank && !(state inside {UPDATE_READ, UPDATE_SUM, UPDATE_WRITE});
+
+  // Issue memory accesses while the sequence leaves the macro free
+  // Keep a software bin read from moving the address between the read of a bin and its write-back.
   assign table_request = access_pending && access_table && !access_issued;
   assign bins_busy = (state == CLEAR) || (state == BINS_READ) || (state == BINS_ADD) || solver_read;
-  assign bins_issue = access_pending && access_bins && !access_write && !access_issued && !bins_busy;
+  assign bins_hold = bins_busy || (state == BINS_WAIT) || (state == BINS_SUM);
+  assign bins_issue = access_pending && access_bins && !access_write && !access_issued && !bins_hold;
   assign harmonics_issue = access_pending && access_harmonic && !access_issued && (state != HARMONIC_FETCH);
 
   // Read one bank field and merge the write strobes into it
@@ -701,6 +730,7 @@ module tic_estimator
       bins_write <= 1'b0;
       bins_address <= '0;
       bins_data <= '0;
+      bins_overflow <= '0;
     end else begin
       bins_enable <= bins_busy || bins_issue;
       bins_write <= (state == CLEAR) || (state == BINS_ADD);
@@ -709,8 +739,11 @@ module tic_estimator
         bins_data <= '0;
       end else if (state == BINS_READ) begin
         bins_address <= {harmonic_index, lane};
+      end else if (state == BINS_SUM) begin
+        bins_data <= {sum_im[31:0], sum_re[31:0]};
+        bins_overflow <= {sum_im[32] != sum_im[31], sum_re[32] != sum_re[31]};
       end else if (state == BINS_ADD) begin
-        bins_data <= {sum_im, sum_re};
+        bins_data <= {saturate(bins_data[63:32], bins_overflow[1]), saturate(bins_data[31:0], bins_overflow[0])};
       end else if (solver_read) begin
         bins_address <= {harmonic_index, solver_lane};
       end else if (bins_issue) begin
@@ -772,19 +805,34 @@ module tic_estimator
     .y_out  (rotated_im)
   );
 
+  // Start and clear the solver from flops, as these strobes reach every solver register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      solver_clear <= 1'b0;
+      solver_setup <= 1'b0;
+      solver_solve <= 1'b0;
+      solver_average <= 1'b0;
+    end else begin
+      solver_clear <= band_known && (state == IDLE) && cal_enable && !band_switch;
+      solver_setup <= (state == SETUP);
+      solver_solve <= (state == SOLVE);
+      solver_average <= (state == AVERAGE) && balanced_q;
+    end
+  end
+
   tic_solver u_solver (
     .clk           (clk),
     .rst_n         (rst_n),
-    .clear         ((state == IDLE) && cal_enable && !band_switch),
-    .setup_start   (state == SETUP),
+    .clear         (solver_clear),
+    .setup_start   (solver_setup),
     .harmonic      (harmonic_q),
     .turns         (turns_q),
-    .solve_start   (state == SOLVE),
+    .solve_start   (solver_solve),
     .threshold     (threshold),
     .bin_read      (solver_read),
     .bin_lane      (solver_lane),
     .bin_data      (bins_read_data),
-    .average_start (state == AVERAGE && balanced_q),
+    .average_start (solver_average),
     .done          (solver_done),
     .step          (step),
     .average_valid (average_valid),
@@ -793,7 +841,7 @@ module tic_estimator
   );
 
   // Start a load for a band switch, a measurement or a software apply
-  assign loader_start = loader_idle && !band_switch
+  assign loader_start = loader_idle && band_known && !band_switch
                      && ((state == LOAD) || (apply_pending && !(state inside {CONFIG, ACCUMULATE, SWEEP, OFFSET_SWEEP})));
   assign load_read = (loader_state == LOADER_READ);
   assign load_entry = coefficient_index(bank_skew[band_active][loader_lane][15:8]);

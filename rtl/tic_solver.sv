@@ -24,7 +24,7 @@ module tic_solver (
   localparam logic [14:0] ESTIMATE_LIMIT = 15'h7fff;
   localparam logic [31:0] SHIFTED_LIMIT = 32'd32767;
 
-  typedef enum logic [4:0] {
+  typedef enum logic [5:0] {
     IDLE,
     STEP_DIVIDE,
     SCALE_MULTIPLY,
@@ -36,6 +36,7 @@ module tic_solver (
     MAG_ABS,
     MAG_ORDER,
     MAG_SUM,
+    MAG_QUALIFY,
     MAG_TAKE,
     SHIFT,
     LANE_NEXT,
@@ -43,16 +44,20 @@ module tic_solver (
     SHIFT_FIND,
     SQUARE_RE,
     SQUARE_IM,
+    DISTANCE_SUM,
     DISTANCE_CHECK,
     LANE_DIFF,
     NUMER_RE_FIRST,
     NUMER_RE_SECOND,
+    NUMER_RE_ADD,
     GAIN_DIVIDE,
     GAIN_ADD,
     NUMER_IM_FIRST,
     NUMER_IM_SECOND,
+    NUMER_IM_ADD,
     PHASE_DIVIDE,
     SKEW_MULTIPLY,
+    SKEW_LIMIT,
     SKEW_ADD,
     AVERAGE_GAIN,
     AVERAGE_SKEW
@@ -83,6 +88,7 @@ module tic_solver (
   logic signed [19:0]   diff_im;
   logic [35:0]          distance;
   logic signed [39:0]   acc;
+  logic [39:0]          term;
   logic                 product_negative;
   logic                 quotient_negative;
   logic [14:0]          estimate;
@@ -104,6 +110,10 @@ module tic_solver (
   logic [53:0]          product;
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [39:0]   product_signed;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [40:0]          product_total;
+  logic [22:0]          gain_total;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [52:0]          numerator;
   logic [35:0]          divisor;
   logic                 numerator_negative;
@@ -218,6 +228,10 @@ module tic_solver (
   // Apply the product sign
   assign product_signed = product_negative ? -$signed(product[39:0]) : $signed(product[39:0]);
 
+  // Add or subtract in one adder, the sign entering as the carry into bit 0
+  assign product_total = {acc, 1'b1} + {term ^ {40{product_negative}}, product_negative};
+  assign gain_total = {gain_sum[0], 1'b1} + {22'(estimate) ^ {22{estimate_negative}}, estimate_negative};
+
   // Select divider operands
   assign acc_magnitude = acc[39] ? 37'(-acc) : 37'(acc);
   assign average_numerator = (state == AVERAGE_GAIN) ? gain_sum[0] : skew_sum[0];
@@ -331,13 +345,9 @@ module tic_solver (
         term_count[i] <= term_count[(i + 1) % 4];
       end
     end else if (state == GAIN_ADD) begin
-      if (estimate_negative) begin
-        gain_sum[0] <= gain_sum[0] - 22'(estimate);
-      end else begin
-        gain_sum[0] <= gain_sum[0] + 22'(estimate);
-      end
+      gain_sum[0] <= gain_total[22:1];
     end else if (state == SKEW_ADD) begin
-      skew_sum[0] <= skew_sum[0] + 22'(skew_term);
+      skew_sum[0] <= skew_sum[0] + 22'($signed(acc[15:0]));
       term_count[0] <= term_count[0] + 1'b1;
     end
   end
@@ -370,6 +380,7 @@ module tic_solver (
       diff_im <= '0;
       distance <= '0;
       acc <= '0;
+      term <= '0;
       product_negative <= 1'b0;
       quotient_negative <= 1'b0;
       estimate <= '0;
@@ -476,6 +487,10 @@ module tic_solver (
         end
         MAG_SUM: begin
           work_im <= work_re + signed'({1'b0, work_im[31:1]});
+          state <= (pass == PASS_MAXIMUM) ? MAG_TAKE : MAG_QUALIFY;
+        end
+        MAG_QUALIFY: begin
+          qualified[lane] <= qualify;
           state <= MAG_TAKE;
         end
         MAG_TAKE: begin
@@ -484,8 +499,7 @@ module tic_solver (
               largest <= work_im;
             end
           end else begin
-            qualified[lane] <= qualify;
-            if (qualify) begin
+            if (qualified[lane]) begin
               count <= count + 1'b1;
               if (unsigned'(work_re) > largest) begin
                 largest <= work_re;
@@ -506,6 +520,8 @@ module tic_solver (
             sum_im <= sum_im + work_im[17:0];
             state <= LANE_NEXT;
           end else begin
+            work_re <= 32'(scaled_re);
+            work_im <= 32'(scaled_im);
             state <= LANE_DIFF;
           end
         end
@@ -561,10 +577,14 @@ module tic_solver (
         end
         SQUARE_IM: begin
           if (multiply_done) begin
-            distance <= acc[35:0] + product[35:0];
+            term <= product[39:0];
             launched <= 1'b0;
-            state <= DISTANCE_CHECK;
+            state <= DISTANCE_SUM;
           end
+        end
+        DISTANCE_SUM: begin
+          distance <= acc[35:0] + term[35:0];
+          state <= DISTANCE_CHECK;
         end
         DISTANCE_CHECK: begin
           if (distance == '0) begin
@@ -578,8 +598,8 @@ module tic_solver (
 
         // Gain and skew terms of a qualified lane
         LANE_DIFF: begin
-          diff_re <= scaled_re - 20'(sum_re);
-          diff_im <= scaled_im - 20'(sum_im);
+          diff_re <= work_re[19:0] - 20'(sum_re);
+          diff_im <= work_im[19:0] - 20'(sum_im);
           state <= NUMER_RE_FIRST;
         end
         NUMER_RE_FIRST: begin
@@ -591,10 +611,14 @@ module tic_solver (
         end
         NUMER_RE_SECOND: begin
           if (multiply_done) begin
-            acc <= acc + product_signed;
+            term <= product[39:0];
             launched <= 1'b0;
-            state <= GAIN_DIVIDE;
+            state <= NUMER_RE_ADD;
           end
+        end
+        NUMER_RE_ADD: begin
+          acc <= product_total[40:1];
+          state <= GAIN_DIVIDE;
         end
         GAIN_DIVIDE: begin
           if (divide_done) begin
@@ -616,10 +640,14 @@ module tic_solver (
         end
         NUMER_IM_SECOND: begin
           if (multiply_done) begin
-            acc <= acc + product_signed;
+            term <= product[39:0];
             launched <= 1'b0;
-            state <= PHASE_DIVIDE;
+            state <= NUMER_IM_ADD;
           end
+        end
+        NUMER_IM_ADD: begin
+          acc <= product_total[40:1];
+          state <= PHASE_DIVIDE;
         end
         PHASE_DIVIDE: begin
           if (divide_done) begin
@@ -633,8 +661,12 @@ module tic_solver (
           if (multiply_done) begin
             acc <= product_signed;
             launched <= 1'b0;
-            state <= SKEW_ADD;
+            state <= SKEW_LIMIT;
           end
+        end
+        SKEW_LIMIT: begin
+          acc <= 40'(skew_term);
+          state <= SKEW_ADD;
         end
         SKEW_ADD: begin
           state <= LANE_NEXT;
