@@ -328,7 +328,7 @@ def converge_gain(taps):
     adc_gains = (1.0, 1.01, 1.0, 1.0)
     fill = balanced_fill(LANES * buckets, (5, 13), (0.45, 0.4), (0.0, 1.1))
     samples = adc_samples(fill, LANES * buckets, 1050.0, adc_gains, noise=0.5, seed=41)
-    config = MeasureConfig(buckets, 0, [5, 0, 13, 64, 128], threshold=64, fill_balanced=1)
+    config = MeasureConfig(buckets, 1, [5, 0, 13, 64, 128], threshold=64, fill_balanced=1)
     measurements = 16
 
     def figures(banks):
@@ -365,7 +365,7 @@ def converge_bunches(taps):
     adc_offsets = (4.3, -6.8, 2.6, -9.4)
     samples = adc_samples(fill, turn_length, 1500.0, offsets=adc_offsets, skews=(0.0, 0.02, -0.015, 0.01),
                           noise=0.7, seed=51)
-    config = MeasureConfig(buckets, 0, [1, 2, 3], threshold=64, empty_first=8, empty_count=32,
+    config = MeasureConfig(buckets, 2, [1, 2, 3], threshold=64, empty_first=8, empty_count=32,
                            fill_balanced=1, shift_offset=1)
     return calibration_case(taps, samples, config, 8, offset_figures(adc_offsets, "four bunches"))
 

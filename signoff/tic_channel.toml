@@ -47,7 +47,7 @@ input_pct = [0.0, 60.0]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched in the flow after synthesis, and the RTL ties scan_out low and leaves scan_in unread"
+reason = "scan chains are stitched in the flow after synthesis, and the RTL ties scan_out low and leaves scan_in unread; functional operation holds both test pins low, as the functional modes' case analysis does"

@@ -89,10 +89,10 @@ modes = ["scan_shift"]
 reason = "while scan_en is high every flop loads its scan input, so nothing from the functional inputs is captured in shift"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched in the flow after synthesis, and the RTL ties scan_out low and leaves scan_in unread"
+reason = "scan chains are stitched in the flow after synthesis, and the RTL ties scan_out low and leaves scan_in unread; functional operation holds both test pins low, as the functional modes' case analysis does"
 
 [[allow]]
 what = "unread_input"

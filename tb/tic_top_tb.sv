@@ -2097,6 +2097,17 @@ module tic_top_tb;
     expect_banks(1, bank_l, "bank L after rst_apb_n");
     check_table_entries(20, "after rst_apb_n");
 
+    // Reset again after exactly one bridged access, so that the handshake toggles stand high when it asserts
+    pulse_reset(1'b0, 1'b1);
+    apb_expect(ADDR_TURN_H, TURN_H_VALUE, 32'hFFFF_FFFF, "TURN_H after a second rst_apb_n");
+    pulse_reset(1'b0, 1'b1);
+    first_cycle_access(1'b0, ADDR_TURN_L, 32'h0, data, error);
+    if (error !== 1'b0 || data !== 32'(turn_l)) begin
+      fail($sformatf("TURN_L read in the first cycle after a reset with the toggles high: 0x%08h, PSLVERR %b", data,
+                     error));
+    end
+    apb_expect(ADDR_TURN_H, TURN_H_VALUE, 32'hFFFF_FFFF, "TURN_H after a reset with the toggles high");
+
     // rst_apb_n in every cycle of a bridged write
     for (int offset = 0; offset < 8; offset++) begin
       logic [31:0] inflight_data;
@@ -2580,6 +2591,28 @@ module tic_top_tb;
     end
     expect_banks(0, second_bank, "bank H after the missing marker");
     apb_write(ADDR_CTRL, 32'h0);
+
+    // Faults with no measurement running, seen by the top's own turn counter
+    wait_cycles(200);
+    apb_write(ADDR_MEAS_STATUS, 32'h0002_0000);
+    wait_cycles(200);
+    apb_expect(ADDR_MEAS_STATUS, 32'h0, 32'h0002_0000, "MEAS_STATUS.marker_error with regular markers and no measurement");
+    synth_marker_sent = 1'b0;
+    synth_drop = 1'b1;
+    wait (synth_marker_sent);
+    wait_cycles(8);
+    note("marker left out with no measurement running");
+    apb_expect(ADDR_MEAS_STATUS, 32'h0002_0000, 32'h0002_0000, "MEAS_STATUS.marker_error after a missing marker, idle");
+    wait_cycles(200);
+    apb_write(ADDR_MEAS_STATUS, 32'h0002_0000);
+    wait_cycles(200);
+    apb_expect(ADDR_MEAS_STATUS, 32'h0, 32'h0002_0000, "MEAS_STATUS.marker_error cleared, idle");
+    synth_marker_sent = 1'b0;
+    synth_early_at = 20;
+    wait (synth_marker_sent);
+    wait_cycles(8);
+    note("early marker sent with no measurement running");
+    apb_expect(ADDR_MEAS_STATUS, 32'h0002_0000, 32'h0002_0000, "MEAS_STATUS.marker_error after an early marker, idle");
   endtask
 
   task automatic wait_abort(int target, output logic [31:0] status);
