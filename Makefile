@@ -136,10 +136,11 @@ check-floorplan-%: $(BUILD)/%/3_place.odb
 
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 
-# Placed layout pictures
+# Placed layout pictures, scaled to 800 pixels and 16 colours to stay small
 images-%: $(BUILD)/%/3_place.odb
-	QT_QPA_PLATFORM=offscreen LEVEL_DIR=$(CURDIR)/$(BUILD)/$* IMAGE_FILE=$(CURDIR)/runs/$*_placed.png \
-	  openroad -no_init -exit flow/common/image.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL_DIR=$(CURDIR)/$(BUILD)/$* IMAGE_FILE=$(CURDIR)/$(BUILD)/$*/3_place.png \
+	  openroad -threads $(THREADS) -no_init -exit flow/common/image.tcl
+	convert $(BUILD)/$*/3_place.png -resize 800x -colors 16 PNG8:runs/$*_placed.png
 
 images: $(foreach level,$(LEVELS),images-$(level))
 

@@ -8,7 +8,13 @@ if {[info exists ::env(PROJECT_ROOT)]} {
 } else {
   set constraints_dir [file dirname [info script]]
 }
+set ::scan_ports_timed 1
 source [file join $constraints_dir tic_top_func_h.sdc]
+
+# Reset pins
+# The flow's constraint check wants a delay on every input. Give the reset pins one at the clock edge, beside the
+# set_max_delay that bounds them.
+set_input_delay -clock clk_smp 0.0 [get_ports {rst_smp_n rst_apb_n}]
 
 # Scan enable
 # The flow closes mode H, the tightest, and shift along with it. Free scan_en and time it like a data input, so that

@@ -87,7 +87,21 @@ set_false_path -hold -to $status_sync_first
 # timed in scan_shift.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
-set_input_delay -clock clk_smp 0.0 $scan_inputs
-set_output_delay -clock clk_smp 0.0 $scan_outputs
-set_false_path -from $scan_inputs
-set_false_path -to $scan_outputs
+if {[info exists ::scan_ports_timed] && $::scan_ports_timed} {
+  # The flow times the partitions' chain ports at half the period instead, so that the partitions' scan pins get their
+  # hold repair. The top's own chains (bits 5 to 0) start and end on registers of several clocks, so they stay cut.
+  set scan_half [expr {0.5 * [get_property [get_clocks clk_smp] period]}]
+  set top_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+  set top_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+  set_input_delay -clock clk_smp -max $scan_half $scan_inputs
+  set_input_delay -clock clk_smp -min 0.0 $scan_inputs
+  set_output_delay -clock clk_smp -max $scan_half $scan_outputs
+  set_output_delay -clock clk_smp -min 0.0 $scan_outputs
+  set_false_path -from $top_scan_inputs
+  set_false_path -to $top_scan_outputs
+} else {
+  set_input_delay -clock clk_smp 0.0 $scan_inputs
+  set_output_delay -clock clk_smp 0.0 $scan_outputs
+  set_false_path -from $scan_inputs
+  set_false_path -to $scan_outputs
+}

@@ -221,6 +221,9 @@ proc buffered_nets { net } {
   return $nets
 }
 proc next_on_chain { net scan_out } {
+  if { $net == "NULL" } {
+    return [list none ""]
+  }
   foreach reached [buffered_nets $net] {
     if { [lsearch -exact [$reached getBTerms] $scan_out] >= 0 } {
       return [list port $scan_out]
@@ -269,7 +272,10 @@ foreach bterm [$block getBTerms] {
       set partition [[$object getInst] getName]
       set out_pin [string map {scan_in scan_out} [[$object getMTerm] getName]]
       set out_net [[[$object getInst] findITerm $out_pin] getNet]
-      lassign [next_on_chain $out_net $scan_out] kind object
+      set kind none
+      if { $out_net != "NULL" } {
+        lassign [next_on_chain $out_net $scan_out] kind object
+      }
       set outcome [expr { $kind == "port" ? "partition" : "open partition" }]
       break
     }

@@ -165,6 +165,9 @@ for { set index 0 } { $index < [llength $chains] } { incr index } {
 # Drive a port from a net, dropping the tie cell that held it
 proc connect_output_port { bterm net } {
   set old_net [$bterm getNet]
+  if { $old_net == $net } {
+    return
+  }
   $bterm disconnect
   if { $old_net != "NULL" && [llength [$old_net getBTerms]] == 0 } {
     set loads 0

@@ -1,6 +1,11 @@
 # Partition views
 
 source $::env(PROJECT_ROOT)/flow/common/load.tcl
+
+# Read the constraints as a timing model session
+# The constraints then leave out the clock pin's driving cell, which a timing model counts into every arc, and
+# keep scan_en free, so that the views carry its arcs for the top's shift mode.
+set ::timing_model 1
 load_stage $::env(LEVEL_DIR)/3_place.odb
 estimate_parasitics -placement
 

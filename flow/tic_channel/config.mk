@@ -63,3 +63,5 @@ export TEST_INPUTS = test_mode scan_en
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
+export REPAIR_BUFFER_GAIN = 0
+export REPAIR_SLEW_MARGIN = 0

@@ -18,10 +18,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Check the constraints before any change
-puts "Checking the constraints"
-if { ![check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks] } {
-  error "check_setup found problems"
-}
+check_constraints
 
 # Split shared tie cells
 set tie_separation 5
@@ -143,6 +140,9 @@ for { set group [expr { $clock_group + 1 }] } { $group < [llength $pin_groups] }
 if { $west_end < $region_left || $x > $region_right } {
   error [format "Pins span %.1f to %.1f um, outside %.1f to %.1f um" $west_end $x $region_left $region_right]
 }
+
+# Check the macros' placement
+check_macros
 
 # Check that every pin is placed
 foreach bterm [$block getBTerms] {

@@ -9,7 +9,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
 add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
+connect_supplies
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
@@ -37,7 +37,8 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 pdngen
 
-# Check that every supply is connected
+# Check that every supply pin and net is connected
+check_supplies
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

@@ -57,6 +57,7 @@ export PARTITION_EDGE = 20
 export NORTH_STRIP = 330
 export MACRO_HALO = 20
 export SRAM_GAP = 60
+export WEST_END_WIDTH = 250
 
 # Scan
 export SCAN_CHAINS = 6
@@ -70,3 +71,5 @@ export CHANNEL_CHAINS = 6
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
+export REPAIR_BUFFER_GAIN = 4.0
+export REPAIR_SLEW_MARGIN = 60

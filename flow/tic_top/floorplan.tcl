@@ -18,10 +18,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Check the constraints before any change
-puts "Checking the constraints"
-if { ![check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks] } {
-  error "check_setup found problems"
-}
+check_constraints
 
 # Split shared tie cells
 set tie_separation 5
@@ -32,6 +29,16 @@ foreach tie_cell [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] 
 }
 
 # Remove the synthesis buffers
+# Keep the buffers that the RTL instantiates, such as the forwarded clock's driver, which the constraints name,
+# through every later removal of buffers.
+set kept_buffers {}
+foreach inst [$block getInsts] {
+  if { [regexp {(^|/)u_[^/]*$} [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+    lappend kept_buffers [$inst getName]
+  }
+}
+puts "Kept buffers: $kept_buffers"
+set_dont_touch [get_cells $kept_buffers]
 remove_buffers
 
 # Find the partitions and the SRAMs
@@ -53,7 +60,7 @@ if { [llength $partitions] != 4 || [dict size $srams] != 3 } {
 # Size the die from a row of partitions and the north strip
 # Width is two margins, two edge strips, four partitions and three channels. Height is two margins, the south
 # edge strip, the partition and the north strip, which takes the SRAMs (118.78 um), their 20 um halo and the
-# estimator, registers and trunks below them. With the 1162.40 x 1165.34 um partition this gives 4790 x 1535 um.
+# estimator, registers and trunks below them. With the 1162.40 x 1165.34 um partition this gives 4770 x 1540 um.
 set partition_master [[lindex $partitions 0] getMaster]
 set partition_width [expr { [$partition_master getWidth] / double($dbu) }]
 set partition_height [expr { [$partition_master getHeight] / double($dbu) }]
@@ -115,6 +122,22 @@ foreach name $sram_order {
 }
 set sram_right [expr { $x - $::env(SRAM_GAP) }]
 
+# Keep capture, reset synchronizers and clock muxes at the west end of the strip, beside the ADC pins
+# The falling-edge capture registers leave the reset release half a period, so its synchronizer must sit with them.
+set west_end [odb::dbRegion_create $block west_end]
+$west_end setRegionType INCLUSIVE
+odb::dbBox_create $west_end [expr { round($core_left * $dbu) }] [expr { round(($partition_top + $::env(MACRO_HALO)) * $dbu) }] \
+  [expr { round(($core_left + $::env(WEST_END_WIDTH)) * $dbu) }] [expr { round($core_top * $dbu) }]
+set west_group [odb::dbGroup_create $west_end west_end]
+set west_count 0
+foreach inst [$block getInsts] {
+  if { [regexp {^(u_capture|u_reset_[a-z_]+|u_band_mux|u_test_mux)/} [$inst getName]] } {
+    $west_group addInst $inst
+    incr west_count
+  }
+}
+puts "West end cells: $west_count"
+
 # Keep cells out of the channels and the halo around the SRAMs
 set halo $::env(MACRO_HALO)
 cut_rows -halo_width_x $halo -halo_width_y $halo
@@ -158,6 +181,9 @@ place_pin_row $test_ports Metal4 $x $die_height $pitch 0
 # Place the APB and status pins on the north edge east of the SRAMs
 set apb_ports [get_ports {clk_apb rst_apb_n apb_* stat_*}]
 place_pin_row $apb_ports Metal4 [expr { $sram_right + $halo }] $die_height $pitch 0
+
+# Check the macros' placement
+check_macros
 
 # Check that every pin is placed
 foreach bterm [$block getBTerms] {
