@@ -51,7 +51,8 @@ define refresh_stamp
 @if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "Inputs of $@ changed"; fi
 endef
 
-.PHONY: FORCE all synth floorplan place abstract ci ci-bench ci-channel ci-top ci-bench-top check-floorplan images signoff \
+PHONY_CHECKS = ci-sram-inputs
+.PHONY: $(PHONY_CHECKS) FORCE all synth floorplan place abstract ci ci-bench ci-channel ci-top ci-bench-top check-floorplan images signoff \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-scan $(level)-pdn $(level)-place)
 
 all: place
@@ -102,13 +103,14 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/place.stamp
 	$(call stage,$*,place)
 
 # Partition views for the top, written from its placed database, one corner a session
-CHANNEL_VIEWS = $(addprefix $(BUILD)/tic_channel/,tic_channel.lef tic_channel_slow.lib tic_channel_fast.lib)
+CHANNEL_VIEWS = $(addprefix $(BUILD)/tic_channel/,tic_channel.lef tic_channel_slow.lib tic_channel_typ.lib tic_channel_fast.lib)
 
 $(BUILD)/tic_channel/abstract.stamp: $(BUILD)/tic_channel/3_place.odb $(BUILD)/tic_channel/flow_env.sh FORCE
 	$(call refresh_stamp,$(filter-out FORCE,$^) flow/tic_channel/abstract.tcl $(COMMON_TCL))
 
 $(CHANNEL_VIEWS) &: $(BUILD)/tic_channel/abstract.stamp
 	$(call stage,tic_channel,abstract,CORNERS=slow,_slow)
+	$(call stage,tic_channel,abstract,CORNERS=typ,_typ)
 	$(call stage,tic_channel,abstract,CORNERS=fast,_fast)
 
 $(BUILD)/tic_channel/views.stamp: $(CHANNEL_VIEWS) FORCE
@@ -144,6 +146,22 @@ images-%: $(BUILD)/%/3_place.odb
 
 images: $(foreach level,$(LEVELS),images-$(level))
 
+# SRAM input registers without asynchronous reset, on each synthesized netlist
+KIT_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_SLOW = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+sram_slow = $(foreach macro,$(1),$(KIT_LIB)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+tic_channel_SRAM_LIBS = $(call sram_slow,RM_IHPSG13_2P_512x32_c2_bm_bist)
+tic_top_SRAM_LIBS = $(call sram_slow,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist) \
+  $(BUILD)/tic_channel/tic_channel_slow.lib
+
+check-sram-inputs-tic_channel: $(BUILD)/tic_channel/1_synth.v
+check-sram-inputs-tic_top: $(BUILD)/tic_top/1_synth.v $(BUILD)/tic_channel/views.stamp
+check-sram-inputs-%:
+	NETLIST=$(BUILD)/$*/1_synth.v TOP=$* LIBERTY="$(STDCELL_SLOW) $($*_SRAM_LIBS)" \
+	  sta -no_splash -exit scripts/check_sram_inputs.tcl
+
+ci-sram-inputs: check-sram-inputs-tic_channel check-sram-inputs-tic_top
+
 # Continuous integration
 CI_OUT = $(BUILD)/ci
 
@@ -153,15 +171,13 @@ ci-bench:
 ci-channel: check-floorplan-tic_channel
 	$(SIGNOFF) run signoff/tic_channel.toml -j $(THREADS) --early $(BUILD)/tic_channel/3_place.odb --out $(CI_OUT)/tic_channel_early
 
-ci-top: $(BUILD)/tic_top/1_synth.v
+ci-top: $(BUILD)/tic_top/1_synth.v $(BUILD)/tic_channel/views.stamp
 	$(SIGNOFF) run signoff/tic_top.toml -j $(THREADS) --early $(BUILD)/tic_top/1_synth.v --out $(CI_OUT)/tic_top_early
 
-# Run the bench and the top beside the partition's flow
+# Run the bench beside the partition's flow, then the top, which needs the partition's views
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-channel ci-bench-top
-
-ci-bench-top:
-	$(MAKE) --no-print-directory ci-bench
+	$(MAKE) --no-print-directory -j 2 ci-bench ci-channel
+	$(MAKE) --no-print-directory ci-sram-inputs
 	$(MAKE) --no-print-directory ci-top
 
 # Sign-off stages after placement are run by their own scripts

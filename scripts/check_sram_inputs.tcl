@@ -19,30 +19,28 @@ set checked 0
 set failures 0
 foreach macro $macros {
   set macro_name [get_full_name $macro]
+  set data_pins {}
   foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
-    set pin_name [get_property $pin lib_pin_name]
-    if {[string match "*CLK" $pin_name]} {
+    if {![string match "*CLK" [get_property $pin lib_pin_name]]} {
+      lappend data_pins $pin
+    }
+  }
+  foreach cell [get_fanin -to $data_pins -flat -startpoints_only -only_cells] {
+    set reset [get_pins -quiet -of_objects $cell -filter "lib_pin_name == RESET_B"]
+    if {$reset eq ""} {
       continue
     }
-    foreach start [all_fanin -to $pin -flat -startpoints_only] {
-      set cell [get_cells -of_objects $start]
-      if {$cell eq ""} {
-        continue
+    incr checked
+    set tied 0
+    foreach neighbour [get_pins -of_objects [get_nets -of_objects $reset]] {
+      if {[get_property $neighbour direction] eq "output"
+          && [string match "sg13g2_tiehi*" [get_property [get_cells -of_objects $neighbour] ref_name]]} {
+        set tied 1
       }
-      set reset [get_pins -of_objects $cell -filter "lib_pin_name == RESET_B"]
-      if {$reset eq ""} {
-        continue
-      }
-      incr checked
-      set driver [get_pins -of_objects [get_nets -of_objects $reset] -filter "direction == output"]
-      set tied 0
-      if {$driver ne ""} {
-        set tied [string match "sg13g2_tiehi*" [get_property [get_cells -of_objects $driver] ref_name]]
-      }
-      if {!$tied} {
-        puts "FAIL: [get_full_name $cell] drives $macro_name/$pin_name and has an asynchronous reset"
-        incr failures
-      }
+    }
+    if {!$tied} {
+      puts "FAIL: [get_full_name $cell] drives $macro_name and has an asynchronous reset"
+      incr failures
     }
   }
 }
@@ -52,7 +50,7 @@ if {$checked == 0} {
   puts "FAIL: no register found in front of the SRAM inputs"
   exit 1
 }
-puts "checked $checked register pins in front of [llength $macros] SRAM macros, $failures with an asynchronous reset"
+puts "checked $checked registers in front of [llength $macros] SRAM macros, $failures with an asynchronous reset"
 if {$failures > 0} {
   exit 1
 }
