@@ -1,0 +1,70 @@
+Runs
+====
+
+Each row is one run of the flow, at the slow corner in func_h unless noted. WNS and TNS are setup slack, hold is the worst
+hold slack at the fast corner, overflow is global-route overflow, and DRC is the router's marker count. A dash means the
+stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - tic_channel
+     - first placement
+     - placement
+     - -0.053
+     - -0.420
+     - -0.219, ideal clocks
+     - 
+     - 
+     - 635,701
+     - placement.rst
+   * - tic_channel
+     - reset budget 40/60, scan enable buffered
+     - placement
+     - +0.300
+     - 0
+     - 
+     - 
+     - 
+     - 635,300
+     - placement.rst
+   * - tic_top
+     - power grid island
+     - power grid
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - placement.rst
+   * - tic_top
+     - first placement
+     - placement
+     - -1.678
+     - -484.1
+     - 
+     - 
+     - 
+     - 
+     - placement.rst
+   * - tic_top
+     - estimator pipelined, west region
+     - placement
+     - +0.158
+     - 0
+     - -0.25, ideal clocks
+     - 
+     - 
+     - 583,838 of cells
+     - placement.rst
