@@ -51,7 +51,7 @@ define refresh_stamp
 @if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "Inputs of $@ changed"; fi
 endef
 
-PHONY_CHECKS = ci-sram-inputs
+PHONY_CHECKS = ci-sram-inputs sim-reset-x
 .PHONY: $(PHONY_CHECKS) FORCE all synth floorplan place abstract ci ci-bench ci-channel ci-top ci-bench-top check-floorplan images signoff \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-scan $(level)-pdn $(level)-place)
 
@@ -161,6 +161,13 @@ check-sram-inputs-%:
 	  sta -no_splash -exit scripts/check_sram_inputs.tcl
 
 ci-sram-inputs: check-sram-inputs-tic_channel check-sram-inputs-tic_top
+
+# Own simulations: scan shift through every chain, and four-state reset
+sim-scan-%:
+	python3 scripts/scan_shift_sim.py --level $*
+
+sim-reset-x: $(BUILD)/tic_top/1_synth.v $(BUILD)/tic_channel/1_synth.v
+	python3 scripts/reset_x_sim.py
 
 # Continuous integration
 CI_OUT = $(BUILD)/ci

@@ -389,6 +389,10 @@ be held for at least 200 ns, alone or together. That covers the two-stage releas
      - everything above, band (to H) and turn lengths (to 1,024 buckets)
      - harmonic lists and delay table
 
+After power-up the clock muxes' own flip-flops settle on the first falling edge of each source clock, so clk_smp and
+``out_clk`` are undefined for up to one period of the slowest source (40 ns of clk_scan) after both resets first assert.
+Every output is defined from then on.
+
 While the clk_smp side is in reset, an APB access to any register behind the bridge completes with PSLVERR, reads zero and has
 no effect. The APB slave accepts no transfer while ``rst_apb_n`` is asserted or during its two-cycle release.
 
