@@ -31,7 +31,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs \
   RTL_DIR=$(abspath $(RTL_DIR)) \
   SDC_FILE=$(abspath $($(1)_SDC)) \
-  CHANNEL_VIEWS_DIR=$(CURDIR)/$(BUILD)/tic_channel \
+  CHANNEL_VIEWS_DIR=$(CURDIR)/$(PLACED_VIEWS_DIR) \
   NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
 orfs_results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
@@ -102,16 +102,18 @@ $(BUILD)/%/2_3_pdn.odb: $(BUILD)/%/pdn.stamp
 $(BUILD)/%/3_place.odb: $(BUILD)/%/place.stamp
 	$(call stage,$*,place)
 
-# Partition views for the top, written from its placed database, one corner a session
-CHANNEL_VIEWS = $(addprefix $(BUILD)/tic_channel/,tic_channel.lef tic_channel_slow.lib tic_channel_typ.lib tic_channel_fast.lib)
+# Partition views for the top's placement and CI, written from its placed database, one corner a session. The
+# routed partition's views, for the top's back end and sign-off, come from flow/tic_channel/backend.mk.
+PLACED_VIEWS_DIR = $(BUILD)/tic_channel/placed
+CHANNEL_VIEWS = $(addprefix $(PLACED_VIEWS_DIR)/,tic_channel.lef tic_channel_slow.lib tic_channel_typ.lib tic_channel_fast.lib)
 
 $(BUILD)/tic_channel/abstract.stamp: $(BUILD)/tic_channel/3_place.odb $(BUILD)/tic_channel/flow_env.sh FORCE
 	$(call refresh_stamp,$(filter-out FORCE,$^) flow/tic_channel/abstract.tcl $(COMMON_TCL))
 
 $(CHANNEL_VIEWS) &: $(BUILD)/tic_channel/abstract.stamp
-	$(call stage,tic_channel,abstract,CORNERS=slow,_slow)
-	$(call stage,tic_channel,abstract,CORNERS=typ,_typ)
-	$(call stage,tic_channel,abstract,CORNERS=fast,_fast)
+	$(call stage,tic_channel,abstract,CORNERS=slow VIEWS_DIR=$(CURDIR)/$(PLACED_VIEWS_DIR),_slow)
+	$(call stage,tic_channel,abstract,CORNERS=typ VIEWS_DIR=$(CURDIR)/$(PLACED_VIEWS_DIR),_typ)
+	$(call stage,tic_channel,abstract,CORNERS=fast VIEWS_DIR=$(CURDIR)/$(PLACED_VIEWS_DIR),_fast)
 
 $(BUILD)/tic_channel/views.stamp: $(CHANNEL_VIEWS) FORCE
 	$(call refresh_stamp,$(CHANNEL_VIEWS))
@@ -152,7 +154,7 @@ STDCELL_SLOW = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sram_slow = $(foreach macro,$(1),$(KIT_LIB)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 tic_channel_SRAM_LIBS = $(call sram_slow,RM_IHPSG13_2P_512x32_c2_bm_bist)
 tic_top_SRAM_LIBS = $(call sram_slow,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist) \
-  $(BUILD)/tic_channel/tic_channel_slow.lib
+  $(PLACED_VIEWS_DIR)/tic_channel_slow.lib
 
 check-sram-inputs-tic_channel: $(BUILD)/tic_channel/1_synth.v
 check-sram-inputs-tic_top: $(BUILD)/tic_top/1_synth.v $(BUILD)/tic_channel/views.stamp
@@ -179,7 +181,8 @@ ci-channel: check-floorplan-tic_channel
 	$(SIGNOFF) run signoff/tic_channel.toml -j $(THREADS) --early $(BUILD)/tic_channel/3_place.odb --out $(CI_OUT)/tic_channel_early
 
 ci-top: $(BUILD)/tic_top/1_synth.v $(BUILD)/tic_channel/views.stamp
-	$(SIGNOFF) run signoff/tic_top.toml -j $(THREADS) --early $(BUILD)/tic_top/1_synth.v --out $(CI_OUT)/tic_top_early
+	$(SIGNOFF) run signoff/tic_top.toml -j $(THREADS) -D views=$(PLACED_VIEWS_DIR) --early $(BUILD)/tic_top/1_synth.v \
+	  --out $(CI_OUT)/tic_top_early
 
 # Run the bench beside the partition's flow, then the top, which needs the partition's views
 ci:
@@ -191,5 +194,7 @@ ci:
 signoff: place
 	$(SIGNOFF) run signoff/tic_channel.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/tic_top.toml -j $(THREADS)
+
+include flow/tic_channel/backend.mk
 
 FORCE:

@@ -1,6 +1,10 @@
 include = "signoff/tic_top.limits.toml"
 design = "designs/tic_top.json"
 
+# Views of the routed partition; CI points this at the placed partition's views
+[vars]
+views = "build/tic_channel"
+
 [files]
 synth = "build/tic_top/1_synth.v"
 odb = "build/tic_top/6_final.odb"
@@ -32,9 +36,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "tic_channel"
-lef = "build/tic_channel/tic_channel.lef"
+lef = "$views/tic_channel.lef"
 gds = "build/tic_channel/6_final.gds"
-lib = { slow = "build/tic_channel/tic_channel_slow.lib", typical = "build/tic_channel/tic_channel_typ.lib", fast = "build/tic_channel/tic_channel_fast.lib" }
+lib = { slow = "$views/tic_channel_slow.lib", typical = "$views/tic_channel_typ.lib", fast = "$views/tic_channel_fast.lib" }
 
 # Reset pins
 [[crossing]]

@@ -11,10 +11,12 @@ estimate_parasitics -placement
 
 # Write the timing view of the one corner loaded
 set corner $::env(CORNERS)
+set views_dir $::env(VIEWS_DIR)
+file mkdir $views_dir
 write_timing_model -library_name tic_channel_$corner -cell_name tic_channel \
-  $::env(LEVEL_DIR)/tic_channel_$corner.lib
+  $views_dir/tic_channel_$corner.lib
 
 # Write the abstract once, with the slow view
 if { $corner == "slow" } {
-  write_abstract_lef -bloat_occupied_layers $::env(LEVEL_DIR)/tic_channel.lef
+  write_abstract_lef -bloat_occupied_layers $views_dir/tic_channel.lef
 }
