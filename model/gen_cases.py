@@ -16,7 +16,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from tic_model import (LANES, GAIN_UNITY, center_of, identity_set, stream_outputs, apply_schedule,
                        table_entry_taps)
-from tic_calibration import Bank, MeasureConfig, bank_set, run_calibration
+from tic_calibration import (PHASE_MODULUS, Bank, MeasureConfig, bank_set, harmonic_constants,
+                             run_calibration)
 from tic_signal import adc_samples
 from tic_vectors import (ApbScript, CTRL, TURN, MEASURE, STEP, EMPTY, COMMAND, harmonic_address,
                          write_lines, input_lines, expect_lines, bank_lines, bin_lines, params_lines)
@@ -271,12 +272,17 @@ def cycle_bound(config, measurements, writes):
     return 2 * (measurements * per_measurement + 64 * writes)
 
 
-def calibration_case(taps, samples, config, measurements, figures_of):
-    """Run the model, load the table entries it selects, and return the case files with its figures."""
-    history = run_calibration(Bank(), samples, config, {}, taps, measurements)
+def calibration_case(taps, samples, config, measurements, figures_of, start=None, extra=0):
+    """Run the model, load the table entries it selects, and return the case files with its figures.
+
+    A start bank is written and applied before calibration starts; extra measurements add records that the bench
+    does not compare as banks.
+    """
+    initial = start if start is not None else Bank()
+    history = run_calibration(initial, samples, config, {}, taps, measurements + extra)
     banks = [bank for bank, _ in history]
     entries = set()
-    for bank in [Bank()] + banks:
+    for bank in [initial] + banks:
         for lane in range(LANES):
             index = bank.index(lane)
             entries.update(entry for entry in (index - 1, index, index + 1) if 0 <= entry <= 255)
@@ -291,12 +297,16 @@ def calibration_case(taps, samples, config, measurements, figures_of):
     for h, harmonic in enumerate(config.harmonics):
         apb.write(harmonic_address(0, h), harmonic)
     apb.table({entry: table_entry_taps(entry, taps) for entry in entries})
+    if start is not None:
+        apb.bank(0, start)
+        apb.write(COMMAND, 1)
     apb.write(CTRL, 0x2 | config.fill_balanced << 2)
 
     markers = periodic_markers(config.buckets, 0, config.buckets)
     params = [taps, KIND_CALIBRATION, 0, config.buckets, config.buckets, 0, 0,
               measurements, config.turns_log2, len(config.harmonics), config.fill_balanced, config.threshold,
-              config.empty_first, config.empty_count, step, cycle_bound(config, measurements, len(apb.writes))]
+              config.empty_first, config.empty_count, step,
+              cycle_bound(config, measurements + extra, len(apb.writes))]
     return {
         "apb.hex": apb.lines(),
         "input.hex": input_lines(samples, markers),
@@ -431,6 +441,52 @@ def unbalanced_lane(taps):
     return calibration_case(taps, samples, config, measurements, figures)
 
 
+def sweep_limits(taps):
+    buckets = 1024
+    turn_length = LANES * buckets
+    bucket = numpy.arange(turn_length)
+    fill = numpy.zeros(turn_length)
+    filled = bucket < turn_length // 2
+    fill[filled] = (1 + 0.4 * numpy.cos(2 * numpy.pi * bucket[filled] / turn_length + 2.6)
+                    + 0.3 * numpy.cos(2 * numpy.pi * 701 * bucket[filled] / turn_length + 0.7))
+    samples = adc_samples(fill, turn_length, 100.0, gains=(1.0, 1.0, 12.0, 0.25), offsets=(1562.0, -1562.0, 0.0, 0.0),
+                          skews=(0.0, 0.01, -0.02, 0.015))
+    start = Bank([16000, -16000, 0, 0], [0x8000, 0x8000, 0x1000, 0xF000], [-24000, 0, 26000, 0])
+    config = MeasureConfig(buckets, 0, [1, 701], threshold=64, empty_first=512, empty_count=512, fill_balanced=1,
+                           shift_gain=0, shift_skew=0, shift_offset=0)
+    measurements = 2
+
+    # Confirm that the sweeps read every table index and the rotations use every quadrant
+    indices = set()
+    quadrants = set()
+    for harmonic in config.harmonics:
+        step, step4, _ = harmonic_constants(harmonic, buckets)
+        indices.update(((j * step4) % PHASE_MODULUS) >> 14 for j in range(buckets))
+        quadrants.update(((-lane * step) % PHASE_MODULUS) >> 22 for lane in range(LANES))
+    check(len(indices) == 1024, "the sweeps read %d of 1024 table indices" % len(indices))
+    check(quadrants == {0, 1, 2, 3}, "the lane rotations use quadrants %s" % sorted(quadrants))
+
+    def figures(banks):
+        # Check that the first update meets every limit of the bank fields
+        first = banks[0]
+        limits = (first.offsets[0], first.offsets[1], first.gains[2], first.gains[3], first.skews[0], first.skews[2])
+        print("    first update: offsets %d, %d, gains %d, %d, skews %d, %d" % limits)
+        check(limits == (32767, -32768, 0, 65535, -32768, 32767), "the first update does not reach every limit")
+        return []
+
+    files = calibration_case(taps, samples, config, measurements, figures, start=start, extra=1)
+
+    # Make the polled bins tell one measurement from the one before
+    bins = files["bins.hex"]
+    words = LANES * len(config.harmonics)
+    first_lane3 = LANES - 1
+    last_word = words - 1
+    check(bins[words + first_lane3] != bins[first_lane3], "harmonic slot 0 of lane 3 repeats in measurement 2")
+    check(bins[2 * words + last_word] != bins[words + last_word], "the last bin repeats in measurement 3")
+    check(int(bins[2 * words + last_word], 16) & 0xFFFFFFFF != 0, "the last bin of measurement 3 reads 0")
+    return files
+
+
 CASES = {
     "workload_h": workload_h,
     "workload_l": workload_l,
@@ -441,6 +497,7 @@ CASES = {
     "converge_train": converge_train,
     "unbalanced_charge": unbalanced_charge,
     "unbalanced_lane": unbalanced_lane,
+    "sweep_limits": sweep_limits,
 }
 
 

@@ -127,6 +127,8 @@ module tic_top_tb;
   logic [47:0] apb_1 [MAX_LINES];
   logic [16:0] banks_0 [MAX_LINES];
   logic [16:0] banks_1 [MAX_LINES];
+  logic [64:0] bins_0 [MAX_LINES];
+  logic [64:0] bins_1 [MAX_LINES];
   logic [32:0] params_0 [256];
   logic [32:0] params_1 [256];
   int input_length [2];
@@ -540,6 +542,13 @@ module tic_top_tb;
     return banks_1[line][15:0];
   endfunction
 
+  function automatic logic [64:0] bin_word(int slot, int line);
+    if (slot == 0) begin
+      return bins_0[line];
+    end
+    return bins_1[line];
+  endfunction
+
   function automatic int param(int slot, int index);
     if (slot == 0) begin
       return int'(params_0[index][31:0]);
@@ -764,10 +773,12 @@ module tic_top_tb;
       if (slot == 0) begin
         apb_0[index] = '1;
         banks_0[index] = '1;
+        bins_0[index] = '1;
       end
       else begin
         apb_1[index] = '1;
         banks_1[index] = '1;
+        bins_1[index] = '1;
       end
     end
     for (int index = 0; index < 256; index++) begin
@@ -793,6 +804,7 @@ module tic_top_tb;
       if (file_exists({folder, "expect_old.hex"})) $readmemh({folder, "expect_old.hex"}, expect_0);
       if (file_exists({folder, "expect_new.hex"})) $readmemh({folder, "expect_new.hex"}, expect_new_0);
       if (file_exists({folder, "banks.hex"})) $readmemh({folder, "banks.hex"}, banks_0);
+      if (file_exists({folder, "bins.hex"})) $readmemh({folder, "bins.hex"}, bins_0);
     end
     else begin
       $readmemh({folder, "input.hex"}, input_1);
@@ -800,6 +812,7 @@ module tic_top_tb;
       $readmemh({folder, "params.hex"}, params_1);
       if (file_exists({folder, "expect.hex"})) $readmemh({folder, "expect.hex"}, expect_1);
       if (file_exists({folder, "banks.hex"})) $readmemh({folder, "banks.hex"}, banks_1);
+      if (file_exists({folder, "bins.hex"})) $readmemh({folder, "bins.hex"}, bins_1);
     end
 
     // Count the lines read
@@ -1627,6 +1640,9 @@ module tic_top_tb;
     apb_write(ADDR_CTRL, case_ctrl(slot));
     note($sformatf("calibration of %s running, %0d measurements", name, measurements));
     for (int measurement = 0; measurement < measurements; measurement++) begin
+      if (measurement == burst_measurement) begin
+        apply_burst(slot, measurement);
+      end
       wait_measurement(measurement + 1, timeout, status);
       if (int'(status[15:0]) != measurement + 1) begin
         fail($sformatf("measurement count jumped to %0d before bank %0d was read", status[15:0], measurement + 1));
@@ -1655,8 +1671,141 @@ module tic_top_tb;
     if ($realtime - run_start > param(slot, 15) * period) begin
       note($sformatf("%s took more clk_smp cycles than the case's bound of %0d", name, param(slot, 15)));
     end
+    if (stop_after_sweeps) begin
+      stop_after_bins(slot, measurements);
+    end
     apb_write(ADDR_CTRL, 32'(band));
     source_kind = SOURCE_ZERO;
+  endtask
+
+  // Calibration options of a case: a measurement with software applies, and a stop after the sweeps
+  int burst_measurement = -1;
+  bit stop_after_sweeps = 1'b0;
+
+  // Poll one bin word until it holds the value of a measurement
+  task automatic wait_bin(int slot, int measurement, int harmonic, int lane, real timeout);
+    logic [64:0] expected;
+    logic [31:0] data;
+    real start;
+    expected = bin_word(slot, (measurement * param(slot, 9) + harmonic) * 4 + lane);
+    start = $realtime;
+    apb_read(bin_address(harmonic, lane, 0), data);
+    while (data !== expected[31:0] && $realtime - start < timeout) begin
+      apb_read(bin_address(harmonic, lane, 0), data);
+    end
+    if (data !== expected[31:0]) begin
+      fail($sformatf("measurement %0d: bin slot %0d lane %0d re reads 0x%08h after %0.0f ns, expected 0x%08h",
+                     measurement + 1, harmonic, lane, data, timeout, expected[31:0]));
+      finish_run();
+    end
+  endtask
+
+  // Compare every bin word of a measurement
+  task automatic expect_bins(int slot, int measurement, string label);
+    logic [64:0] expected;
+    logic [31:0] real_part;
+    logic [31:0] imaginary_part;
+    int line;
+    for (int harmonic = 0; harmonic < param(slot, 9); harmonic++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        line = (measurement * param(slot, 9) + harmonic) * 4 + lane;
+        expected = bin_word(slot, line);
+        if (expected[64]) begin
+          fail($sformatf("%s: bins.hex has no line %0d", label, line));
+          return;
+        end
+        apb_read(bin_address(harmonic, lane, 0), real_part);
+        apb_read(bin_address(harmonic, lane, 1), imaginary_part);
+        if ({imaginary_part, real_part} !== expected[63:0]) begin
+          fail($sformatf("%s: bin slot %0d lane %0d reads re 0x%08h im 0x%08h, expected re 0x%08h im 0x%08h", label,
+                         harmonic, lane, real_part, imaginary_part, expected[31:0], expected[63:32]));
+        end
+      end
+    end
+    note($sformatf("%s: %0d bin words compared", label, 8 * param(slot, 9)));
+  endtask
+
+  // Issue software applies and bank reads while a measurement sweeps, updates and loads, and into the next one
+  // Apply only reloads the bank the partitions already use, so the stream stays as the model has it. The burst
+  // ends soon after the next measurement clears its bins, since an apply at every marker would hold off its
+  // accumulation.
+  task automatic apply_burst(int slot, int measurement);
+    logic [31:0] status;
+    logic [15:0] value;
+    real finish_time;
+    int applies;
+    wait_bin(slot, measurement, 0, 3, 400000.0);
+    note($sformatf("measurement %0d: first harmonic swept, issuing software applies", measurement + 1));
+    applies = 0;
+    finish_time = 1.0e12;
+    while ($realtime < finish_time && applies < 400) begin
+      apb_write(ADDR_COMMAND, 32'h1);
+      applies++;
+      read_bank_field(param(slot, 2), applies % 4, applies % 3, value);
+      apb_read(ADDR_MEAS_STATUS, status);
+      if (int'(status[15:0]) > measurement && finish_time > 1.0e11) begin
+        finish_time = $realtime + 5000.0;
+      end
+    end
+    wait_loader_idle();
+    note($sformatf("measurement %0d: %0d software applies issued, MEAS_STATUS 0x%08h", measurement + 1, applies,
+                   status));
+    if (int'(status[15:0]) <= measurement) begin
+      fail($sformatf("measurement %0d did not complete during %0d software applies", measurement + 1, applies));
+    end
+  endtask
+
+  // Wait until neither the measurement sequence nor the loader is busy
+  task automatic wait_estimator_idle(output logic [31:0] status);
+    real start;
+    start = $realtime;
+    apb_read(ADDR_MEAS_STATUS, status);
+    while ((status[16] || status[18]) && $realtime - start < 20000.0) begin
+      apb_read(ADDR_MEAS_STATUS, status);
+    end
+    if (status[16] || status[18]) begin
+      fail($sformatf("MEAS_STATUS 0x%08h still busy 20 us after calibration was disabled", status));
+    end
+  endtask
+
+  // Let the next measurement sweep, stop calibration before its update, and compare its bins
+  task automatic stop_after_bins(int slot, int measurement);
+    logic [31:0] status;
+    logic [15:0] words [12];
+    int band;
+    band = param(slot, 2);
+    if (bank_sets[slot] <= measurement) begin
+      fail($sformatf("case %s has no record for measurement %0d", case_name[slot], measurement + 1));
+      return;
+    end
+    wait_bin(slot, measurement, param(slot, 9) - 1, 3, 400000.0);
+    apb_write(ADDR_CTRL, 32'(band) | 32'(param(slot, 10)) << 2);
+    wait_estimator_idle(status);
+    note($sformatf("measurement %0d stopped after its sweeps, MEAS_STATUS 0x%08h", measurement + 1, status));
+    expect_bins(slot, measurement, $sformatf("%s measurement %0d", case_name[slot], measurement + 1));
+
+    // Either the stop aborted the measurement or it had reached its update
+    read_banks(band, words);
+    if (int'(status[15:0]) == measurement && int'(status[31:24]) == 1) begin
+      for (int word = 0; word < 12; word++) begin
+        if (words[word] !== bank_word(slot, (measurement - 1) * 12 + word)) begin
+          fail($sformatf("bank word %0d reads 0x%04h after the aborted measurement, expected 0x%04h", word,
+                         words[word], bank_word(slot, (measurement - 1) * 12 + word)));
+        end
+      end
+    end
+    else if (int'(status[15:0]) == measurement + 1 && int'(status[31:24]) == 0) begin
+      for (int word = 0; word < 12; word++) begin
+        if (words[word] !== bank_word(slot, measurement * 12 + word)) begin
+          fail($sformatf("bank word %0d reads 0x%04h after the completed measurement, expected 0x%04h", word,
+                         words[word], bank_word(slot, measurement * 12 + word)));
+        end
+      end
+    end
+    else begin
+      fail($sformatf("MEAS_STATUS 0x%08h after the stop, expected %0d measurements with one abort or %0d without",
+                     status, measurement, measurement + 1));
+    end
   endtask
 
   // Gain spread of the corrected lanes for injected ADC gains
@@ -1770,6 +1919,13 @@ module tic_top_tb;
     calibration_case(0, "converge_train");
     check_gains_unchanged(param(0, 7), 0, 3, "870-bucket train");
     check_offsets(param(0, 7) - 1, adc_offset, "870-bucket train");
+
+    // Every sine table index and rotation quadrant, every bank limit, software applies in mid-measurement
+    burst_measurement = 1;
+    stop_after_sweeps = 1'b1;
+    calibration_case(1, "sweep_limits");
+    burst_measurement = -1;
+    stop_after_sweeps = 1'b0;
   endtask
 
   // Unequal lane charges with fill_balanced = 0, then an empty lane
