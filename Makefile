@@ -31,7 +31,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs \
   RTL_DIR=$(abspath $(RTL_DIR)) \
   SDC_FILE=$(abspath $($(1)_SDC)) \
-  CHANNEL_VIEWS_DIR=$(CURDIR)/$(PLACED_VIEWS_DIR) \
+  CHANNEL_VIEWS_DIR=$(CURDIR)/$(TOP_VIEWS_DIR) \
   NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
 orfs_results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
@@ -47,7 +47,7 @@ stage = source $(BUILD)/$(1)/flow_env.sh && \
 define refresh_stamp
 @mkdir -p $(@D)
 @sha256sum $(1) > $@.next
-@echo "$(DONT_USE_CELLS) $(THREADS)" >> $@.next
+@echo "$(DONT_USE_CELLS) $(THREADS)$(if $(STAMP_EXTRA), $(STAMP_EXTRA))" >> $@.next
 @if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "Inputs of $@ changed"; fi
 endef
 
@@ -118,8 +118,30 @@ $(CHANNEL_VIEWS) &: $(BUILD)/tic_channel/abstract.stamp
 $(BUILD)/tic_channel/views.stamp: $(CHANNEL_VIEWS) FORCE
 	$(call refresh_stamp,$(CHANNEL_VIEWS))
 
+# Choose the partition's views for the top's flow
+# TOP_VIEWS = final takes the routed partition's views, which the top's back end needs. TOP_VIEWS = placed takes
+# those of its placement, so that the top can be placed before the partition is routed.
+TOP_VIEWS ?= final
+ROUTED_VIEWS = $(addprefix $(BUILD)/tic_channel/,tic_channel.lef tic_channel_slow.lib tic_channel_typ.lib tic_channel_fast.lib)
+
+$(BUILD)/tic_channel/routed_views.stamp: $(ROUTED_VIEWS) FORCE
+	$(call refresh_stamp,$(ROUTED_VIEWS))
+
+ifeq ($(TOP_VIEWS),placed)
+TOP_VIEWS_DIR = $(PLACED_VIEWS_DIR)
+TOP_VIEWS_STAMP = $(BUILD)/tic_channel/views.stamp
+else ifeq ($(TOP_VIEWS),final)
+TOP_VIEWS_DIR = $(BUILD)/tic_channel
+TOP_VIEWS_STAMP = $(BUILD)/tic_channel/routed_views.stamp
+else
+$(error TOP_VIEWS is placed or final, not $(TOP_VIEWS))
+endif
+
+# Regenerate the top's flow settings when the choice of views changes
+$(BUILD)/tic_top/config.stamp: STAMP_EXTRA = $(TOP_VIEWS_DIR)
+
 # The top's floorplan reruns when the partition's views change
-$(BUILD)/tic_top/floorplan.stamp: $(BUILD)/tic_channel/views.stamp
+$(BUILD)/tic_top/floorplan.stamp: $(TOP_VIEWS_STAMP)
 
 # Level targets
 $(foreach level,$(LEVELS),$(eval $(level)-synth: $(BUILD)/$(level)/1_synth.v))
@@ -175,7 +197,7 @@ sim-reset-x: $(BUILD)/tic_top/1_synth.v $(BUILD)/tic_channel/1_synth.v
 CI_OUT = $(BUILD)/ci
 
 ci-bench:
-	$(SIGNOFF) run signoff/tic_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/bench
+	$(SIGNOFF) run signoff/tic_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/bench
 
 ci-channel: check-floorplan-tic_channel
 	$(SIGNOFF) run signoff/tic_channel.toml -j $(THREADS) --early $(BUILD)/tic_channel/3_place.odb --out $(CI_OUT)/tic_channel_early
@@ -196,5 +218,6 @@ signoff: place
 	$(SIGNOFF) run signoff/tic_top.toml -j $(THREADS)
 
 include flow/tic_channel/backend.mk
+include flow/tic_top/backend.mk
 
 FORCE:
