@@ -51,7 +51,7 @@ define refresh_stamp
 @if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "Inputs of $@ changed"; fi
 endef
 
-PHONY_CHECKS = ci-sram-inputs sim-reset-x
+PHONY_CHECKS = ci-sram-inputs sim-reset-x flat-timing clock-report
 .PHONY: $(PHONY_CHECKS) FORCE all synth floorplan place abstract ci ci-bench ci-channel ci-top ci-bench-top check-floorplan images signoff \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-scan $(level)-pdn $(level)-place)
 
@@ -192,6 +192,20 @@ sim-scan-%:
 
 sim-reset-x: $(BUILD)/tic_top/1_synth.v $(BUILD)/tic_channel/1_synth.v
 	python3 scripts/reset_x_sim.py
+
+# Flat timing of the hierarchy and clock arrivals from the ADC clock pins, on the final netlists
+FLAT_MODES = func_h func_l scan_shift
+FLAT_CORNERS = slow fast
+
+flat-timing:
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl || exit 1; \
+	done; done
+
+clock-report:
+	for mode in func_h func_l; do for corner in $(FLAT_CORNERS); do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl || exit 1; \
+	done; done
 
 # Continuous integration
 CI_OUT = $(BUILD)/ci

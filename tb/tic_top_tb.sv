@@ -45,8 +45,9 @@ module tic_top_tb;
   logic clk_adc_l = 1'b0;
   logic clk_apb = 1'b0;
   logic clk_scan = 1'b0;
-  logic rst_smp_n = 1'b0;
-  logic rst_apb_n = 1'b0;
+  // Start the reset pins high, so that asserting them is an edge that the asynchronous resets see
+  logic rst_smp_n = 1'b1;
+  logic rst_apb_n = 1'b1;
 
   // Sample ports
   logic [47:0] adc_data = '0;
@@ -2625,6 +2626,7 @@ module tic_top_tb;
                  $sformatf("HARMONIC band %0d slot %0d", band, slot));
       apb_write(harmonic_address(band, slot), 32'h0);
     end
+    apb_write(harmonic_address(1, 63), 32'h0);
     apb_write_strobe(harmonic_address(1, 63), 32'h0000_0FFF, 4'b0010);
     apb_expect(harmonic_address(1, 63), 32'h0000_0F00, 32'hFFFF_FFFF, "HARMONIC after PSTRB 0010");
     apb_write(harmonic_address(1, 63), 32'h0);

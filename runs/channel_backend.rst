@@ -1,0 +1,50 @@
+Partition back end
+==================
+
+The partition was taken from its placed database through the clock tree, routing and GDS by ``make tic_channel-final``
+(flow/tic_channel/backend.mk), and judged by ``signoff run signoff/tic_channel.toml`` (logs in build/signoff/tic_channel).
+
+Clock tree and routing
+----------------------
+
+The tree from the ``clk_smp`` pin has clusters of 8 sinks and a buffer every 100 um, 481 buffers in all, which keeps every
+net within the kit's fanout limit of 8. Setup read -0.603 ns at global route before repair and -0.060 ns after it. Global
+routing ended with no overflow on any layer, and detailed routing left no marker after two rounds of antenna repair.
+
+The first sign-off run failed ``electrical: port_buffers``::
+
+   92 ports meet logic with no buffer or pad between: bin_busy, bin_im[0] ...
+
+and read fast-corner hold at +0.007 ns after repair at the flow's 0.05 ns margin. The clock tree stage now buffers every
+input and output port (181 buffers), and global-route repair uses twice the hold margin. The second run passed both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff)
+     - Value
+   * - setup slack, slow corner, func_h / func_l / scan_shift
+     - +0.496 / +2.940 / +12.888 ns
+   * - hold slack, fast corner, all modes
+     - +0.048 ns
+   * - clock latency, slow corner
+     - 1.781 ns
+   * - clock skew at the registers
+     - 0.165 ns
+   * - port skew
+     - 0.132 ns
+   * - clock slew
+     - 58.5 ps
+   * - router violations, DRC markers
+     - 0, 0
+   * - utilization (cells and macros over the core)
+     - 51.3%
+   * - placed cells, logic cells at synthesis
+     - 26,879, 22,787
+   * - wire length
+     - 1,169,453 um (Metal2 350k, Metal3 462k, Metal4 269k, Metal5 88k)
+
+The checks size, placement, structure, antenna, crossings, equiv, grid, parasitics, electrical, corners, slack, routing,
+constrained, exceptions, clocks, macros, sdc, lvs, drc and rtl passed. The checks that simulate the bench (bench, coverage,
+mutants, gatesim, power and ir) could not build it, because the partition's configuration lacked the top's three SRAM
+kinds that the top-level bench simulates around it. They were added, and those checks are run again.
