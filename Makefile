@@ -222,9 +222,9 @@ ci-top: $(BUILD)/tic_top/1_synth.v $(BUILD)/tic_channel/views.stamp
 
 # Run the bench beside the partition's flow, then the top, which needs the partition's views
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-bench ci-channel
-	$(MAKE) --no-print-directory ci-sram-inputs
-	$(MAKE) --no-print-directory ci-top
+	$(MAKE) --no-print-directory TOP_VIEWS=placed -j 2 ci-bench ci-channel
+	$(MAKE) --no-print-directory TOP_VIEWS=placed ci-sram-inputs
+	$(MAKE) --no-print-directory TOP_VIEWS=placed ci-top
 
 # Sign-off stages after placement are run by their own scripts
 signoff: place

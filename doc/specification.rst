@@ -440,6 +440,62 @@ corner. At the fast corner the tree is faster, so both conditions gain margin. T
 registers between about 0.5 and 4.5 ns after the ADC clock pin. If the tree's latency grows past that, delay is added on the
 ADC inputs, and none is removed from the tree. No timing exception is needed.
 
+Floorplan
+---------
+
+The partition is a near-square core sized from its expected final area. The first synthesis left 294,911 um2 of standard
+cells once the synthesis buffers were removed. Scan, the clock tree, port buffers and hold repair add about 30%, so the
+core is (1.3 x 294,911 + 301,300) / 0.52 = 1,316,800 um2, where 301,300 um2 is the two record SRAMs. That gives a core of
+1,141.9 x 1,141.6 um inside a 10 um margin, and a partition of 1,162.40 x 1,165.34 um. The routed partition measures 51.3%
+(cells and macros over the core, without fill) against the 52% target.
+
+Bank 0 sits at the north-west corner (R0, pins facing south) and bank 1 at the south-west corner (MX, pins facing north).
+The accumulator and correlator fill the band between their pin edges, and the input registers, correctors, FIR and output
+registers take the east column under the ports. Every pin is on the north edge east of the SRAMs, grouped by interface,
+with ``clk_smp`` in the middle of the pin region. Rows stop 20 um short of each SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top dimension
+     - Value (um)
+     - Derivation
+   * - width
+     - 4,770
+     - 2 x 10 margin + 2 x 20 edge strip + 4 x 1,162.40 partition + 3 x 20 channel, rounded up to 10
+   * - height
+     - 1,540
+     - 2 x 10 margin + 20 south strip + 1,165.34 partition + 330 north strip, rounded up to 10
+   * - north strip
+     - 330
+     - 118.78 SRAM height, 20 halo, and the estimator, register file and trunks beneath
+
+The four partitions sit in one row along the south edge in lane order, west to east, 20 um apart. The three top SRAMs are
+placed R0 (pins facing south) in the middle of the north strip, 60 um apart, with the estimator under them. The ADC pins
+are on the west edge beside the capture registers, reset synchronizers and clock muxes, which global placement holds in a
+250 um region at the west end. The output pins and ``out_clk`` are on the east edge, and the APB, status, reset, scan and
+test pins on the north edge.
+
+The broadcast runs from the retime registers at the west end to the input registers of partition 3, about 4.3 mm, in one
+cycle. The partition's input budget is half the period (4.20 ns in band H), and its outputs leave the same half to the
+top's registers. The reset port has 40% of the period outside the partition (3.36 ns in band H), because the reset reaches
+every flip-flop through a tree of about 2.9 ns inside it.
+
+Power
+~~~~~
+
+Each partition has Metal1 rails, Metal5 straps over the SRAMs' Metal4 supply pins, and TopMetal1 straps, which are its
+supply pins. The top adds TopMetal2 straps over the whole die as its supply pins. Its TopMetal1 pitch is an odd number of
+half partition pitches, so a strap of each net runs down every channel and edge strip and joins the north strip's grid to
+the partitions. Signals route on Metal2 to Metal5 at both levels. The 3% static drop per rail is shared as 2% inside a
+partition and 1% in the top.
+
+RTL freeze
+----------
+
+The RTL was frozen at the commit "Keep the band across rst_smp_n in the estimator and pipeline its bank update and
+solver". From then on, every change to rtl/ must cite the report that calls for it, and coverage runs in CI.
+
 Scan
 ----
 
