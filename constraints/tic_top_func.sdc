@@ -93,10 +93,11 @@ if {[info exists ::scan_ports_timed] && $::scan_ports_timed} {
   set scan_half [expr {0.5 * [get_property [get_clocks clk_smp] period]}]
   set top_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
   set top_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-  set_input_delay -clock clk_smp -max $scan_half $scan_inputs
-  set_input_delay -clock clk_smp -min 0.0 $scan_inputs
-  set_output_delay -clock clk_smp -max $scan_half $scan_outputs
-  set_output_delay -clock clk_smp -min 0.0 $scan_outputs
+  set scan_outside [at_mean_arrival clk_smp]
+  set_input_delay {*}$scan_outside -max $scan_half $scan_inputs
+  set_input_delay {*}$scan_outside -min 0.0 $scan_inputs
+  set_output_delay {*}$scan_outside -max $scan_half $scan_outputs
+  set_output_delay {*}$scan_outside -min 0.0 $scan_outputs
   set_false_path -from $top_scan_inputs
   set_false_path -to $top_scan_outputs
 } else {

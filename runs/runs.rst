@@ -68,3 +68,53 @@ stage did not produce the figure.
      - 
      - 583,838 of cells
      - placement.rst
+   * - tic_channel
+     - back end, first sign-off
+     - GDS
+     - +0.496
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 367,020 of cells
+     - channel_backend.rst
+   * - tic_channel
+     - back end, port buffers and double hold margin
+     - GDS, full sign-off OPEN (mutants)
+     - +0.496
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 367,020 of cells
+     - channel_backend.rst
+   * - tic_top
+     - routed partition views
+     - placement
+     - -0.076
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top_backend.rst
+   * - tic_top
+     - clock tree
+     - clock tree
+     - -0.113
+     - 
+     - -0.498
+     - 
+     - 
+     - 
+     - top_backend.rst
+   * - tic_top
+     - global route
+     - stopped, not converging
+     - 
+     - 
+     - 
+     - 128,021 (diagnostic run)
+     - 
+     - 
+     - top_backend.rst
