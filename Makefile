@@ -226,10 +226,14 @@ ci:
 	$(MAKE) --no-print-directory TOP_VIEWS=placed ci-sram-inputs
 	$(MAKE) --no-print-directory TOP_VIEWS=placed ci-top
 
-# Sign-off stages after placement are run by their own scripts
-signoff: place
+# Whole sign-off: both levels to GDS, the command at each level, then the project's own checks
+signoff:
+	$(MAKE) --no-print-directory tic_channel-final tic_channel-views
+	$(MAKE) --no-print-directory tic_top-final
 	$(SIGNOFF) run signoff/tic_channel.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/tic_top.toml -j $(THREADS)
+	$(MAKE) --no-print-directory flat-timing clock-report sim-reset-x sim-scan-tic_channel sim-scan-tic_top \
+	  check-sram-inputs-tic_channel check-sram-inputs-tic_top check-floorplan
 
 include flow/tic_channel/backend.mk
 include flow/tic_top/backend.mk
