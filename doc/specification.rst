@@ -464,11 +464,14 @@ with ``clk_smp`` in the middle of the pin region. Rows stop 20 um short of each 
      - 4,770
      - 2 x 10 margin + 2 x 20 edge strip + 4 x 1,162.40 partition + 3 x 20 channel, rounded up to 10
    * - height
-     - 1,540
-     - 2 x 10 margin + 20 south strip + 1,165.34 partition + 330 north strip, rounded up to 10
+     - 1,730
+     - 2 x 10 margin + 20 south strip + 1,165.34 partition + 520 north strip, rounded up to 10
    * - north strip
-     - 330
+     - 520
      - 118.78 SRAM height, 20 halo, and the estimator, register file and trunks beneath
+
+The north strip was first 330 um. Placement there overflowed 21% of its routing tiles, because the estimator came out at
+twice its planned size and no top net can route over the partitions, so the strip was raised to 520 um (5% of tiles).
 
 The four partitions sit in one row along the south edge in lane order, west to east, 20 um apart. The three top SRAMs are
 placed R0 (pins facing south) in the middle of the north strip, 60 um apart, with the estimator under them. The ADC pins

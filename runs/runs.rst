@@ -118,3 +118,13 @@ stage did not produce the figure.
      - 
      - 
      - top_backend.rst
+   * - tic_top
+     - north strip 520 um
+     - global route, stopped
+     - +0.047 at placement
+     - 0
+     - 
+     - not converged
+     - 
+     - 
+     - top_backend.rst

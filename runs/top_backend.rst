@@ -71,3 +71,35 @@ With the tree built, the flow's scan port delays (``scan_ports_timed``) count fr
 setup at ``scan_out[24]`` and -1.07 ns hold at ``u_channel2/scan_in[0]``. They should count from the mean clock arrival.
 With both corners loaded in one session, ``out_data`` against ``out_clk`` and the ADC capture paths read far off, as the
 tool notes warn, so the flow keeps those port nets out of repair and leaves them to sign-off's one-corner timing.
+
+A taller north strip
+--------------------
+
+The placement overflow and the detours point at the north strip, so the next run raised it from 330 to 520 um (die
+4,770 x 1,730 um), with nothing else changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 330 um strip
+     - 520 um strip
+   * - overflowed tiles at global placement (GPL-0042)
+     - 21%
+     - 4.61%
+   * - setup slack at placement, func_h slow, scan enable held low
+     - -0.076 ns
+     - +0.047 ns
+   * - clock tree sinks, func_h slow
+     - 3.920 to 4.391 ns, skew 0.471 ns
+     - 3.849 to 4.332 ns, skew 0.483 ns
+   * - clock tree sinks, func_h fast
+     - 1.796 to 2.151 ns, skew 0.355 ns
+     - 1.911 to 2.324 ns, skew 0.413 ns
+   * - global routing
+     - stopped at extra iteration 19 of 30
+     - all 30 extra iterations ran, then the router dropped non-default rules on clock nets (GRT-0273); stopped after
+       another 10 minutes without a result
+
+Global routing still does not converge. The next run should measure the remaining overflow by layer (a diagnostic run
+with ``-allow_congestion``) before changing anything else.
