@@ -170,6 +170,14 @@ images-%: $(BUILD)/%/3_place.odb
 
 images: $(foreach level,$(LEVELS),images-$(level))
 
+# Routed layout pictures, with the wiring drawn
+images-routed-%: $(BUILD)/%/6_final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(CURDIR)/$(BUILD)/$*/6_final.odb IMAGE_WIRES=1 \
+	  IMAGE_FILE=$(CURDIR)/$(BUILD)/$*/6_final.png openroad -threads $(THREADS) -no_init -exit flow/common/image.tcl
+	convert $(BUILD)/$*/6_final.png -resize 800x -colors 16 PNG8:runs/$*_routed.png
+
+images-routed: $(foreach level,$(LEVELS),images-routed-$(level))
+
 # SRAM input registers without asynchronous reset, on each synthesized netlist
 KIT_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STDCELL_SLOW = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib

@@ -101,5 +101,49 @@ The placement overflow and the detours point at the north strip, so the next run
      - all 30 extra iterations ran, then the router dropped non-default rules on clock nets (GRT-0273); stopped after
        another 10 minutes without a result
 
-Global routing still does not converge. The next run should measure the remaining overflow by layer (a diagnostic run
-with ``-allow_congestion``) before changing anything else.
+Global routing still did not converge on the 520 um strip.
+
+Routing the strip
+-----------------
+
+Two diagnostic global routes of the same clock tree database (10 extra iterations, ``-allow_congestion``, 4 threads)
+compared the shared layer derating, made for the partition's detailed routing time, with a lighter one. The shared
+derating was still iterating after 10 minutes; the lighter one ended without overflow after 5 extra iterations, in 32 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Derating
+     - Usage
+   * - Metal2
+     - 0.3 (shared 0.65)
+     - 23.1%
+   * - Metal3
+     - 0.2 (shared 0.5)
+     - 46.2%
+   * - Metal4
+     - 0.1 (shared 0.15)
+     - 7.2%
+   * - Metal5
+     - 0.1 (shared 0.15)
+     - 31.6%
+
+The strip's east-west traffic has only Metal3 and Metal5, and with half of Metal3 derated away it detoured over the
+partitions, whose abstracts leave no capacity. The top's routing stage now sets the lighter derating. The strip's size
+was not the cause, and the 520 um strip stays.
+
+The clock muxes
+---------------
+
+One-corner timing of the clock tree database (func_h, placement parasitics) found the capture registers' hold against
+the next ADC word at -0.814 ns at the slow corner. The falling clock edge spent 2.2 ns in the clock muxes: placement had
+left the test mux's OR gate in the middle of the strip, 2.1 mm from its AND gate at the west end, and the single-drive
+gates drove that wire and the tree's root. The same session found an SRAM clocked 0.83 ns after the registers that
+write it at the fast corner (hold -0.394 ns): its clock buffer stood at the SRAM's pin, at the end of a 0.24 pF leaf net.
+
+The tree stage now swaps the six mux gates for their double-drive variants, puts the OR gate beside the AND gate at the
+west end, so that the tree starts there, and places each SRAM's clock buffer beside the leaf buffer whose input it
+shares. On the new tree the register tree still takes 9 delay buffers to meet the partitions, the registers' mean
+arrival at the slow corner fell from 4.17 to 3.62 ns (the flow's estimate), and the capture registers' hold at the slow
+corner rose to -0.183 ns before routing.

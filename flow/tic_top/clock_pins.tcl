@@ -62,14 +62,14 @@ proc nearest_leaf { leaves inst pin_name } {
 }
 
 # Drive a pin from a copy of a leaf buffer on that leaf's input net
+# The copy stands beside the leaf, so that its input wire is as short as the leaf's and it drives the wire to the
+# pin itself. Placed at the pin instead, an SRAM's copy hung on a 0.24 pF leaf net and clocked the SRAM 0.83 ns
+# after the registers that write it, at the fast corner.
 proc hang_on_leaf { inst pin_name leaf } {
   set block [ord::get_db_block]
   set name [string map {/ _} [$inst getName]]_[string tolower $pin_name]
   set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_hang_$name]
-  lassign [[$inst findITerm $pin_name] getAvgXY] found x y
-  if { !$found } {
-    lassign [$inst getLocation] x y
-  }
+  lassign [$leaf getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block clknet_hang_$name]

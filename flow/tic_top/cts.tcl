@@ -14,6 +14,51 @@ detailed_placement
 # Clone the tree's inverters to their registers
 repair_clock_inverters
 
+# Strengthen the clock muxes and keep them together beside the ADC clock pins
+# Placement left the test mux's OR gate in the middle of the strip, 2.1 mm from its AND gate at the west end, and
+# the single-drive gates drove that wire and the tree's root. The falling edge, which the capture registers take,
+# then spent 2.2 ns in the muxes at the slow corner, and the capture registers' hold against the ADC word missed
+# by 0.81 ns in func_h (runs/top_backend.rst, section The clock muxes). The gates are swapped for their
+# double-drive variants (same function and pins), the buffers that repair put between them are removed, and the
+# tree starts at the west end.
+set mux_gates {
+  u_band_mux/u_gate_a sg13g2_and2_2 u_band_mux/u_gate_b sg13g2_and2_2 u_band_mux/u_combine sg13g2_or2_2
+  u_test_mux/u_gate_a sg13g2_and2_2 u_test_mux/u_gate_b sg13g2_and2_2 u_test_mux/u_combine sg13g2_or2_2
+}
+set mux_buffers {}
+foreach {name master_name} $mux_gates {
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    error "No clock mux gate $name"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net == "NULL" } {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set load_inst [$load getInst]
+      if { [$load isInputSignal] && [string match sg13g2_buf_* [[$load_inst getMaster] getName]] &&
+           ![regexp {(^|/)u_[^/]*$} [$load_inst getName]] } {
+        lappend mux_buffers [$load_inst getName]
+      }
+    }
+  }
+}
+puts "Buffers between the clock mux gates: $mux_buffers"
+if { [llength $mux_buffers] > 0 } {
+  remove_buffers {*}$mux_buffers
+}
+foreach {name master_name} $mux_gates {
+  set inst [$block findInst $name]
+  if { ![$inst swapMaster [[ord::get_db] findMaster $master_name]] } {
+    error "Could not make $name a $master_name"
+  }
+}
+lassign [[$block findInst u_test_mux/u_gate_a] getLocation] mux_x mux_y
+[$block findInst u_test_mux/u_combine] setLocation [expr { $mux_x + 5000 }] $mux_y
+detailed_placement
+
 # Take the SRAM clock pins and the forwarded clock's buffer off the sample clock
 # The tree builder would put the SRAMs on the partitions' macro tree, clocked well before the top's registers, and
 # the forwarded clock's buffer on the root. They join the register tree once it is built.

@@ -63,7 +63,14 @@ detailed_placement
 check_placement -verbose
 
 # Set the routing layers and their adjustments
+# The top's logic sits in the north strip beside the partitions, whose abstracts leave no routing over them, so
+# the strip needs its layers' capacity. With the shared derating (0.65 on Metal2, 0.5 on Metal3) global routing
+# did not converge; with the figures below it ended without overflow, Metal3 the fullest layer at 46%
+# (runs/top_backend.rst, section Routing the strip).
 source $::env(FASTROUTE_TCL)
+foreach {layer adjustment} {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Route the clock nets on Metal4 and Metal5
 # The sample clock's trunk crosses the die, and its tree was built for Metal5's resistance, a quarter of Metal2's.
@@ -95,9 +102,12 @@ foreach port [get_ports -quiet $::env(TEST_INPUTS)] {
     lappend held_inputs [list $port $value]
   }
 }
+# The repair keeps 0.3 ns in hand, since the extracted routes read worse than the global routes here: a run that
+# passed this stage's gate at no worse than -0.1 ns read -0.312 ns once routed, on long nets of the CORDIC's adder
+# chains (runs/top_backend.rst).
 set_case_analysis 0 [get_ports -quiet $::env(TEST_INPUTS)]
 keep_port_paths 1
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+repair_timing -setup -setup_margin 0.3 -skip_last_gasp
 unset_case_analysis [get_ports -quiet $::env(TEST_INPUTS)]
 foreach held $held_inputs {
   set_case_analysis [lindex $held 1] [lindex $held 0]
