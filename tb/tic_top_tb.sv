@@ -2553,6 +2553,82 @@ module tic_top_tb;
     // Marker faults
     note("checking marker faults");
     marker_faults();
+
+    // Harmonic sweeps and the empty range
+    note("checking harmonic sweeps with the empty range inside and past the turn");
+    empty_range_sweeps();
+  endtask
+
+  // Harmonic bins of two measurements that differ only in the empty range
+  // Neither range gives an offset sweep, so the banks and the stream stay as they are, and a harmonic sweep runs over
+  // the whole turn whatever the empty range. Eight harmonics keep the first one's bins readable while the others sweep.
+  task automatic empty_range_sweeps();
+    logic [31:0] status;
+    logic [63:0] no_range [4];
+    logic [63:0] past_range [4];
+    apb_write(ADDR_CTRL, 32'h0);
+    wait_estimator_idle(status);
+
+    // Put identity taps in the table entry of skew 0, which holds whatever was last written there, and apply them
+    for (int tap = 0; tap < TAPS; tap++) begin
+      apb_write(table_address(128, tap), tap == CENTER ? 32'h0000_4000 : 32'h0);
+    end
+    apb_write(ADDR_COMMAND, 32'h1);
+    wait_loader_idle();
+
+    // Same turn, stream and harmonics, with no empty range and then one past the turn
+    apb_write(ADDR_MEASURE, 32'h0040_0702);
+    for (int harmonic = 0; harmonic < 8; harmonic++) begin
+      apb_write(harmonic_address(0, harmonic), 32'(5 + harmonic));
+    end
+    apb_write(ADDR_EMPTY, 32'h0);
+    sweep_bins("no empty buckets", no_range);
+    apb_write(ADDR_EMPTY, 32'h0010_003C);
+    sweep_bins("16 empty buckets from bucket 60 of 64", past_range);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (past_range[lane] !== no_range[lane]) begin
+        fail($sformatf("harmonic bin of lane %0d reads re 0x%08h im 0x%08h with the empty range past the turn, %s",
+                       lane, past_range[lane][31:0], past_range[lane][63:32],
+                       $sformatf("re 0x%08h im 0x%08h with none", no_range[lane][31:0], no_range[lane][63:32])));
+      end
+    end
+  endtask
+
+  // Run one measurement up to the bins of its first harmonic, stop it and read them
+  task automatic sweep_bins(string label, output logic [63:0] words [4]);
+    logic [31:0] status;
+    logic [31:0] real_part;
+    logic [31:0] imaginary_part;
+    real start;
+    apb_write(ADDR_CTRL, 32'h2);
+
+    // Wait for the clear at the measurement start, then for the bin of lane 3
+    start = $realtime;
+    real_part = 32'hFFFF_FFFF;
+    imaginary_part = 32'hFFFF_FFFF;
+    while ((real_part != 32'h0 || imaginary_part != 32'h0) && $realtime - start < 20000.0) begin
+      apb_read(bin_address(0, 3, 0), real_part);
+      apb_read(bin_address(0, 3, 1), imaginary_part);
+    end
+    while (real_part == 32'h0 && imaginary_part == 32'h0 && $realtime - start < 40000.0) begin
+      apb_read(bin_address(0, 3, 0), real_part);
+      apb_read(bin_address(0, 3, 1), imaginary_part);
+    end
+    if (real_part == 32'h0 && imaginary_part == 32'h0) begin
+      fail($sformatf("%s: the harmonic bin of lane 3 still reads zero %0.0f ns after the start", label,
+                     $realtime - start));
+    end
+
+    // Stop in the later harmonics, so that the bins stay until the next measurement
+    apb_write(ADDR_CTRL, 32'h0);
+    wait_estimator_idle(status);
+    for (int lane = 0; lane < 4; lane++) begin
+      apb_read(bin_address(0, lane, 0), real_part);
+      apb_read(bin_address(0, lane, 1), imaginary_part);
+      words[lane] = {imaginary_part, real_part};
+    end
+    note($sformatf("%s: harmonic bins re %0d %0d %0d %0d", label, $signed(words[0][31:0]), $signed(words[1][31:0]),
+                   $signed(words[2][31:0]), $signed(words[3][31:0])));
   endtask
 
   task automatic register_access();
