@@ -446,5 +446,7 @@ the clock, reset and test pins is registered at the port.
      - 6 each
      - scan chains
 
-Commands other than ABORT are ignored while the partition is busy, and sweeps are ignored until a record is complete. ABORT
-stops any accumulation or sweep and clears ``bin_ready``, ``bin_error`` and ``bin_busy``.
+ACCUMULATE, SWEEP and SWEEP_EMPTY are ignored while the partition is busy, and sweeps are ignored until a record is
+complete. APPLY_MARKER and APPLY_NOW are taken at any time; an armed partition then starts its accumulation only at a
+marker with no apply pending or in flight (specification, section Calibration loop). ABORT stops any accumulation or
+sweep and clears ``bin_ready``, ``bin_error`` and ``bin_busy``.

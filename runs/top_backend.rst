@@ -147,3 +147,55 @@ west end, so that the tree starts there, and places each SRAM's clock buffer bes
 shares. On the new tree the register tree still takes 9 delay buffers to meet the partitions, the registers' mean
 arrival at the slow corner fell from 4.17 to 3.62 ns (the flow's estimate), and the capture registers' hold at the slow
 corner rose to -0.183 ns before routing.
+
+Routed top
+----------
+
+With the lighter derating and the new tree, ``make tic_top-route`` (4 threads, about 45 minutes) routed the top. Global
+routing ended without overflow (Metal3 at 45.9%, 5.94 m of wire). The detailed router reached 0 markers in its fifth
+iteration; two rounds of antenna repair added 188 diodes and routed again to 0 markers and 0 antenna violations
+(5.21 m of wire, 283,965 vias).
+
+The repair at global route kept 0.3 ns of setup in hand, but the extracted routes still read worse. Timing of the routed
+database, one corner a session, func_h, extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slow corner
+     - Fast corner
+   * - setup between registers
+     - -0.419 ns, 8 endpoints, all in the CORDIC
+     - +3.001 ns
+   * - hold between registers
+     - +0.266 ns
+     - -0.007 ns, at scan inputs
+   * - ADC capture hold
+     - +0.668 ns
+     - met
+   * - worst port path
+     - met
+     - met
+
+Each failing setup path starts at the CORDIC's shift count (``step``), which placement's repair had buffered as a chain:
+ten buffers, each driving seven loads and the next, took 3.4 ns of the 7.6 ns path.
+
+Timing ECO
+----------
+
+``make tic_top-eco`` (flow/tic_top/eco.tcl) takes the routed database, extracts it and reads the parasitics for each
+corner, then:
+
+1. puts delay cells ahead of any ADC capture register whose hold slack at the slow corner is under 0.15 ns (none was,
+   at +0.668 ns),
+2. puts a delay cell ahead of each register input whose hold slack at the fast corner is under 0.05 ns and whose setup
+   slack has 1.5 ns to spare (35 scan inputs in the APB bridge, the APB slave and the estimator),
+3. takes the repair buffers off the failing setup paths (33, the chains above), buffers those nets again as trees and
+   repairs setup, then hold,
+4. legalizes only the new and resized cells, and routes the whole design again from new global routes.
+
+Earlier forms of the stage routed only the changed nets. They failed: the resizer crashed on the routed database
+without global routes in the session, the detailed router could not read back some of its own wires at the
+partitions' off-grid pins (DRT-1010), and with those nets taken off as well it stayed at 800,000 markers. Routing the
+whole design again costs about 40 minutes at 4 threads.

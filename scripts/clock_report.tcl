@@ -97,12 +97,22 @@ foreach group $groups {
   lappend lines [summary_line $group $values($group)]
 }
 lappend lines [summary_line overall $overall]
+
+# Judge the tree's sinks, without the clock muxes' own registers
+# Those registers take the clock ahead of the tree, since they switch it, so they are listed but not judged.
+set judged {}
+foreach group $groups {
+  if {$group ne "top_clock_muxes"} {
+    lappend judged {*}$values($group)
+  }
+}
+lappend lines [summary_line tree_sinks $judged]
 lappend lines ""
 
 # Name the earliest and latest sinks
 set failures 0
-if {[llength $overall]} {
-  set ordered [lsort -real -index 0 $overall]
+if {[llength $judged]} {
+  set ordered [lsort -real -index 0 $judged]
   lassign [lindex $ordered 0] least least_pin
   lassign [lindex $ordered end] most most_pin
   lappend lines [format "Earliest %.3f ns at %s" $least $least_pin]

@@ -299,7 +299,7 @@ def main():
     parser = argparse.ArgumentParser(description="Flush every scan chain of a stitched netlist")
     parser.add_argument("--level", choices=["tic_channel", "tic_top"], required=True)
     parser.add_argument("--channel-db", default=os.path.join(ROOT, "build/tic_channel/6_final.odb"))
-    parser.add_argument("--top-db", default=os.path.join(ROOT, "build/tic_top/3_place.odb"))
+    parser.add_argument("--top-db", default=os.path.join(ROOT, "build/tic_top/6_final.odb"))
     parser.add_argument("--channel-report", default=os.path.join(ROOT, "build/tic_channel/scan_chains.txt"))
     parser.add_argument("--top-report", default=os.path.join(ROOT, "build/tic_top/scan_chains.txt"))
     parser.add_argument("--channel-netlist", help="use this netlist instead of writing one from the database")

@@ -1,6 +1,9 @@
 include = "signoff/tic_top.limits.toml"
 design = "designs/tic_top.json"
 
+# The top's layout checks read four routed partitions flat, so every tool gets four times its time-out
+patience = 4
+
 # Views of the routed partition; CI points this at the placed partition's views
 [vars]
 views = "build/tic_channel"

@@ -1,0 +1,314 @@
+# Top timing ECO on the routed database
+
+source $::env(PROJECT_ROOT)/flow/common/load.tcl
+source $::env(PROJECT_ROOT)/flow/tic_top/clock_pins.tcl
+
+# Open the routed database with the clocks propagated
+set ::clock_tree_built 1
+load_stage $::env(LEVEL_DIR)/5_route.odb
+set block [ord::get_db_block]
+
+# Read the routed parasitics for each corner
+proc read_routed_parasitics { spef } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+read_routed_parasitics $::env(LEVEL_DIR)/5_3_eco_before.spef
+
+# Report the worst slack between registers, with the test inputs held low for setup
+proc report_internal_slack { title } {
+  set hold [worst_internal_slack min]
+  set_case_analysis 0 [get_ports -quiet $::env(TEST_INPUTS)]
+  set setup [worst_internal_slack max]
+  unset_case_analysis [get_ports -quiet $::env(TEST_INPUTS)]
+  puts [format "%s: setup %.3f ns, hold %.3f ns between registers" $title $setup $hold]
+}
+report_internal_slack "Routed, before the ECO"
+
+# Give the worst slack of the paths from the ADC pins at one corner, as {endpoint slack} pairs
+proc adc_paths { path_delay corner } {
+  set paths {}
+  foreach path [find_timing_paths -from [get_ports {adc_data* adc_marker}] -path_delay $path_delay -corner $corner \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    lappend paths [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  if { [llength $paths] == 0 } {
+    error "No timed path from the ADC pins at the $corner corner"
+  }
+  return $paths
+}
+
+# Count the markers in a detailed router's report
+proc count_markers { report_file } {
+  if { ![file exists $report_file] } {
+    error "The router wrote no report $report_file"
+  }
+  set channel [open $report_file r]
+  set markers [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  return $markers
+}
+
+# Record each cell's master and place, and each net's pins, so that the ECO's changes can be found
+proc cell_places { } {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+proc net_pins { } {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set names [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# List the nets whose pins changed, and those of the cells that were added, resized or moved
+proc changed_nets { places_before pins_before } {
+  set block [ord::get_db_block]
+  set names [dict create]
+  dict for {name pins} [net_pins] {
+    if { ![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins } {
+      dict set names $name 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if { [dict exists $places_before $name] && [dict get $places_before $name] == $place } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set names [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $names]
+}
+set places_before [cell_places]
+set pins_before [net_pins]
+
+# Legalize the cells that were added or resized since a record of the places
+# The cells left alone are locked while the placer runs, then placed again.
+proc legalize_new_cells { places_before } {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] == "PLACED" && [dict exists $places_before $name] &&
+         [lindex [dict get $places_before $name] 0] == [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Delay the ADC words ahead of the capture registers
+# The specification's capture window puts the falling-edge capture registers no later than about 4.5 ns after
+# the ADC clock pin at the slow corner; the tree leaves them near that end, and their hold against the next ADC
+# word read -0.18 ns after the tree at the slow corner, alone in its session (runs/top_backend.rst). As the
+# specification's section on the capture window says, the delay goes on the ADC inputs and none comes off the
+# tree. Delay cells go in ahead of each capture register whose hold slack at the slow corner is under the
+# margin, one a round, up to three; the slow corner's latency is the generated clock's own, since the slow
+# corner is the one whose latency a session with both corners gives the clock. The setup slack that remains
+# is checked after (several ns of it, as the capture edge is half a period after the launch).
+set adc_margin 0.15
+set adc_delays 0
+for { set round 1 } { $round <= 3 } { incr round } {
+  set inserted 0
+  foreach pair [adc_paths min slow] {
+    lassign $pair endpoint slack
+    if { $slack >= $adc_margin } {
+      continue
+    }
+    set name [string map {/ _ [ _ ] _ $ _} $endpoint]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $endpoint] \
+      -buffer_name eco_adc_delay_${round}_$name -net_name eco_adc_net_${round}_$name
+    incr inserted
+  }
+  puts "ADC delay round $round: $inserted delay cells"
+  incr adc_delays $inserted
+  if { $inserted == 0 } {
+    break
+  }
+}
+set adc_hold [tcl::mathfunc::min {*}[lmap pair [adc_paths min slow] { lindex $pair 1 }]]
+set adc_setup [tcl::mathfunc::min {*}[lmap pair [adc_paths max slow] { lindex $pair 1 }]]
+puts [format "ADC paths at the slow corner after %d delay cells: hold %.3f ns, setup %.3f ns" \
+  $adc_delays $adc_hold $adc_setup]
+if { $adc_hold < 0.0 || $adc_setup < 0.0 } {
+  error "The ADC capture paths are not met at the slow corner"
+}
+
+# Mend the hold misses between registers with a delay cell at the endpoint, on the extracted parasitics
+# The resizer inserted nothing in earlier rounds, reading the global routes' estimates, and left -0.027 ns at scan
+# inputs of the APB bridge once extracted. This step runs before the global routes are read. A delay cell
+# goes in ahead of each endpoint under the margin whose setup slack at the slow corner has 1.5 ns to spare for it,
+# one a round, up to three. The endpoints are listed before any setup path is looked up, since a new search frees
+# the paths of the last.
+proc hold_endpoints { margin } {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $margin -sort_by_slack] {
+    set endpoint [get_property $path endpoint]
+    if { ![get_property $endpoint is_port] && ![get_property [get_property $path startpoint] is_port] } {
+      lappend endpoints [get_full_name $endpoint]
+    }
+  }
+  return $endpoints
+}
+for { set round 1 } { $round <= 3 } { incr round } {
+  set mended 0
+  foreach name [hold_endpoints $::env(HOLD_SLACK_MARGIN)] {
+    set setup_paths [find_timing_paths -to [get_pins $name] -path_delay max -scenes slow]
+    if { [llength $setup_paths] > 0 && [get_property [lindex $setup_paths 0] slack] < 1.5 } {
+      continue
+    }
+    set label [string map {/ _ [ _ ] _ $ _} $name]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $name] \
+      -buffer_name eco_hold_${round}_$label -net_name eco_hold_net_${round}_$label
+    incr mended
+  }
+  puts "Hold round $round: $mended delay cells"
+  if { $mended == 0 } {
+    break
+  }
+}
+
+# Legalize the delay cells and take every signal wire off
+# The detailed router cannot take the routed database as it stands: some of its own wires from the partitions'
+# off-grid pins read back as non-orthogonal (DRT-1010), and with those nets' wires taken off as well it still met
+# 800,000 markers that did not fall. The global router, for its part, stopped on the old wire of a net that a delay
+# cell had cut (GRT-0703). So all signal wires come off here, and the design is routed again from new global routes.
+legalize_new_cells $places_before
+set wires 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr wires
+  }
+}
+puts "Wires taken off: $wires"
+
+# Route globally again, as the routing stage does, for the nets that the repair changes
+# The resizer estimates the nets that it changes from the global routes. Without them in the session it crashed
+# on a routed database (signal 11 in makeBufferedNetGroute and in the global router's callbacks). The extracted
+# parasitics are read again after, for the nets that it leaves alone.
+source $::env(FASTROUTE_TCL)
+foreach {layer adjustment} {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+global_route -congestion_iterations 30 -congestion_report_file $::env(LEVEL_DIR)/5_3_eco_congestion.rpt
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(LEVEL_DIR)/5_3_eco_before.spef
+}
+
+# Repair setup in the functional mode, then hold
+# The paths of the ADC and output ports stay out of the repair, as at the earlier stages (see keep_port_paths).
+set held_inputs {}
+foreach port [get_ports -quiet $::env(TEST_INPUTS)] {
+  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+  if { $value == "0" || $value == "1" } {
+    lappend held_inputs [list $port $value]
+  }
+}
+keep_port_paths 1
+set_case_analysis 0 [get_ports -quiet $::env(TEST_INPUTS)]
+
+# Take the repair buffers off the failing paths between registers, then buffer them again as trees
+# Placement's repair strung the CORDIC's shift count (step) through a chain of ten buffers, each driving seven
+# loads and the next, and the setup misses after routing all ran through such chains (3.4 ns of a path, runs/
+# top_backend.rst). repair_design then gives each of those nets a tree within the fanout limit.
+set chain_buffers [dict create]
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
+                -slack_max 0.0 -sort_by_slack] {
+  if { [get_property [get_property $path endpoint] is_port] || [get_property [get_property $path startpoint] is_port] } {
+    continue
+  }
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if { [string match sg13g2_buf_* [[$inst getMaster] getName]] && ![regexp {(^|/)u_[^/]*$} [$inst getName]] &&
+         ![$inst isDoNotTouch] && [[[$inst findITerm X] getNet] getSigType] != "CLOCK" } {
+      dict set chain_buffers [$inst getName] 1
+    }
+  }
+}
+puts "Repair buffers on the failing paths: [dict size $chain_buffers]"
+if { [dict size $chain_buffers] > 0 } {
+  remove_buffers {*}[dict keys $chain_buffers]
+  repair_design
+}
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+unset_case_analysis [get_ports -quiet $::env(TEST_INPUTS)]
+foreach held $held_inputs {
+  set_case_analysis [lindex $held 1] [lindex $held 0]
+}
+repair_timing -hold -hold_margin [expr { 2 * $::env(HOLD_SLACK_MARGIN) }]
+keep_port_paths 0
+
+# Legalize only the new and resized cells
+legalize_new_cells $places_before
+check_placement -verbose
+connect_supplies
+set changed [changed_nets $places_before $pins_before]
+puts "ECO nets changed: [llength $changed]"
+
+# Route the whole design again in detail
+# The global routes are made again first, since the repair changed nets after the last ones.
+global_route -congestion_iterations 30 -congestion_report_file $::env(LEVEL_DIR)/5_3_eco_congestion.rpt
+
+set drc_report $::env(LEVEL_DIR)/5_3_eco_drc.rpt
+set route_options [list -output_drc $drc_report -droute_end_iter 64 -or_seed 1 -verbose 1]
+detailed_route {*}$route_options
+set rounds 0
+while { [check_antennas -report_file $::env(LEVEL_DIR)/5_3_eco_antennas.rpt] > 0 && $rounds < 3 } {
+  repair_antennas
+  check_placement -verbose
+  detailed_route {*}$route_options
+  incr rounds
+}
+check_supplies
+set antennas [check_antennas -report_file $::env(LEVEL_DIR)/5_3_eco_antennas.rpt]
+set markers [count_markers $drc_report]
+puts "Router markers: $markers, antenna violations: $antennas"
+if { $markers > 0 || $antennas > 0 } {
+  write_db $::env(LEVEL_DIR)/5_3_eco_failed.odb
+  error "The ECO's routing left $markers markers and $antennas antenna violations, see $drc_report"
+}
+
+# Report timing on the parasitics of the patched routing
+read_routed_parasitics $::env(LEVEL_DIR)/5_3_eco_after.spef
+report_internal_slack "After the ECO"
+set report $::env(LEVEL_DIR)/5_3_eco_timing.rpt
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_worst_slack -max -digits 3 > $report
+report_worst_slack -min -digits 3 >> $report
+report_tns -digits 3 >> $report
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 >> $report
+report_checks -path_delay min -corner slow -from [get_ports {adc_data* adc_marker}] -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+save_stage 5_3_eco
