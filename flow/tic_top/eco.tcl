@@ -278,16 +278,23 @@ puts "ECO nets changed: [llength $changed]"
 # The global routes are made again first, since the repair changed nets after the last ones.
 global_route -congestion_iterations 30 -congestion_report_file $::env(LEVEL_DIR)/5_3_eco_congestion.rpt
 
+# Repair antennas on the global routes, as the routing stage does
+# Without it the first detailed route left 66 nets over the ratio, and three more rounds still left one.
+repair_antennas -iterations 5
+check_placement -verbose
+connect_supplies
+
 set drc_report $::env(LEVEL_DIR)/5_3_eco_drc.rpt
 set route_options [list -output_drc $drc_report -droute_end_iter 64 -or_seed 1 -verbose 1]
 detailed_route {*}$route_options
 set rounds 0
-while { [check_antennas -report_file $::env(LEVEL_DIR)/5_3_eco_antennas.rpt] > 0 && $rounds < 3 } {
+while { [check_antennas -report_file $::env(LEVEL_DIR)/5_3_eco_antennas.rpt] > 0 && $rounds < 4 } {
   repair_antennas
   check_placement -verbose
   detailed_route {*}$route_options
   incr rounds
 }
+connect_supplies
 check_supplies
 set antennas [check_antennas -report_file $::env(LEVEL_DIR)/5_3_eco_antennas.rpt]
 set markers [count_markers $drc_report]
