@@ -48,3 +48,28 @@ The checks size, placement, structure, antenna, crossings, equiv, grid, parasiti
 constrained, exceptions, clocks, macros, sdc, lvs, drc and rtl passed. The checks that simulate the bench (bench, coverage,
 mutants, gatesim, power and ir) could not build it, because the partition's configuration lacked the top's three SRAM
 kinds that the top-level bench simulates around it. They were added, and those checks are run again.
+
+Partition bench and whole run
+-----------------------------
+
+The top's bench cannot see the partition's own ports, and five of the partition's surviving mutants changed only
+those (``bin_busy`` and the window marker without reset, the sweep state folded into idle, ``empty_first`` without
+reset or written without ``cfg_write``). tests/tic_channel_tb.sv drives the partition alone, as the top does, and
+checks its stream, the reset values before any clock edge, ``bin_busy``, ``bin_ready`` and ``bin_error`` through
+accumulations, sweeps, aborts and marker faults, and that configuration takes ``cfg_write``. It is listed under
+``[[extra_bench]]``, which counts for mutants and coverage but not at a release.
+
+The whole run, ``signoff run signoff/tic_channel.toml -j 4`` at commit bd122ad, ended SIGNOFF PASS (29 checks passed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - mutants
+     - 28 of 30 and 20 of 20; by the top's bench alone 25 of 30 (83.3%) and 18 of 20 (90.0%). Survivors: the
+       correlator clock gate's test enable (power only) and ``track`` without reset (its extra partial is always 0)
+   * - coverage
+     - 99.0% of lines and 98.7% of branches by the top's bench alone
+   * - setup, hold
+     - +0.496 ns, +0.048 ns

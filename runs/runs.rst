@@ -128,3 +128,33 @@ stage did not produce the figure.
      - 
      - 
      - top_backend.rst
+   * - tic_top
+     - lighter layer derating (diagnostic)
+     - global route
+     - 
+     - 
+     - 
+     - 0 (Metal3 46.2%)
+     - 
+     - 
+     - top_backend.rst
+   * - tic_top
+     - clock muxes strengthened, routed
+     - detailed route
+     - -0.419, extracted
+     - 
+     - -0.007, extracted
+     - 0
+     - 0
+     - 
+     - top_backend.rst
+   * - tic_channel
+     - own bench added, whole sign-off again
+     - GDS, SIGNOFF PASS
+     - +0.496
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 367,020 of cells
+     - channel_backend.rst
