@@ -83,8 +83,8 @@ set_false_path -hold -to $status_sync_first
 
 # Scan ports
 # With scan_en low no flop selects its scan input, and the scan outputs are not observed outside shift. Give the
-# scan ports a delay on clk_smp, which clocks the chains' flops in these modes, and cut their paths, which are
-# timed in scan_shift.
+# scan ports a delay on the clock of their chain's flops in these modes, and cut their paths, which are timed in
+# scan_shift.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 if {[info exists ::scan_ports_timed] && $::scan_ports_timed} {
@@ -101,8 +101,24 @@ if {[info exists ::scan_ports_timed] && $::scan_ports_timed} {
   set_false_path -from $top_scan_inputs
   set_false_path -to $top_scan_outputs
 } else {
-  set_input_delay -clock clk_smp 0.0 $scan_inputs
-  set_output_delay -clock clk_smp 0.0 $scan_outputs
+  # Chain 0 holds the APB clock's flops (the scan stitching gives each clock domain chains of its own), so its ports
+  # take their delay on clk_apb; on clk_smp they read as crossings into and out of the APB clock.
+  set smp_scan_inputs {}
+  foreach port [get_ports scan_in*] {
+    if {[get_full_name $port] ne "scan_in\[0\]"} {
+      lappend smp_scan_inputs $port
+    }
+  }
+  set smp_scan_outputs {}
+  foreach port [get_ports scan_out*] {
+    if {[get_full_name $port] ne "scan_out\[0\]"} {
+      lappend smp_scan_outputs $port
+    }
+  }
+  set_input_delay -clock clk_apb 0.0 [get_ports {scan_in[0]}]
+  set_output_delay -clock clk_apb 0.0 [get_ports {scan_out[0]}]
+  set_input_delay -clock clk_smp 0.0 $smp_scan_inputs
+  set_output_delay -clock clk_smp 0.0 $smp_scan_outputs
   set_false_path -from $scan_inputs
   set_false_path -to $scan_outputs
 }

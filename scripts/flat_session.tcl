@@ -114,14 +114,16 @@ foreach channel $channels {
 set leaf_count [llength [get_cells -hierarchical *]]
 progress "Linked tic_top with [llength $channels] partitions as logic ($leaf_count instances)"
 
-# Read the parasitics
+# Read the parasitics, with the corner's capacitance as sign-off reads it
+source [project_path flow/common/parasitics.tcl]
 if {$top_spef ne "none"} {
   progress "Reading top parasitics"
-  read_spef $top_spef
+  read_spef [corner_spef [project_path $top_spef] $corner]
 }
+set channel_corner_spef [corner_spef $channel_spef $corner]
 foreach channel $channels {
   progress "Reading partition parasitics for $channel"
-  read_spef -path $channel $channel_spef
+  read_spef -path $channel $channel_corner_spef
 }
 
 # Count the drivers without parasitics

@@ -9,13 +9,14 @@ set ::timing_model 1
 set ::clock_tree_built 1
 load_stage $::env(LEVEL_DIR)/6_final.odb
 
-# Read the extracted parasitics
+# Read the extracted parasitics, with the corner's capacitance as sign-off reads it
 # The session loads one corner, since with several the fast view takes the slow corner's clock to output delay.
+source $::env(PROJECT_ROOT)/flow/common/parasitics.tcl
 set corner $::env(CORNERS)
 if { [llength $corner] != 1 } {
   error "The views are written with one corner loaded, not $corner"
 }
-read_spef $::env(LEVEL_DIR)/6_final.spef
+read_corner_parasitics $::env(LEVEL_DIR)/6_final.spef $corner
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

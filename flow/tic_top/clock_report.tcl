@@ -7,7 +7,8 @@ source $::env(PROJECT_ROOT)/flow/tic_top/clock_pins.tcl
 # With several corners in one session a generated clock's latency mixes them, so each corner has a session.
 set ::clock_tree_built 1
 load_stage $::env(LEVEL_DIR)/6_final.odb
-read_spef $::env(LEVEL_DIR)/6_final.spef
+source $::env(PROJECT_ROOT)/flow/common/parasitics.tcl
+read_corner_parasitics $::env(LEVEL_DIR)/6_final.spef $::env(CORNERS)
 
 # Report the insertion delay and skew
 set report [open $::env(LEVEL_DIR)/6_final_clock_$::env(CLOCK_MODE)_$::env(CORNERS).rpt w]

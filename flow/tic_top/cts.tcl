@@ -8,7 +8,11 @@ source $::env(PROJECT_ROOT)/flow/tic_top/clock_pins.tcl
 set block [ord::get_db_block]
 
 # Buffer the data ports
-buffer_ports -inputs -outputs
+# The inputs take an eight-drive buffer: the stock single-drive one drove the wire from rst_smp_n and scan_in[1]
+# at 176 to 181 fF with 1.1 ns of slew, and the scan input missed its setup at the falling-edge capture register
+# by 0.44 ns in shift (runs/top_backend.rst).
+buffer_ports -inputs -buffer_cell sg13g2_buf_8
+buffer_ports -outputs
 detailed_placement
 
 # Clone the tree's inverters to their registers
@@ -103,6 +107,75 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 \
   -repair_clock_nets
 report_cts
 
+# Bring the APB clock's tree to its registers
+# The tree builder's dummy loads, buffers that drive nothing, stay where it put them.
+# The APB clock's 125 registers sit together by the APB pins in the north-east corner, but the tree builder moved
+# the APB clock mux 1.4 mm west, built the tree from there and put repeaters on the wires back: its clock pins read up
+# to 676 ps of slew at the typical corner, against 150 (runs/top_backend.rst). The repeaters come out, each of the
+# tree's buffers moves to the middle of the pins that it drives, leaves first, and the mux moves beside the tree's
+# first buffer; the wires are then repaired again and the legalization below places the cells.
+proc tree_buffers { root_net } {
+  set buffers {}
+  set nets [list $root_net]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] &&
+           [[$inst findITerm X] getNet] != "NULL" } {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $buffers
+}
+
+proc load_middle { net } {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] && ![$iterm isClocked] } {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  if { [llength $xs] == 0 } {
+    error "[$net getName] drives nothing"
+  }
+  return [list [expr { round(double([tcl::mathop::+ {*}$xs]) / [llength $xs]) }] \
+    [expr { round(double([tcl::mathop::+ {*}$ys]) / [llength $ys]) }]]
+}
+
+set apb_mux [$block findInst u_apb_clock_mux/u_mux]
+set repeaters {}
+foreach iterm [[[$apb_mux findITerm A0] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if { [$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+    lappend repeaters [$inst getName]
+  }
+}
+foreach buffer [tree_buffers [[$apb_mux findITerm X] getNet]] {
+  if { [string match wire* [lindex [split [$buffer getName] /] end]] } {
+    lappend repeaters [$buffer getName]
+  }
+}
+puts "Repeaters taken off the APB clock: [llength $repeaters]"
+if { [llength $repeaters] > 0 } {
+  remove_buffers {*}$repeaters
+}
+foreach buffer [lreverse [tree_buffers [[$apb_mux findITerm X] getNet]]] {
+  $buffer setLocation {*}[load_middle [[$buffer findITerm X] getNet]]
+}
+lassign [load_middle [[$apb_mux findITerm X] getNet]] apb_x apb_y
+$apb_mux setLocation [expr { $apb_x - 5000 }] $apb_y
+puts "APB clock mux moved to [$apb_mux getLocation]"
+estimate_parasitics -placement
+repair_clock_nets
+
 # Hang the SRAM clock pins and the forwarded clock's buffer on the register tree
 # Each gets a buffer of its own beside the nearest leaf of the register tree, on that leaf's input net, so that it
 # is clocked with the registers around it. The forwarded clock's buffer sits among the output registers.
@@ -153,6 +226,179 @@ while { 1 } {
     -buffer_name clkbuf_delay_$delays -net_name clknet_delay_$delays
   set register_top [[[[$register_top findITerm A] getNet] getFirstOutput] getInst]
 }
+
+# Give the registers clocked straight from a clock pin a buffer of their own
+# The clock muxes' reset synchronizers took clk_adc_h, clk_adc_l and clk_scan straight from their pins, which
+# sign-off counts as registers with no tree; on clk_scan, a 0.39 pF net from its pin in the middle of the north
+# edge to the west end, their clock pins read 445 ps of slew at the typical corner, against 150
+# (runs/top_backend.rst). The muxes' own flops take their clock through an inverter each, and keep it. A pin's net
+# that the wire repair has already buffered may have no register left on it.
+foreach port_name {clk_adc_h clk_adc_l clk_scan} {
+  set pins {}
+  foreach iterm [[$block findNet $port_name] getITerms] {
+    if { [$iterm isClocked] } {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  if { [llength $pins] == 0 } {
+    puts "No register straight on $port_name"
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pins] \
+    -buffer_name clkbuf_port_$port_name -net_name clknet_port_$port_name
+  puts "Registers on $port_name behind clkbuf_port_$port_name: [llength $pins]"
+}
+
+# Drive the scan clock's net from a buffer at its pin
+# The pin's own driver, as the constraints give it, took the whole net to the west end and to the APB clock mux.
+set scan_pin [$block findBTerm clk_scan]
+set scan_box [$scan_pin getBBox]
+set scan_loads {}
+foreach iterm [[$block findNet clk_scan] getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend scan_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+}
+insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $scan_loads] \
+  -location [list [ord::dbu_to_microns [$scan_box xMin]] [ord::dbu_to_microns [expr { [$scan_box yMin] - 20000 }]]] \
+  -buffer_name clkbuf_port_scan_net -net_name clknet_port_scan_net
+
+# Give the mean arrival of clk_scan in shift at the sample clock's registers and at the APB registers, at the slow
+# corner, in ns
+# Shift is set up as its constraints set it: test_mode high, and the test mux's gates selecting clk_scan.
+proc scan_tree_means { } {
+  set block [ord::get_db_block]
+  set smp_nets [tree_nets [[[$block findInst u_test_mux/u_combine] findITerm X] getNet]]
+  set apb_nets [tree_nets [[[$block findInst u_apb_clock_mux/u_mux] findITerm X] getNet]]
+  set test_port [get_ports test_mode]
+  set held [sta::pin_case_logic_value [sta::get_port_pin $test_port]]
+  set_case_analysis 1 $test_port
+  set_case_analysis 0 [get_pins u_test_mux/u_gate_a/B]
+  set_case_analysis 1 [get_pins u_test_mux/u_gate_b/B]
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  unset_case_analysis [get_pins u_test_mux/u_gate_a/B]
+  unset_case_analysis [get_pins u_test_mux/u_gate_b/B]
+  unset_case_analysis $test_port
+  if { $held == "0" || $held == "1" } {
+    set_case_analysis $held $test_port
+  }
+  if { ![dict exists $latencies clk_scan] } {
+    error "clk_scan reaches no register in shift"
+  }
+  set times [dict create smp {} apb {}]
+  dict for {pin corners} [dict get $latencies clk_scan] {
+    if { ![dict exists $corners slow] } {
+      continue
+    }
+    set net_name [[[sta::sta_to_db_pin $pin] getNet] getName]
+    if { [lsearch -exact -sorted $smp_nets $net_name] >= 0 } {
+      dict lappend times smp [dict get $corners slow]
+    } elseif { [lsearch -exact -sorted $apb_nets $net_name] >= 0 } {
+      dict lappend times apb [dict get $corners slow]
+    }
+  }
+  set means {}
+  foreach group {smp apb} {
+    set values [dict get $times $group]
+    if { [llength $values] == 0 } {
+      error "No $group register takes clk_scan in shift"
+    }
+    lappend means [sta::time_sta_ui [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]]
+  }
+  return $means
+}
+
+# Balance the scan clock between the APB registers and the sample clock's registers
+# In shift both trees take clk_scan: the sample clock's through the test mux, the delay buffers above and its tree,
+# the APB clock's through its own mux and a shorter tree. The APB registers were clocked 2.9 ns before the mean of
+# clk_scan at the slow corner, and shift paths from them to the sample clock's registers missed hold by up to
+# 2.5 ns (runs/top_backend.rst). Buffers of the kind that delays the register tree go in ahead of the APB clock
+# mux's scan input, which only test mode selects, until the APB registers' mean arrival in shift comes within
+# 0.1 ns of the sample registers' mean at the slow corner.
+set scan_delays 0
+while { 1 } {
+  estimate_parasitics -placement
+  lassign [scan_tree_means] smp_mean apb_mean
+  puts [format "Scan clock delays %d: sample registers %.3f ns, APB registers %.3f ns (means at the slow corner)" \
+    $scan_delays $smp_mean $apb_mean]
+  if { $apb_mean >= $smp_mean - 0.1 } {
+    break
+  }
+  if { $scan_delays >= 40 } {
+    error "The APB registers stay [format %.3f [expr { $smp_mean - $apb_mean }]] ns ahead in shift after 40 buffers"
+  }
+  incr scan_delays
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins u_apb_clock_mux/u_mux/A1] \
+    -buffer_name clkbuf_scan_delay_$scan_delays -net_name clknet_scan_delay_$scan_delays
+}
+
+# Split the tree's buffers that drive more than eight pins
+# The tree builder gave each of the sample clock's four second-level buffers 16 loads, and the library's fanout
+# limit of 8 binds the tree too (runs/top_backend.rst). Each such buffer gets a twin beside it on the same input,
+# which takes the eastern half of its loads; the legalization below places the twin. A parent that then drives
+# more than eight is split in turn.
+proc clock_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] || [$iterm isClocked] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc split_clock_fanout { limit } {
+  set block [ord::get_db_block]
+  set twins 0
+  set found 1
+  while { $found } {
+    set found 0
+    foreach net [$block getNets] {
+      if { [$net getSigType] != "CLOCK" } {
+        continue
+      }
+      set loads [clock_loads $net]
+      set driver [$net getFirstOutput]
+      if { [llength $loads] <= $limit || $driver == "NULL" } {
+        continue
+      }
+      set inst [$driver getInst]
+      if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+        error "[$net getName] drives [llength $loads] pins from [$inst getName], which is no buffer"
+      }
+      set ranked {}
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] located x y
+        if { !$located } {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend ranked [list $x $iterm]
+      }
+      set ranked [lsort -integer -index 0 $ranked]
+      set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_twin$twins]
+      $twin setLocation {*}[$inst getLocation]
+      $twin setPlacementStatus PLACED
+      set twin_net [odb::dbNet_create $block [$net getName]_twin$twins]
+      $twin_net setSigType CLOCK
+      [$twin findITerm A] connect [[$inst findITerm A] getNet]
+      [$twin findITerm X] connect $twin_net
+      foreach pair [lrange $ranked [expr { [llength $ranked] / 2 }] end] {
+        set iterm [lindex $pair 1]
+        set load_inst [$iterm getInst]
+        set kept [$load_inst isDoNotTouch]
+        $load_inst setDoNotTouch false
+        $iterm disconnect
+        $iterm connect $twin_net
+        $load_inst setDoNotTouch $kept
+      }
+      puts "Split [$inst getName]: [llength $loads] loads, [expr { [llength $loads] - [llength $loads] / 2 }] to [$twin getName]"
+      incr twins
+      set found 1
+    }
+  }
+  return $twins
+}
+puts "Clock buffers split: [split_clock_fanout 8]"
 
 # Legalize the tree's buffers
 estimate_parasitics -placement

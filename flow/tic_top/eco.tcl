@@ -2,19 +2,20 @@
 
 source $::env(PROJECT_ROOT)/flow/common/load.tcl
 source $::env(PROJECT_ROOT)/flow/tic_top/clock_pins.tcl
+source $::env(PROJECT_ROOT)/flow/common/parasitics.tcl
 
 # Open the routed database with the clocks propagated
+# The global routes' estimates take each corner's capacitance as sign-off reads it (see parasitics.tcl).
 set ::clock_tree_built 1
 load_stage $::env(LEVEL_DIR)/5_route.odb
+scale_estimated_capacitance
 set block [ord::get_db_block]
 
-# Read the routed parasitics for each corner
+# Read the routed parasitics, with each corner's capacitance
 proc read_routed_parasitics { spef } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+  read_corner_parasitics $spef
 }
 read_routed_parasitics $::env(LEVEL_DIR)/5_3_eco_before.spef
 
@@ -216,9 +217,7 @@ foreach {layer adjustment} {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 global_route -congestion_iterations 30 -congestion_report_file $::env(LEVEL_DIR)/5_3_eco_congestion.rpt
 estimate_parasitics -global_routing
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(LEVEL_DIR)/5_3_eco_before.spef
-}
+read_corner_parasitics $::env(LEVEL_DIR)/5_3_eco_before.spef
 
 # Repair setup in the functional mode, then hold
 # The paths of the ADC and output ports stay out of the repair, as at the earlier stages (see keep_port_paths).
@@ -235,11 +234,15 @@ set_case_analysis 0 [get_ports -quiet $::env(TEST_INPUTS)]
 # Take the repair buffers off the failing paths between registers, then buffer them again as trees
 # Placement's repair strung the CORDIC's shift count (step) through a chain of ten buffers, each driving seven
 # loads and the next, and the setup misses after routing all ran through such chains (3.4 ns of a path, runs/
-# top_backend.rst). repair_design then gives each of those nets a tree within the fanout limit.
+# top_backend.rst). repair_design then gives each of those nets a tree within the fanout limit, with 20% of
+# slew and capacitance in hand: without it, its buffers on the reset tree drove up to 466 fF against the limit of
+# 300 once routed, and a recovery path through two of them missed by 0.92 ns at sign-off. The reset tree's own
+# paths (to RESET_B) keep their buffers.
 set chain_buffers [dict create]
 foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
                 -slack_max 0.0 -sort_by_slack] {
-  if { [get_property [get_property $path endpoint] is_port] || [get_property [get_property $path startpoint] is_port] } {
+  if { [get_property [get_property $path endpoint] is_port] || [get_property [get_property $path startpoint] is_port] ||
+       [regexp {/RESET_B$} [get_full_name [get_property $path endpoint]]] } {
     continue
   }
   foreach point [get_property $path points] {
@@ -257,10 +260,27 @@ foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 2
 puts "Repair buffers on the failing paths: [dict size $chain_buffers]"
 if { [dict size $chain_buffers] > 0 } {
   remove_buffers {*}[dict keys $chain_buffers]
-  repair_design
 }
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
-unset_case_analysis [get_ports -quiet $::env(TEST_INPUTS)]
+repair_design -slew_margin 20 -cap_margin 20
+# Give scan_en shift's budget to the falling-edge capture registers for this repair
+# In shift, scan_en arrives 18 ns into the 40 ns scan clock period, which leaves the falling-edge capture registers
+# 2 ns before their edge, and their scan enables missed by up to 0.53 ns at sign-off (runs/top_backend.rst). Here
+# scan_en is timed against clk_smp with the same 2 ns to its falling edge, which leaves 6.2 ns to the rising edge of
+# every other flop; the flow's own delay on it is set back after. Both keep the reference register that the
+# constraints chose, since OpenSTA may crash once an input delay's reference pin is replaced.
+set enable_port [get_ports scan_en]
+set references [array names ::clock_arrival::chosen clk_smp,*]
+if { [llength $references] != 1 } {
+  error "Expected one reference register of clk_smp in the constraints, found [llength $references]"
+}
+set enable_outside [list -clock clk_smp -reference_pin $::clock_arrival::chosen([lindex $references 0])]
+set half_period [expr { 0.5 * [get_property [get_clocks clk_smp] period] }]
+unset_case_analysis $enable_port
+set_input_delay {*}$enable_outside -max [expr { $half_period - 2.0 }] $enable_port
+# Setup keeps 0.3 ns in hand, as at the routing stage.
+repair_timing -setup -setup_margin 0.3 -skip_last_gasp
+set_input_delay {*}$enable_outside -max $half_period $enable_port
+unset_case_analysis [get_ports test_mode]
 foreach held $held_inputs {
   set_case_analysis [lindex $held 1] [lindex $held 0]
 }
@@ -304,6 +324,11 @@ if { $markers > 0 || $antennas > 0 } {
   error "The ECO's routing left $markers markers and $antennas antenna violations, see $drc_report"
 }
 
+# Save the routed database before extraction, which drops the router's patches from it
+# A database saved after extraction lost every patch, and sign-off's layout checks then found 25,611 Metal2 areas
+# under the minimum in the GDS (runs/top_backend.rst).
+save_stage 5_3_eco
+
 # Report timing on the parasitics of the patched routing
 read_routed_parasitics $::env(LEVEL_DIR)/5_3_eco_after.spef
 report_internal_slack "After the ECO"
@@ -317,5 +342,3 @@ report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 >> $report
 report_checks -path_delay min -corner slow -from [get_ports {adc_data* adc_marker}] -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-
-save_stage 5_3_eco

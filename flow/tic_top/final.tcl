@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 load_stage $::env(LEVEL_DIR)/5_3_eco.odb
 source $::env(PROJECT_ROOT)/flow/tic_channel/clock_arrivals.tcl
 source $::env(PROJECT_ROOT)/flow/tic_top/clock_pins.tcl
+source $::env(PROJECT_ROOT)/flow/common/parasitics.tcl
 
 # Fill the rows with plain filler cells
 # The kit's decap cells break its Metal1 spacing rule (M1.b), so none are placed.
@@ -48,12 +49,10 @@ puts [exec klayout -zz \
   -r $::env(UTILS_DIR)/def2stream.py 2>@1]
 puts "Saved $final.gds"
 
-# Extract the parasitics and read them for each corner
+# Extract the parasitics and read them for each corner, with the corner's capacitance
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $final.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $final.spef
-}
+read_corner_parasitics $final.spef
 
 # Report timing and the tree
 set report [open ${final}_clock.rpt w]

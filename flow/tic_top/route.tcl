@@ -2,10 +2,13 @@
 
 source $::env(PROJECT_ROOT)/flow/common/load.tcl
 source $::env(PROJECT_ROOT)/flow/tic_top/clock_pins.tcl
+source $::env(PROJECT_ROOT)/flow/common/parasitics.tcl
 
 # Open the tree's database with the clocks propagated
+# The global routes' estimates take each corner's capacitance as sign-off reads it (see parasitics.tcl).
 set ::clock_tree_built 1
 load_stage $::env(LEVEL_DIR)/4_cts.odb
+scale_estimated_capacitance
 
 # Count the markers in a detailed router's report
 proc count_markers { report_file } {
@@ -90,7 +93,9 @@ estimate_parasitics -global_routing
 puts "Global route, before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-repair_design
+# Slew and capacitance keep 20% in hand, since buffers repaired on these estimates read up to 466 fF against the
+# limit of 300 once routed and extracted at sign-off's slow corner (runs/top_backend.rst).
+repair_design -slew_margin 20 -cap_margin 20
 
 # Repair setup with the test inputs held low
 # As at placement, scan_en's setup against the sample clock is no requirement. The paths of the ADC and output
