@@ -19,12 +19,31 @@ proc read_routed_parasitics { spef } {
 }
 read_routed_parasitics $::env(LEVEL_DIR)/5_3_eco_before.spef
 
+# Give the values at which the constraints hold the test inputs, as {port value} pairs
+proc held_test_inputs { } {
+  set held {}
+  foreach port [get_ports -quiet $::env(TEST_INPUTS)] {
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if { $value == "0" || $value == "1" } {
+      lappend held [list $port $value]
+    }
+  }
+  return $held
+}
+
 # Report the worst slack between registers, with the test inputs held low for setup
+# The constraints' own values are set back after: without them test_mode was left free, clk_scan reached the APB
+# registers through the scan delay buffers as well as clk_apb, and the hold repair put 982 delay cells on paths that
+# no mode has (runs/top_backend.rst).
 proc report_internal_slack { title } {
+  set held [held_test_inputs]
   set hold [worst_internal_slack min]
   set_case_analysis 0 [get_ports -quiet $::env(TEST_INPUTS)]
   set setup [worst_internal_slack max]
   unset_case_analysis [get_ports -quiet $::env(TEST_INPUTS)]
+  foreach pair $held {
+    set_case_analysis [lindex $pair 1] [lindex $pair 0]
+  }
   puts [format "%s: setup %.3f ns, hold %.3f ns between registers" $title $setup $hold]
 }
 report_internal_slack "Routed, before the ECO"
@@ -221,12 +240,9 @@ read_corner_parasitics $::env(LEVEL_DIR)/5_3_eco_before.spef
 
 # Repair setup in the functional mode, then hold
 # The paths of the ADC and output ports stay out of the repair, as at the earlier stages (see keep_port_paths).
-set held_inputs {}
-foreach port [get_ports -quiet $::env(TEST_INPUTS)] {
-  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
-  if { $value == "0" || $value == "1" } {
-    lappend held_inputs [list $port $value]
-  }
+set held_inputs [held_test_inputs]
+if { [llength $held_inputs] == 0 } {
+  error "The constraints hold no test input"
 }
 keep_port_paths 1
 set_case_analysis 0 [get_ports -quiet $::env(TEST_INPUTS)]
