@@ -3,6 +3,7 @@
 source $::env(PROJECT_ROOT)/flow/common/load.tcl
 source $::env(PROJECT_ROOT)/flow/tic_top/clock_pins.tcl
 source $::env(PROJECT_ROOT)/flow/common/parasitics.tcl
+source $::env(PROJECT_ROOT)/flow/tic_top/scan_clock.tcl
 
 # Open the routed database with the clocks propagated
 # The global routes' estimates take each corner's capacitance as sign-off reads it (see parasitics.tcl).
@@ -175,6 +176,39 @@ if { $adc_hold < 0.0 || $adc_setup < 0.0 } {
   error "The ADC capture paths are not met at the slow corner"
 }
 
+# Trim the scan clock's delay buffers to the routed arrivals in shift
+# The tree stage put 23 buffers ahead of the APB clock mux's scan input, on the placement's estimate. Once routed,
+# sign-off read the APB registers 1.5 ns after the mean of clk_scan in shift at the slow corner, and shift paths from
+# the sample clock's registers into them missed hold by up to 0.85 ns (runs/top_backend.rst). The buffers nearest the
+# mux come out, one at a time, until the APB registers' mean arrival is no later than the sample registers' mean on
+# the extracted parasitics.
+proc scan_delay_buffers { } {
+  set buffers {}
+  set net [[[ord::get_db_block] findInst u_apb_clock_mux/u_mux] findITerm A1]
+  set net [$net getNet]
+  while { $net != "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![string match clkbuf_scan_delay_* [lindex [split [[$driver getInst] getName] /] end]] } {
+      break
+    }
+    lappend buffers [[$driver getInst] getName]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $buffers
+}
+set scan_trimmed 0
+while { 1 } {
+  lassign [scan_tree_means] smp_mean apb_mean
+  puts [format "Scan clock trim %d: sample registers %.3f ns, APB registers %.3f ns (means at the slow corner)" \
+    $scan_trimmed $smp_mean $apb_mean]
+  set buffers [scan_delay_buffers]
+  if { $apb_mean <= $smp_mean || [llength $buffers] == 0 } {
+    break
+  }
+  remove_buffers [lindex $buffers 0]
+  incr scan_trimmed
+}
+
 # Mend the hold misses between registers with a delay cell at the endpoint, on the extracted parasitics
 # The resizer inserted nothing in earlier rounds, reading the global routes' estimates, and left -0.027 ns at scan
 # inputs of the APB bridge once extracted. This step runs before the global routes are read. A delay cell
@@ -253,7 +287,8 @@ set_case_analysis 0 [get_ports -quiet $::env(TEST_INPUTS)]
 # top_backend.rst). repair_design then gives each of those nets a tree within the fanout limit, with 20% of
 # slew and capacitance in hand: without it, its buffers on the reset tree drove up to 466 fF against the limit of
 # 300 once routed, and a recovery path through two of them missed by 0.92 ns at sign-off. The reset tree's own
-# paths (to RESET_B) keep their buffers.
+# paths (to RESET_B) keep their buffers, and so do the long wires' repeaters: with them taken off, two single-drive
+# CORDIC gates drove 172 and 193 fF and took 2.0 ns each at sign-off (runs/top_backend.rst).
 set chain_buffers [dict create]
 foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
                 -slack_max 0.0 -sort_by_slack] {
@@ -267,7 +302,7 @@ foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 2
       continue
     }
     set inst [[sta::sta_to_db_pin $pin] getInst]
-    if { [string match sg13g2_buf_* [[$inst getMaster] getName]] && ![regexp {(^|/)u_[^/]*$} [$inst getName]] &&
+    if { [string match sg13g2_buf_* [[$inst getMaster] getName]] && ![regexp {(^|/)(u_|wire)[^/]*$} [$inst getName]] &&
          ![$inst isDoNotTouch] && [[[$inst findITerm X] getNet] getSigType] != "CLOCK" } {
       dict set chain_buffers [$inst getName] 1
     }
@@ -277,6 +312,10 @@ puts "Repair buffers on the failing paths: [dict size $chain_buffers]"
 if { [dict size $chain_buffers] > 0 } {
   remove_buffers {*}[dict keys $chain_buffers]
 }
+# The single- and double-drive buffers stay out of this repair: its fanout buffers of those kinds drove up to 433 fF on
+# the reset tree once routed (recovery -0.672 ns at sign-off), since the estimates of the nets that it makes are
+# short of the routed wire (runs/top_backend.rst).
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin 20 -cap_margin 20
 # Give scan_en shift's budget to the falling-edge capture registers for this repair
 # In shift, scan_en arrives 18 ns into the 40 ns scan clock period, which leaves the falling-edge capture registers
