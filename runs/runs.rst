@@ -158,3 +158,33 @@ stage did not produce the figure.
      - 0
      - 367,020 of cells
      - channel_backend.rst
+   * - tic_top
+     - timing ECO, first final top, whole sign-off
+     - GDS, SIGNOFF FAIL
+     - -1.096, sign-off
+     - 
+     - met
+     - 0
+     - 0 markers; 25,611 M2.d in the GDS
+     - 623,820 of cells
+     - top_backend.rst
+   * - tic_top
+     - corner capacitance, APB tree moved, shift balance, ECO kept patches; routing gate at -0.1
+     - global route, stopped
+     - -0.113 at global route
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - top_backend.rst
+   * - tic_top
+     - same, routing gate at -0.15, second final top, whole sign-off
+     - GDS, SIGNOFF FAIL
+     - -1.263, sign-off
+     - -5.287
+     - met
+     - 0
+     - 0
+     - 626,837 of cells
+     - top_backend.rst

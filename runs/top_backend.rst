@@ -199,3 +199,137 @@ Earlier forms of the stage routed only the changed nets. They failed: the resize
 without global routes in the session, the detailed router could not read back some of its own wires at the
 partitions' off-grid pins (DRT-1010), and with those nets taken off as well it stayed at 800,000 markers. Routing the
 whole design again costs about 40 minutes at 4 threads.
+
+First final top and its sign-off run
+------------------------------------
+
+The ECO and final stages of commit a2dc3d6 gave the first GDS of the top: 35 hold delay cells at scan inputs, 33
+chain buffers removed, no router marker and no antenna violation. One-corner func_h timing of that final database
+read setup -0.471 ns (slow) and recovery -0.256 ns, with hold met. The whole sign-off run of the top on it
+(``signoff run signoff/tic_top.toml``, 10 jobs, 47 minutes, most of it in drc) ended SIGNOFF FAIL: every check that
+had waited for a final database now ran, and its misses were these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Miss
+     - Cause found
+   * - slack, func_h slow
+     - setup -1.096 ns (CORDIC x_operand), recovery -0.922 ns (estimator RESET_B)
+     - sign-off reads the slow corner with the extraction rules' capacitance times 1.12 and the fast one times 0.88;
+       the flow read the nominal rules. The recovery path runs through two single-drive buffers that the ECO's
+       repair put on the reset tree, which drove 422 and 237 fF once routed.
+   * - slack, scan_shift
+     - hold -2.546 ns (56 endpoints, APB bridge into sample clock registers), setup -0.527 ns (scan_en to the
+       falling-edge capture registers), scan_out[0] output hold -1.221 ns
+     - in shift the APB registers took clk_scan 2.9 ns before the sample clock's registers: their tree is short, and
+       the sample tree's delay buffers, there to meet the partitions, lie behind the test mux only
+   * - clocks
+     - registers on clk_adc_h, clk_adc_l and clk_scan with no tree between; 76 clock pins over 150 ps of slew at
+       typical (445 ps at the clock muxes' reset synchronizer on clk_scan, about 400 ps across the APB tree); clk_scan
+       port skew 2.9 ns in shift
+     - the pins' own nets reached those registers, clk_scan's pin drove a 0.39 pF net across the strip unbuffered,
+       and the APB clock's tree stood up to 1.3 mm from its registers (item 2 below)
+   * - electrical
+     - 4 tree buffers with 16 loads (limit 8); 36 pins over their capacitance limit (the ECO's fanout buffers, input
+       buffers, SRAM data outputs); 24 over the slew limit
+     - the tree builder left out intermediate levels under a 1,200 um buffer distance; the port buffers were the
+       single-drive kind; the ECO repaired on the nominal capacitance without margin
+   * - routing, drc
+     - 7,649 Metal2, 1,573 Metal3 and 672 Metal4 areas under the minimum (25,611 M2.d in the GDS), 8 Metal2 spacings
+     - the ECO saved its database after extraction, which drops the router's patches
+   * - crossings, constrained
+     - apb_prdata[14] (clk_apb) to scan_out[0] read as a crossing; scan_in[0] into apb_prdata[31]/SCD had no bound
+     - the functional constraints gave every scan port a delay on clk_smp, but chain 0 holds the APB clock's flops
+
+The run also found that every check waiting only for a final database (structure, placement, antenna, equiv,
+parasitics, grid, corners, gatesim, power, macros, ir, rtl, lvs) now passed, and the clock report across the hierarchy
+passed in both modes and at both corners (runs/clock_report.rst).
+
+Changes for the second final top:
+
+1. Parasitics (flow/common/parasitics.tcl): every stage that reads extracted parasitics reads each corner's copy of
+   the SPEF with its capacitance scaled as sign-off scales it (slow 1.12, fast 0.88), and the routing and ECO stages
+   scale the global routes' layer capacitance the same way. The partition's timing views are written the same way.
+2. Tree stage: the tree builder had moved the APB clock mux 1.4 mm west of the APB clock's 125 registers, which sit
+   together by the APB pins, built their tree from there and put repeaters on the wires back (676 ps of slew at
+   their clock pins at the typical corner, in the flow's estimate); the repeaters now come out, each of that tree's
+   buffers moves to the middle of what it drives and the mux beside its first buffer, and the wires are repaired
+   again. The clock muxes' reset synchronizers get a buffer on each clock pin that still drives them; clk_scan's pin
+   drives an eight-drive buffer; buffers ahead of the APB clock mux's scan input (17 at four-drive) bring the APB registers'
+   mean arrival in shift to within 0.1 ns of the sample registers'; every tree buffer with more than eight loads gets
+   a twin for the eastern half of them (four were split); the input ports get eight-drive buffers.
+3. Routing and ECO: repair_design keeps 20% of slew and capacitance in hand; the ECO leaves the reset tree's buffers
+   alone, keeps 0.3 ns of setup in hand, times scan_en with shift's 2 ns to the falling-edge capture registers for its
+   setup repair, and saves its database before extraction.
+4. Constraints: in the functional modes chain 0's scan ports take their delay on clk_apb.
+
+Second final top
+----------------
+
+The tree stage with these changes took 23 buffers ahead of the APB clock mux's scan input to bring the APB registers'
+mean arrival in shift from 1.18 to 3.97 ns, against the sample registers' 4.04 ns (slow corner, the flow's placement
+estimate), and split four tree buffers. In func_h the tree put the top's registers at a mean of 3.54 ns and the
+partitions' at 3.33 to 3.78 ns (slow), and the APB clock's registers at 0.68 to 1.25 ns.
+
+The first routing run on that tree stopped at its gate before detailed routing: setup between registers read
+-0.113 ns, against a limit of -0.1 ns that was set before the estimates carried the slow corner's capacitance. The
+three failing paths ran from the solver's term register into its accumulator (-0.113, -0.038 and -0.038 ns); the CORDIC
+paths that bound the first final top were met. With the limit at -0.15 ns the stage routed: no overflow at global
+route (Metal3 45.9%, 5.94 m), 0 markers after detailed routing and two rounds of antenna repair (205 diodes), 5.21 m of
+wire and 285,229 vias.
+
+The first ECO run on that routing put 328, 327 and 327 delay cells in its three hold rounds, against 32 on the old
+routing. Its slack report had taken test_mode's case value off and never set it back, so clk_scan reached the APB
+registers through the scan delay buffers as well as clk_apb, and the hold search saw paths that no mode has. A
+session with both corners and the constraints' own values found two register endpoints under the margin. That run was
+stopped; the ECO now sets the constraints' values back after each report.
+
+With the values set back, the ECO put 2 hold delay cells in, took 73 chain buffers off, and routed again to 0 markers
+and 0 antenna violations. Its own report, now on the corner-scaled parasitics, read setup -1.263 ns and hold
++0.090 ns between registers, the figures that sign-off then read.
+
+The second final top's sign-off run (``signoff run signoff/tic_top.toml -j 10 --record``) ended SIGNOFF FAIL on fewer
+checks. Crossings, constrained, routing, antenna, LVS, grid, IR drop, macros, power, equivalence, gate-level
+simulation, the bench and the deck's DRC (45 minutes of the run) passed; tree fanout and the clock trees' registers passed; hold in func_h and func_l passed at
+every corner, and so did setup in func_l. These stayed open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Miss
+     - Cause found
+   * - slack, func_h slow
+     - setup -1.263 ns (18 endpoints, CORDIC x_operand), recovery -0.672 ns (7 estimator RESET_B)
+     - two single-drive CORDIC gates drove 172 and 193 fF of wire (2.0 ns each): the ECO had taken the long wires'
+       repeaters off with the chain buffers. The recovery path runs through two single-drive fanout buffers that the
+       ECO's repair put on the reset tree (433 and 256 fF), though it kept 20% of capacitance in hand: the estimates
+       of the nets that it makes fall short of the routed wire
+   * - slack, scan_shift
+     - setup -0.491 ns (scan_en to the falling-edge capture registers, 49 endpoints); hold -0.854 ns slow, -0.439 ns
+       fast (34 paths from the sample clock's registers into the APB registers)
+     - the 23 scan delay buffers, placed on the placement's estimate, clock the APB registers 0.74 ns after the sample
+       registers' mean once routed (the ECO's own measure: 5.437 against 4.698 ns); the ECO's scan_en setup repair did
+       not reach the capture registers' 2 ns
+   * - clocks
+     - 3 APB clock pins at 405 ps of slew at typical; clk_scan port skew 1.545 ns in shift
+     - the same late APB clock in shift. The three pins share one leaf of the APB tree with registers up to 1.35 mm
+       away: the band flag's synchronizer output at x = 1,437 um, its first stage and the status register at
+       2,787 um, and two read data registers at 3,385 and 3,411 um. The tree builder had grouped them, and the tree
+       stage moved the leaf to their middle (2,770 um), so both ends hang on long wires
+   * - electrical
+     - 14 pins over the capacitance limit (worst 433.5 fF), 19 over the slew limit (worst 2.798 ns)
+     - the reset tree's fanout buffers above
+
+The flat timing of the hierarchy (``make flat-timing``, each level's final netlist and parasitics, corner-scaled)
+reads func_h slow setup -1.453 ns (33 endpoints) and asynchronous -0.773 ns (8), scan_shift setup -0.449 ns (49) and
+hold -0.926 ns slow, -0.488 ns fast; func_l and every fast-corner functional check are met.
+
+Changes to the ECO after the second final top (commit after 5ad2164):
+
+1. the long wires' repeaters (wire*) stay out of the chain buffers that come off,
+2. single- and double-drive buffers are kept out of the ECO's repair,
+3. the scan delay buffers nearest the APB clock mux come out, one at a time, until the APB registers' mean arrival
+   in shift is no later than the sample registers' on the extracted parasitics.
