@@ -208,6 +208,11 @@ while { 1 } {
   remove_buffers [lindex $buffers 0]
   incr scan_trimmed
 }
+foreach {pin_name value} {u_test_mux/u_gate_a/B 1 u_test_mux/u_gate_b/B 0} {
+  if { [sta::pin_case_logic_value [lindex [get_pins $pin_name] 0]] != $value } {
+    error "The constraints' value $value on $pin_name was not set back after the scan clock trim"
+  }
+}
 
 # Mend the hold misses between registers with a delay cell at the endpoint, on the extracted parasitics
 # The resizer inserted nothing in earlier rounds, reading the global routes' estimates, and left -0.027 ns at scan

@@ -1,5 +1,8 @@
 # Scan clock balance helpers
-# The tree stage (cts.tcl) keeps its own copy of scan_tree_means, which it used to place the delay buffers.
+# The tree stage (cts.tcl) keeps its own copy of scan_tree_means, which it used to place the delay buffers; that copy
+# leaves the test mux's gate pins free, and the tree stage reads the constraints again after it. This one sets the
+# constraints' values back: without them the first ECO run with it timed clk_scan against clk_smp at every register
+# and repaired 13,737 endpoints that no mode has (runs/top_backend.rst).
 
 # Give the mean arrival of clk_scan in shift at the sample clock's registers and at the APB registers, at the slow
 # corner, in ns
@@ -8,17 +11,20 @@ proc scan_tree_means { } {
   set block [ord::get_db_block]
   set smp_nets [tree_nets [[[$block findInst u_test_mux/u_combine] findITerm X] getNet]]
   set apb_nets [tree_nets [[[$block findInst u_apb_clock_mux/u_mux] findITerm X] getNet]]
-  set test_port [get_ports test_mode]
-  set held [sta::pin_case_logic_value [sta::get_port_pin $test_port]]
-  set_case_analysis 1 $test_port
+  # Keep the values that the constraints give the test pins, and set them back after
+  set pins [list [sta::get_port_pin [get_ports test_mode]] [lindex [get_pins u_test_mux/u_gate_a/B] 0] \
+    [lindex [get_pins u_test_mux/u_gate_b/B] 0]]
+  set held [lmap pin $pins { sta::pin_case_logic_value $pin }]
+  set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 0 [get_pins u_test_mux/u_gate_a/B]
   set_case_analysis 1 [get_pins u_test_mux/u_gate_b/B]
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-  unset_case_analysis [get_pins u_test_mux/u_gate_a/B]
-  unset_case_analysis [get_pins u_test_mux/u_gate_b/B]
-  unset_case_analysis $test_port
-  if { $held == "0" || $held == "1" } {
-    set_case_analysis $held $test_port
+  foreach pin $pins value $held object [list [get_ports test_mode] [get_pins u_test_mux/u_gate_a/B] \
+                                          [get_pins u_test_mux/u_gate_b/B]] {
+    unset_case_analysis $object
+    if { $value == "0" || $value == "1" } {
+      set_case_analysis $value $object
+    }
   }
   if { ![dict exists $latencies clk_scan] } {
     error "clk_scan reaches no register in shift"
