@@ -188,3 +188,13 @@ stage did not produce the figure.
      - 0
      - 626,837 of cells
      - top_backend.rst
+   * - tic_top
+     - ECO trims the scan delay buffers, keeps repeaters; third final top, whole sign-off
+     - GDS, all misses pending
+     - -0.052, sign-off
+     - -0.116
+     - met
+     - 0
+     - 0
+     - 628,820 of cells
+     - top_backend.rst

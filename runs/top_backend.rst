@@ -257,7 +257,8 @@ Changes for the second final top:
    their clock pins at the typical corner, in the flow's estimate); the repeaters now come out, each of that tree's
    buffers moves to the middle of what it drives and the mux beside its first buffer, and the wires are repaired
    again. The clock muxes' reset synchronizers get a buffer on each clock pin that still drives them; clk_scan's pin
-   drives an eight-drive buffer; buffers ahead of the APB clock mux's scan input (17 at four-drive) bring the APB registers'
+   drives an eight-drive buffer; buffers ahead of the APB clock mux's scan input (17 at four-drive) bring the APB
+   registers'
    mean arrival in shift to within 0.1 ns of the sample registers'; every tree buffer with more than eight loads gets
    a twin for the eastern half of them (four were split); the input ports get eight-drive buffers.
 3. Routing and ECO: repair_design keeps 20% of slew and capacitance in hand; the ECO leaves the reset tree's buffers
@@ -292,7 +293,8 @@ and 0 antenna violations. Its own report, now on the corner-scaled parasitics, r
 
 The second final top's sign-off run (``signoff run signoff/tic_top.toml -j 10 --record``) ended SIGNOFF FAIL on fewer
 checks. Crossings, constrained, routing, antenna, LVS, grid, IR drop, macros, power, equivalence, gate-level
-simulation, the bench and the deck's DRC (45 minutes of the run) passed; tree fanout and the clock trees' registers passed; hold in func_h and func_l passed at
+simulation, the bench and the deck's DRC (45 minutes of the run) passed; tree fanout and the clock trees' registers
+passed; hold in func_h and func_l passed at
 every corner, and so did setup in func_l. These stayed open:
 
 .. list-table::
@@ -333,3 +335,64 @@ Changes to the ECO after the second final top (commit after 5ad2164):
 2. single- and double-drive buffers are kept out of the ECO's repair,
 3. the scan delay buffers nearest the APB clock mux come out, one at a time, until the APB registers' mean arrival
    in shift is no later than the sample registers' on the extracted parasitics.
+
+The first ECO run with these changes measured the scan clock in shift through a helper that left the test mux's gate
+pins free after it: clk_scan then clocked every sample register beside clk_smp, and the setup repair found 13,737
+failing endpoints (-9.18 ns). That run was stopped; the helper (flow/tic_top/scan_clock.tcl) now sets the
+constraints' values on test_mode and both gate pins back, and the ECO checks them.
+
+Third final top
+---------------
+
+On the same routing (commit 4c50bc9), the ECO took 4 of the 23 scan delay buffers off (the APB registers' mean arrival
+in shift from 5.437 to 4.675 ns, against the sample registers' 4.698 ns, extracted, slow corner), put 2 hold delay
+cells in, took 43 chain buffers off, and routed again to 0 markers and 0 antenna violations. Its own report read setup
+-0.377 ns and hold +0.076 ns between registers.
+
+The whole sign-off run on it (``signoff run signoff/tic_top.toml -j 10 --record``, 52 minutes) ended SIGNOFF OPEN: 26
+checks passed, DRC among them, and mutants, slack, clocks and electrical stayed open, each on the pending list. The
+scan flush passed on its netlist (``make sim-scan-tic_top``, 30 chains).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Second final top
+     - Third final top
+   * - setup, func_h slow
+     - -1.263 ns, 18 endpoints
+     - -0.052 ns, 3 endpoints (estimator reset copy to measure_count)
+   * - recovery, func_h slow
+     - -0.672 ns, 7 endpoints
+     - -0.377 ns, 13 endpoints (estimator RESET_B)
+   * - setup, scan_shift slow
+     - -0.491 ns, 49 endpoints
+     - -0.543 ns, 49 endpoints (scan_en to the falling-edge capture registers)
+   * - hold, scan_shift
+     - -0.854 ns slow, -0.439 ns fast, 34 endpoints
+     - -0.147 ns slow, -0.197 ns fast, 4 to 7 endpoints
+   * - clk_scan port skew in shift
+     - 1.545 ns (limit 1.2)
+     - met
+   * - clock pin slew at typical
+     - 3 pins, 405 ps
+     - 3 pins, 417 ps (the same leaf)
+   * - capacitance, slow
+     - 14 pins, worst 433.5 fF
+     - 14 pins, worst 397.6 fF (ECO fanout buffers on the reset tree)
+   * - slew, slow
+     - 19 pins, worst 2.798 ns
+     - 7 pins, worst 2.586 ns
+   * - flat timing, func_h slow
+     - setup -1.453 ns, asynchronous -0.773 ns
+     - setup -0.268 ns, asynchronous -0.455 ns
+   * - flat timing, scan_shift
+     - setup -0.449 ns, hold -0.926 ns (slow), -0.488 ns (fast)
+     - setup -0.551 ns, hold -0.218 ns (slow), -0.244 ns (fast)
+
+Every other check of the run passed, and each miss stands in signoff/pending with its figure. What the next round
+would take, from these reports: the ECO's fanout buffers on the reset tree still read up to 398 fF once routed, so the
+reset tree wants its own buffering (a tree built on the placement, or a repair on extracted parasitics with a second
+route); scan_en needs a buffer of its own near the capture registers at the west end, since the repair on the flow's
+constraints did not reach their 2 ns; the leaf of the APB tree that serves the band flag's synchronizer wants
+splitting by location; and a last hold round in shift, on shift's own constraints, for the few sample-to-APB paths.
