@@ -336,9 +336,9 @@ Changes to the ECO after the second final top (commit after 5ad2164):
 3. the scan delay buffers nearest the APB clock mux come out, one at a time, until the APB registers' mean arrival
    in shift is no later than the sample registers' on the extracted parasitics.
 
-The first ECO run with these changes measured the scan clock in shift through a helper that left the test mux's gate
+The first ECO run with these changes measured the scan clock in shift through a procedure that left the test mux's gate
 pins free after it: clk_scan then clocked every sample register beside clk_smp, and the setup repair found 13,737
-failing endpoints (-9.18 ns). That run was stopped; the helper (flow/tic_top/scan_clock.tcl) now sets the
+failing endpoints (-9.18 ns). That run was stopped; the procedure (flow/tic_top/scan_clock.tcl) now sets the
 constraints' values on test_mode and both gate pins back, and the ECO checks them.
 
 Third final top
