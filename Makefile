@@ -140,8 +140,9 @@ endif
 # Regenerate the top's flow settings when the choice of views changes
 $(BUILD)/tic_top/config.stamp: STAMP_EXTRA = $(TOP_VIEWS_DIR)
 
-# The top's floorplan reruns when the partition's views change
+# The top's floorplan and placement rerun when the partition's views change in content
 $(BUILD)/tic_top/floorplan.stamp: $(TOP_VIEWS_STAMP)
+$(BUILD)/tic_top/place.stamp: $(TOP_VIEWS_STAMP)
 
 # Level targets
 $(foreach level,$(LEVELS),$(eval $(level)-synth: $(BUILD)/$(level)/1_synth.v))
@@ -161,6 +162,13 @@ check-floorplan-%: $(BUILD)/%/3_place.odb
 	  openroad -threads $(THREADS) -exit -no_init -log $(BUILD)/$*/check_floorplan.log scripts/check_floorplan.tcl
 
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+# The same targets on a final database, where the partition's utilization target holds
+check-floorplan-final-%: $(BUILD)/%/6_final.odb
+	source $(BUILD)/$*/flow_env.sh && LEVEL_DIR=$(CURDIR)/$(BUILD)/$* CHECK_DB=$(CURDIR)/$< \
+	  openroad -threads $(THREADS) -exit -no_init -log $(BUILD)/$*/check_floorplan_final.log scripts/check_floorplan.tcl
+
+check-floorplan-final: $(foreach level,$(LEVELS),check-floorplan-final-$(level))
 
 # Placed layout pictures, scaled to 800 pixels and 16 colours to stay small
 images-%: $(BUILD)/%/3_place.odb
@@ -241,7 +249,7 @@ signoff:
 	$(SIGNOFF) run signoff/tic_channel.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/tic_top.toml -j $(THREADS)
 	$(MAKE) --no-print-directory flat-timing clock-report sim-reset-x sim-scan-tic_channel sim-scan-tic_top \
-	  check-sram-inputs-tic_channel check-sram-inputs-tic_top check-floorplan
+	  check-sram-inputs-tic_channel check-sram-inputs-tic_top check-floorplan check-floorplan-final
 
 include flow/tic_channel/backend.mk
 include flow/tic_top/backend.mk

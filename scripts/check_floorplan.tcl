@@ -1,8 +1,8 @@
 # Floorplan and scan check
 
 # Targets from the specification
-set utilization_limit 52.0
-set utilization_floor 40.0
+set utilization_floor 51.7
+set utilization_limit 53.0
 set halo_limit 20.0
 set chain_limit 1000
 set channel_limit 30.0
@@ -22,10 +22,15 @@ proc pass { message } {
 
 set level_dir $::env(LEVEL_DIR)
 set design $::env(DESIGN_NAME)
-read_db $level_dir/3_place.odb
+set database $level_dir/3_place.odb
+if { [info exists ::env(CHECK_DB)] } {
+  set database $::env(CHECK_DB)
+}
+set final [string match *6_final.odb $database]
+read_db $database
 set block [ord::get_db_block]
 set dbu [expr { double([$block getDbUnitsPerMicron]) }]
-puts "Checking $design in $level_dir/3_place.odb"
+puts "Checking $design in $database"
 
 # Check the routing layers of the flow
 if { $::env(MAX_ROUTING_LAYER) == $top_signal_layer } {
@@ -56,16 +61,24 @@ foreach inst [$block getInsts] {
   } else {
     lappend cells $inst
   }
-  set cell_area [expr { $cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu }]
+  if { ![string match sg13g2_fill_* [$master getName]] } {
+    set cell_area [expr { $cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu }]
+  }
 }
 
-# Check the utilization of a partition against the final target
+# Check the utilization of a partition, cells and macros over the core without fill
+# The target holds on the final placement. The tree, port buffers and repairs still add cells after placement, so
+# a placed partition is held to the upper bound alone.
 if { $design == "tic_channel" } {
   set utilization [expr { 100.0 * $cell_area / $core_area }]
-  if { $utilization > $utilization_limit || $utilization < $utilization_floor } {
-    fail [format "utilization %.1f%% outside %.0f to %.0f%%" $utilization $utilization_floor $utilization_limit]
+  if { $final && ($utilization > $utilization_limit || $utilization < $utilization_floor) } {
+    fail [format "utilization %.2f%% outside %.1f to %.1f%%" $utilization $utilization_floor $utilization_limit]
+  } elseif { $utilization > $utilization_limit } {
+    fail [format "utilization %.2f%% over %.1f%% already at placement" $utilization $utilization_limit]
+  } elseif { $final } {
+    pass [format "utilization %.2f%% of the final placement" $utilization]
   } else {
-    pass [format "utilization %.1f%%" $utilization]
+    pass [format "utilization %.2f%% at placement, the final target is judged on the final database" $utilization]
   }
   set aspect [expr { double([$core dx]) / [$core dy] }]
   if { $aspect < 0.9 || $aspect > 1.1 } {

@@ -115,12 +115,14 @@ set leaf_count [llength [get_cells -hierarchical *]]
 progress "Linked tic_top with [llength $channels] partitions as logic ($leaf_count instances)"
 
 # Read the parasitics, with the corner's capacitance as sign-off reads it
+# Each session writes its corner's copies into a folder of its own, so that sessions can run side by side.
 source [project_path flow/common/parasitics.tcl]
+set spef_dir [file join $output_dir parasitics_${mode}_$corner]
 if {$top_spef ne "none"} {
   progress "Reading top parasitics"
-  read_spef [corner_spef [project_path $top_spef] $corner]
+  read_spef [corner_spef [project_path $top_spef] $corner $spef_dir]
 }
-set channel_corner_spef [corner_spef $channel_spef $corner]
+set channel_corner_spef [corner_spef $channel_spef $corner $spef_dir]
 foreach channel $channels {
   progress "Reading partition parasitics for $channel"
   read_spef -path $channel $channel_corner_spef

@@ -112,3 +112,7 @@ min = 352.2
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+[[goal]]
+figure = "die_area_um2"
+max = 8200000

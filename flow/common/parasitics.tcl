@@ -17,10 +17,15 @@ proc corner_capacitance_scale { corner } {
 }
 
 # Write a corner's copy of a SPEF file, its capacitance unit scaled, and give its name
-# Only the header's capacitance unit changes, so each capacitance in the file counts the corner's scale.
-proc corner_spef { spef corner } {
+# Only the header's capacitance unit changes, so each capacitance in the file counts the corner's scale. The copy
+# goes beside the file, or into a folder of the session's own where two sessions may read one file at once.
+proc corner_spef { spef corner { folder "" } } {
   set scale [corner_capacitance_scale $corner]
   set copy [file rootname $spef]_$corner.spef
+  if { $folder != "" } {
+    file mkdir $folder
+    set copy [file join $folder [file tail $copy]]
+  }
   set input [open $spef r]
   set output [open $copy w]
   set scaled 0
