@@ -26,6 +26,7 @@
       "rtl/tic_sync.sv",
       "rtl/tic_apb_bridge.sv",
       "rtl/tic_apb_slave.sv",
+      "rtl/tic_capture_clock.sv",
       "rtl/tic_capture.sv",
       "rtl/tic_clock_mux.sv",
       "rtl/tic_cordic.sv",

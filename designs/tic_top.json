@@ -5,6 +5,7 @@
     "rtl/tic_sync.sv",
     "rtl/tic_apb_bridge.sv",
     "rtl/tic_apb_slave.sv",
+    "rtl/tic_capture_clock.sv",
     "rtl/tic_capture.sv",
     "rtl/tic_accumulator.sv",
     "rtl/tic_channel_control.sv",

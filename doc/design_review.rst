@@ -83,7 +83,8 @@ below comes with the case that fails, and each names the test or run that now co
      - The band mux's synchronizers are falling-edge registers on the raw ADC clocks, so "capture registers first" could pull
        them into a chain that has no clock in scan_shift.
      - low
-     - The mux synchronizers stay out of the chains, and the capture registers head theirs.
+     - The mux synchronizers stay out of the chains. The capture registers headed theirs until they took the rising
+       edge in test mode (C1).
      - the CI scan check of chain membership, and the scan shift simulation through every chain
 
 Second review
@@ -139,3 +140,65 @@ and the table gives the result.
      - medium
      - The update steps are rounded (round_sh).
      - model self-test of the bank update, and the bank sequences of every calibration run of the bench
+
+Capture clocking in test mode
+-----------------------------
+
+The capture registers were moved to the rising edge in test mode (specification, sections Clocking, ADC capture window
+and Scan), because scan_en reached them only 2 ns before their falling edge in shift and missed its setup by 0.543 ns
+at sign-off (runs/top_backend.rst). A reviewer who had no part in the change read it against the requirements and the
+changed specification, and ran small timing sessions on the kit's Liberty and an Icarus simulation of the capture
+unit with the kit's cell models. The change itself was found equivalent in func_h and func_l, with the timing sense
+resolved by case analysis and no exception missing. The findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The kit has only a single-drive XNOR. Its rising output, the capture edge, passes the clock pin slew limit of
+       150 ps at the typical corner with about 40 um of wire, and nothing placed it beside its register.
+     - medium
+     - The tree stage puts each capture XNOR on its register and fails if one lies more than 20 um away after
+       legalization.
+     - the tree stage's check; sign-off clock pin slew at typical
+   * - C2
+     - The flow's repairs hold test_mode low, so paths into the capture registers' scan inputs, same-edge paths in shift,
+       got no hold repair, and shift hold already missed by up to 0.197 ns.
+     - medium
+     - The tree stage repairs hold once more in a session of its own on the scan_shift constraints, at both corners.
+     - sign-off hold in scan_shift at slow and fast; flat timing in scan_shift
+   * - C3
+     - The ECO still repaired scan_en against 2 ns to the falling-edge capture registers, a requirement that no mode has
+       any more.
+     - medium
+     - That repair step was removed.
+     - sign-off setup in scan_shift at the scan-enable pins
+   * - C4
+     - No test clocks the capture registers with test_mode high: a netlist that tied the XNOR to the functional
+       polarity would pass the bench and the equivalence check, which holds test_mode low.
+     - medium
+     - The scan shift simulation runs with test_mode high through every chain, the capture registers included, and a
+       wrong polarity shifts the flush by a cycle.
+     - ``make sim-scan-tic_top`` on the final netlist
+   * - C5
+     - test_mode reaches the capture clocks and the APB clock mux directly, so changing it while the clocks run gives
+       runt pulses (seen in the reviewer's simulation) and a capture in mid-cycle.
+     - low
+     - The specification and the interface allow test_mode to change only while both resets are asserted.
+     - specification, section Clocking
+   * - C6
+     - The scan scripts took any XNOR as a buffer on its A input.
+     - low
+     - They take only the capture unit's XNORs, which sit behind a wrapper of their own.
+     - the CI scan check and the scan shift simulation
+   * - C7
+     - The XNOR adds 0.07 to 0.09 ns at the slow corner to the capture clock, which narrows the ADC hold margin.
+     - low
+     - Accepted: the capture registers stay inside the tree stage's 4.2 ns guard.
+     - the ECO's ADC path report; sign-off ADC setup and hold in func_h and func_l

@@ -152,8 +152,9 @@ Top-level ports
      - in
      - 1
      - north
-     - static
-     - selects clk_scan for clk_smp and bypasses the reset synchronizers
+     - static, changed only while both resets are asserted
+     - selects clk_scan for clk_smp, turns the capture registers to the rising edge and bypasses the reset
+       synchronizers
    * - ``scan_en``
      - in
      - 1

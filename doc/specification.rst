@@ -37,7 +37,7 @@ Sizing
 ------
 
 The partition's FIR has ``TAPS`` taps, set in package ``tic_pkg``. The block accepts 3 to 7 taps (odd), and the value used is
-the one that brings the partition nearest its planned size of 16,000 cells. Throughput does not depend on ``TAPS``, and the
+the one that brought the partition nearest its first plan of 16,000 cells. Throughput does not depend on ``TAPS``, and the
 delay table is ``TAPS`` x 16 bits wide. ``CENTER`` is ``(TAPS - 1) / 2``.
 
 .. list-table::
@@ -59,6 +59,31 @@ delay table is ``TAPS`` x 16 bits wide. ``CENTER`` is ``(TAPS - 1) / 2``.
 ``TAPS`` is 3, the nearest to 16,000 cells. Each tap costs about 3,200 cells rather than the planned 2,100, because every tap
 has its own corrector (so that a window never mixes coefficient sets) and both of its multipliers are split over two
 pipeline stages for the 8.403 ns cycle.
+
+The planned sizes at ``TAPS`` = 3 are those of the synthesis in the flow (ORFS, hierarchical, ``ABC_AREA`` = 1, Booth
+multipliers, slow library, counting the buffers that ABC inserts), and they replace the first plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First plan (cells)
+     - Planned at ``TAPS`` = 3 (cells at synthesis)
+     - Reason
+   * - ``tic_channel``
+     - 16,000
+     - about 24,200
+     - Every window sample has its own corrector, the coefficient store keeps shadow, pending and per-stage active
+       copies, and the correlator with its sine table and 58-bit complex sums takes about 6,900 cells.
+   * - ``tic_top``, own logic
+     - 12,000
+     - about 24,300
+     - The first plan left out the solver's arithmetic (two divisions and a skew product per lane and harmonic, and the
+       block-floating shift) and the CORDIC rotation of the lane bins.
+
+The partition count is that of the first synthesis in the flow (24,236 cells), and the top's is sign-off's size check of the
+top's synthesis (24,337 cells). Sign-off allows 1.5 times the locked counts of 32,000 cells for the partition and 24,000 for
+the top, so both sizes stand inside their limits.
 
 Memories
 --------
@@ -409,13 +434,20 @@ path, the estimator and the register file. clk_apb clocks the APB slave and the 
 with kit cells, so the timing constraints can hold exactly one source by case analysis on the gating cells' enable pins. The
 constraints create ``clk_smp`` as a generated clock at the band mux output in func_h and func_l.
 
+``test_mode`` may change only while ``rst_smp_n`` and ``rst_apb_n`` are both asserted. It reaches the capture registers'
+clock cells and the APB clock mux directly, so a change while the clocks run can give a runt pulse. With both resets
+asserted the registers that it reaches are held in reset, and the change is harmless.
+
 One tree serves both bands. Its insertion delay from the ADC clock pins must stay within 5.1 ns, and its skew within 0.7 ns
 over every clk_smp register and SRAM clock pin of the top and all four partitions, at both corners and in both bands.
 
 ADC capture window
 ~~~~~~~~~~~~~~~~~~
 
-The ADC words are captured on the falling edge of clk_smp. With capture clock latency Lc from the ADC clock pin, input delay
+The ADC words are captured on the falling edge of clk_smp. Each capture register takes its clock through an XNOR
+with test_mode, so it sees the inverted clk_smp while test_mode is low and the clock itself while test_mode is high. In
+shift the capture registers therefore take the rising edge of clk_scan like every other register, and scan_en has the
+whole scan budget to reach them. With capture clock latency Lc from the ADC clock pin, input delay
 d from the data pin to the capture register, setup time ts and hold time th, the capture edge must fall after the latest data
 change and before the next one.
 
@@ -443,11 +475,18 @@ ADC inputs, and none is removed from the tree. No timing exception is needed.
 Floorplan
 ---------
 
-The partition is a near-square core sized from its expected final area. The first synthesis left 294,911 um2 of standard
-cells once the synthesis buffers were removed. Scan, the clock tree, port buffers and hold repair add about 30%, so the
-core is (1.3 x 294,911 + 301,300) / 0.52 = 1,316,800 um2, where 301,300 um2 is the two record SRAMs. That gives a core of
-1,141.9 x 1,141.6 um inside a 10 um margin, and a partition of 1,162.40 x 1,165.34 um. The routed partition measures 51.3%
-(cells and macros over the core, without fill) against the 52% target.
+The partition is a near-square core sized from its expected final area. Synthesis leaves 290,034 um2 of standard cells once
+the synthesis buffers are removed. Scan, the clock tree, port buffers and hold repair grow that by a factor of 1.275: the
+routed partition of commit bd122ad filled 51.3% of its 1,142.40 x 1,145.34 um core, so its final cells took
+0.513 x 1,308,436 - 301,300 = 369,930 um2, 1.275 times the synthesized area. With the two
+record SRAMs (301,300 um2) the core is (1.275 x 290,034 + 301,300) / 0.52 = 1,290,560 um2. Its side is rounded up to the
+placement site in width and to the row in height, which gives a core of 1,136.16 x 1,137.78 um inside a 10 um margin and a
+partition of 1,156.16 x 1,157.78 um (1,338,600 um2, inside the partition's outline goal of 1,345,000 um2).
+
+The utilization target is 52%, measured on the final placed design as cells and macros over the core, without fill. It
+must lie between 51.7% and 53.0%. Below 51.7% the partition's outline passes 1,345,000 um2 with the present cells, SRAMs and
+the 10 um margin. The upper bound is there because routing closure of the partition has been shown only below 53.0%, and no
+denser partition has been routed.
 
 Bank 0 sits at the north-west corner (R0, pins facing south) and bank 1 at the south-west corner (MX, pins facing north).
 The accumulator and correlator fill the band between their pin edges, and the input registers, correctors, FIR and output
@@ -461,17 +500,21 @@ with ``clk_smp`` in the middle of the pin region. Rows stop 20 um short of each 
      - Value (um)
      - Derivation
    * - width
-     - 4,770
-     - 2 x 10 margin + 2 x 20 edge strip + 4 x 1,162.40 partition + 3 x 20 channel, rounded up to 10
+     - 4,745
+     - 2 x 10 margin + 2 x 20 edge strip + 4 x 1,156.16 partition + 3 x 20 channel = 4,744.64, rounded up to 1
    * - height
-     - 1,730
-     - 2 x 10 margin + 20 south strip + 1,165.34 partition + 520 north strip, rounded up to 10
+     - 1,718
+     - 2 x 10 margin + 20 south strip + 1,157.78 partition + 520 north strip = 1,717.78, rounded up to 1
    * - north strip
      - 520
      - 118.78 SRAM height, 20 halo, and the estimator, register file and trunks beneath
 
+The die is 4,745 x 1,718 um (8,151,910 um2, inside the top's outline goal of 8,200,000 um2). The rounding is shared
+between the two edge strips. With the die rounded up to 10 um, strips of 22.7 um left a sliver of rows beside each core
+edge that the supply straps in the strips' middle could not reach.
+
 The north strip was first 330 um. Placement there overflowed 21% of its routing tiles, because the estimator came out at
-twice its planned size and no top net can route over the partitions, so the strip was raised to 520 um (5% of tiles).
+twice its first estimate and no top net can route over the partitions, so the strip was raised to 520 um (5% of tiles).
 
 The four partitions sit in one row along the south edge in lane order, west to east, 20 um apart. The three top SRAMs are
 placed R0 (pins facing south) in the middle of the north strip, 60 um apart, with the estimator under them. The ADC pins
@@ -503,9 +546,10 @@ Scan
 ----
 
 Scan chains are stitched inside each level, six per partition and six at the top, each to its own pair of top-level
-``scan_in`` and ``scan_out`` bits. Every chain holds fewer than 1,000 flip-flops, and no chain crosses a partition boundary.
-The falling-edge capture registers head their chain. The band mux's synchronizers run on the raw ADC clocks and stay out of
-the chains.
+``scan_in`` and ``scan_out`` bits. Every chain holds fewer than 1,000 flip-flops, and no chain crosses a partition
+boundary. In test mode every scan flip-flop shifts on the rising edge of clk_scan, the capture registers included, so
+the chains are ordered by location alone. The band mux's synchronizers run on the raw ADC clocks and stay out of the
+chains.
 
 Marker faults
 -------------

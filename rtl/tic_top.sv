@@ -214,6 +214,7 @@ module tic_top
   tic_capture u_capture (
     .clk_smp(clk_smp),
     .rst_smp_n(smp_reset_n),
+    .test_mode(test_mode),
     .adc_data(adc_data),
     .adc_marker(adc_marker),
     .smp_data(smp_data),

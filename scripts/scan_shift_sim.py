@@ -182,6 +182,9 @@ class Level:
                 net = driver_pins["A"][0]
             elif CLOCK_GATES.match(driver_cell):
                 net = driver_pins["CLK"][0]
+            elif driver_cell.startswith("sg13g2_xnor2") and driver_name.startswith("u_capture/"):
+                # The capture registers' XNOR passes the clock uninverted while test_mode is high
+                net = driver_pins["A"][0]
             else:
                 return (f"{driver_name}/{driver[1]}", inverted)
         raise ChainError(f"clock of {name} loops")

@@ -24,6 +24,7 @@ if { [llength $excluded] > 0 } {
 }
 
 # Trace a clock pin back to its source through buffers, inverters and clock gates
+# The capture registers' XNOR passes the clock uninverted in test mode, so it counts as a buffer.
 proc clock_source { iterm } {
   set inverted 0
   while { 1 } {
@@ -47,7 +48,8 @@ proc clock_source { iterm } {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if { [regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} $master] } {
+    if { [regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} $master] ||
+         ([string match sg13g2_xnor2* $master] && [string match u_capture/* [$inst getName]]) } {
       if { [string match sg13g2_inv* $master] } {
         set inverted [expr { !$inverted }]
       }

@@ -100,7 +100,7 @@ proc partition_insertion { corner } {
   return $delays
 }
 
-# List the nets of the tree below a net, through buffers and inverters
+# List the nets of the tree below a net, through buffers, inverters and the capture registers' XNORs
 proc tree_nets { root_net } {
   set names {}
   set nets [list $root_net]
@@ -113,7 +113,8 @@ proc tree_nets { root_net } {
         continue
       }
       set inst [$iterm getInst]
-      if { [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] } {
+      if { [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] ||
+           ([string match sg13g2_xnor2_* [[$inst getMaster] getName]] && [string match u_capture/* [$inst getName]]) } {
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
             lappend nets [$output getNet]
