@@ -6,7 +6,7 @@ TOP_DIR = $(BUILD)/tic_top
 
 # Stamps
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/3_place.odb $(TOP_DIR)/flow_env.sh FORCE
-	$(call refresh_stamp,$(filter-out FORCE,$^) flow/tic_top/cts.tcl flow/tic_top/clock_pins.tcl flow/tic_channel/clock_arrivals.tcl $(COMMON_TCL) $(call sdc_files,tic_top))
+	$(call refresh_stamp,$(filter-out FORCE,$^) flow/tic_top/cts.tcl flow/tic_top/cts_shift.tcl flow/tic_top/clock_pins.tcl flow/tic_channel/clock_arrivals.tcl $(COMMON_TCL) $(call sdc_files,tic_top))
 
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/4_cts.odb $(TOP_DIR)/flow_env.sh FORCE
 	$(call refresh_stamp,$(filter-out FORCE,$^) flow/tic_top/route.tcl flow/tic_top/clock_pins.tcl flow/common/parasitics.tcl flow/common/fastroute.tcl $(COMMON_TCL) $(call sdc_files,tic_top))
@@ -20,6 +20,7 @@ $(TOP_DIR)/final.stamp: $(TOP_DIR)/5_3_eco.odb $(TOP_DIR)/flow_env.sh $(BUILD)/t
 # Stages
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.stamp
 	$(call stage,tic_top,cts)
+	$(call stage,tic_top,cts_shift,FLOW_SDC=$(CURDIR)/constraints/tic_top_scan_shift.sdc)
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.stamp
 	$(call stage,tic_top,route)

@@ -58,6 +58,8 @@ export NORTH_STRIP = 520
 export MACRO_HALO = 20
 export SRAM_GAP = 60
 export WEST_END_WIDTH = 250
+export APB_END_WIDTH = 300
+export APB_END_DEPTH = 200
 
 # Scan
 export SCAN_CHAINS = 6
@@ -70,6 +72,7 @@ export CHANNEL_CHAINS = 6
 # Place
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 0.05
+export SHIFT_HOLD_MARGIN = 0.2
 export SETUP_SLACK_MARGIN = 0.0
 export REPAIR_BUFFER_GAIN = 4.0
 export REPAIR_SLEW_MARGIN = 60

@@ -15,8 +15,80 @@ buffer_ports -inputs -buffer_cell sg13g2_buf_8
 buffer_ports -outputs
 detailed_placement
 
+# Give each SRAM data output a buffer beside its pin
+# The table SRAM's A_DOUT pins drove up to 76 fF of wire, against their limit of 64 (runs/top_backend.rst).
+set sram_outputs 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] || [$master getName] == "tic_channel" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net == "NULL" } {
+      continue
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] } {
+        lappend loads [[$load getInst] getName]/[[$load getMTerm] getName]
+      }
+    }
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    lassign [$iterm getAvgXY] located x y
+    if { !$located } {
+      error "No shape for [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $loads] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr { $y - 5000 }]]] \
+      -buffer_name sram_out_$sram_outputs -net_name sram_out_net_$sram_outputs
+    incr sram_outputs
+  }
+}
+puts "SRAM outputs buffered: $sram_outputs"
+detailed_placement
+
 # Clone the tree's inverters to their registers
 repair_clock_inverters
+
+# Put each capture register's clock XNOR beside its register
+# The kit has only a single-drive XNOR, and its rising output, the capture edge, passes the clock pin slew limit
+# of 150 ps at the typical corner with about 40 um of wire.
+set capture_clocks 0
+foreach inst [$block getInsts] {
+  if { ![string match u_capture/* [$inst getName]] || ![string match sg13g2_xnor2_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set registers {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if { [$iterm isClocked] } {
+      lappend registers [$iterm getInst]
+    }
+  }
+  if { [llength $registers] != 1 } {
+    error "[$inst getName] clocks [llength $registers] registers, not one"
+  }
+  $inst setLocation {*}[[lindex $registers 0] getLocation]
+  incr capture_clocks
+}
+if { $capture_clocks != 49 } {
+  error "Found $capture_clocks capture clock XNORs, not 49"
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [string match u_capture/* [$inst getName]] && [string match sg13g2_xnor2_* [[$inst getMaster] getName]] } {
+    set register [[lindex [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+      expr { [$iterm isClocked] ? $iterm : [continue] } }] 0] getInst]
+    lassign [$inst getLocation] x y
+    lassign [$register getLocation] register_x register_y
+    set distance [expr { (abs($x - $register_x) + abs($y - $register_y)) / double([$block getDbUnitsPerMicron]) }]
+    if { $distance > 20.0 } {
+      error [format "%s lies %.1f um from its register" [$inst getName] $distance]
+    }
+  }
+}
 
 # Strengthen the clock muxes and keep them together beside the ADC clock pins
 # Placement left the test mux's OR gate in the middle of the strip, 2.1 mm from its AND gate at the west end, and
@@ -461,4 +533,4 @@ report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
-save_stage 4_cts
+save_stage 4_1_cts

@@ -307,7 +307,7 @@ foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 2
       continue
     }
     set inst [[sta::sta_to_db_pin $pin] getInst]
-    if { [string match sg13g2_buf_* [[$inst getMaster] getName]] && ![regexp {(^|/)(u_|wire)[^/]*$} [$inst getName]] &&
+    if { [string match sg13g2_buf_* [[$inst getMaster] getName]] && ![regexp {(^|/)(u_|wire|sram_out)[^/]*$} [$inst getName]] &&
          ![$inst isDoNotTouch] && [[[$inst findITerm X] getNet] getSigType] != "CLOCK" } {
       dict set chain_buffers [$inst getName] 1
     }
@@ -319,28 +319,15 @@ if { [dict size $chain_buffers] > 0 } {
 }
 # The single- and double-drive buffers stay out of this repair: its fanout buffers of those kinds drove up to 433 fF on
 # the reset tree once routed (recovery -0.672 ns at sign-off), since the estimates of the nets that it makes are
-# short of the routed wire (runs/top_backend.rst).
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# short of the routed wire (runs/top_backend.rst). The delay cells stay out too: with the weak buffers barred, the
+# repair took sg13g2_dlygate4sd3_1 as its fanout buffer on the reset tree, 1.8 ns a stage, and recovery missed by
+# 0.377 ns at sign-off. They are free again for the hold repair below.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 repair_design -slew_margin 20 -cap_margin 20
-# Give scan_en shift's budget to the falling-edge capture registers for this repair
-# In shift, scan_en arrives 18 ns into the 40 ns scan clock period, which leaves the falling-edge capture registers
-# 2 ns before their edge, and their scan enables missed by up to 0.53 ns at sign-off (runs/top_backend.rst). Here
-# scan_en is timed against clk_smp with the same 2 ns to its falling edge, which leaves 6.2 ns to the rising edge of
-# every other flop; the flow's own delay on it is set back after. Both keep the reference register that the
-# constraints chose, since OpenSTA may crash once an input delay's reference pin is replaced.
-set enable_port [get_ports scan_en]
-set references [array names ::clock_arrival::chosen clk_smp,*]
-if { [llength $references] != 1 } {
-  error "Expected one reference register of clk_smp in the constraints, found [llength $references]"
-}
-set enable_outside [list -clock clk_smp -reference_pin $::clock_arrival::chosen([lindex $references 0])]
-set half_period [expr { 0.5 * [get_property [get_clocks clk_smp] period] }]
-unset_case_analysis $enable_port
-set_input_delay {*}$enable_outside -max [expr { $half_period - 2.0 }] $enable_port
-# Setup keeps 0.3 ns in hand, as at the routing stage.
+unset_dont_use {sg13g2_dlygate*}
+# Repair setup with 0.3 ns in hand, as at the routing stage, then hold on the constraints' own values
 repair_timing -setup -setup_margin 0.3 -skip_last_gasp
-set_input_delay {*}$enable_outside -max $half_period $enable_port
-unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports -quiet $::env(TEST_INPUTS)]
 foreach held $held_inputs {
   set_case_analysis [lindex $held 1] [lindex $held 0]
 }

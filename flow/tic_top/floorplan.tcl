@@ -60,7 +60,7 @@ if { [llength $partitions] != 4 || [dict size $srams] != 3 } {
 # Size the die from a row of partitions and the north strip
 # Width is two margins, two edge strips, four partitions and three channels. Height is two margins, the south
 # edge strip, the partition and the north strip, which takes the SRAMs (118.78 um), their 20 um halo and the
-# estimator, registers and trunks below them. With the 1162.40 x 1165.34 um partition this gives 4770 x 1540 um.
+# estimator, registers and trunks below them. With the 1156.16 x 1157.78 um partition this gives 4745 x 1718 um.
 set partition_master [[lindex $partitions 0] getMaster]
 set partition_width [expr { [$partition_master getWidth] / double($dbu) }]
 set partition_height [expr { [$partition_master getHeight] / double($dbu) }]
@@ -69,8 +69,8 @@ set edge $::env(PARTITION_EDGE)
 set channel $::env(PARTITION_CHANNEL)
 set core_width [expr { 2 * $edge + 4 * $partition_width + 3 * $channel }]
 set core_height [expr { $edge + $partition_height + $::env(NORTH_STRIP) }]
-set die_width [expr { ceil(($core_width + 2 * $margin) / 10.0) * 10.0 }]
-set die_height [expr { ceil(($core_height + 2 * $margin) / 10.0) * 10.0 }]
+set die_width [expr { ceil($core_width + 2 * $margin) }]
+set die_height [expr { ceil($core_height + 2 * $margin) }]
 puts [format "Partition %.2f x %.2f um, die %.0f x %.0f um" $partition_width $partition_height $die_width $die_height]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
@@ -87,8 +87,10 @@ set core_right [expr { [$core xMax] / double($dbu) }]
 set core_top [expr { [$core yMax] / double($dbu) }]
 
 # Place the partitions along the south edge in lane order
+# The die's rounding is shared between the two edge strips. Strips of 22.7 um, with the die rounded up to 10 um, left
+# a sliver of rows beside each core edge that the supply straps in the strips' middle could not reach (PDN-0179).
 set grid 0.48
-set x [expr { $core_left + $edge }]
+set x [expr { $core_left + $edge + ($core_right - $core_left - $core_width) / 2.0 }]
 set partition_top 0
 foreach inst $partitions {
   set location [list [expr { round($x / $grid) * $grid }] [expr { round(($core_bottom + $edge) / 3.78) * 3.78 }]]
@@ -137,6 +139,31 @@ foreach inst [$block getInsts] {
   }
 }
 puts "West end cells: $west_count"
+
+# Keep the APB clock's registers together beside the APB pins, its reset synchronizers too
+# Placed freely, the status synchronizers sat beside their sources, up to 1.35 mm from the read data registers that
+# share their leaf of the APB tree, and three clock pins read 417 ps of slew at the typical corner, against 150
+# (runs/top_backend.rst).
+set apb_net [[[$block findInst u_apb_clock_mux/u_mux] findITerm X] getNet]
+set apb_end [odb::dbRegion_create $block apb_end]
+$apb_end setRegionType INCLUSIVE
+odb::dbBox_create $apb_end [expr { round(($sram_right + $::env(MACRO_HALO)) * $dbu) }] \
+  [expr { round(($core_top - $::env(APB_END_DEPTH)) * $dbu) }] \
+  [expr { round(($sram_right + $::env(MACRO_HALO) + $::env(APB_END_WIDTH)) * $dbu) }] [expr { round($core_top * $dbu) }]
+set apb_group [odb::dbGroup_create $apb_end apb_end]
+$apb_group addInst [$block findInst u_apb_clock_mux/u_mux]
+set apb_count 1
+foreach iterm [$apb_net getITerms] {
+  set inst [$iterm getInst]
+  if { [$iterm isClocked] } {
+    if { [$inst getGroup] != "NULL" } {
+      [$inst getGroup] removeInst $inst
+    }
+    $apb_group addInst $inst
+    incr apb_count
+  }
+}
+puts "APB clock registers beside the APB pins: $apb_count"
 
 # Keep cells out of the channels and the halo around the SRAMs
 set halo $::env(MACRO_HALO)
