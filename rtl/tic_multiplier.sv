@@ -3,6 +3,7 @@
 module tic_multiplier #(
   parameter int MULTIPLICAND_WIDTH = 32,
   parameter int MULTIPLIER_WIDTH = 22,
+  parameter int PRODUCT_WIDTH = 38,
   parameter int COUNT_WIDTH = 5
 ) (
   input  logic                                         clk,
@@ -11,18 +12,15 @@ module tic_multiplier #(
   input  logic [MULTIPLICAND_WIDTH-1:0]                multiplicand,
   input  logic [MULTIPLIER_WIDTH-1:0]                  multiplier,
   output logic                                         done,
-  output logic [MULTIPLICAND_WIDTH+MULTIPLIER_WIDTH-1:0] product
+  output logic [PRODUCT_WIDTH-1:0]                      product
 );
 
-  localparam int PRODUCT_WIDTH = MULTIPLICAND_WIDTH + MULTIPLIER_WIDTH;
-  localparam int LOW_WIDTH = MULTIPLICAND_WIDTH / 2;
-  localparam int HIGH_WIDTH = MULTIPLICAND_WIDTH - LOW_WIDTH;
+  localparam int UPPER_WIDTH = PRODUCT_WIDTH - MULTIPLIER_WIDTH;
 
   typedef enum logic [1:0] {
     IDLE,
     ACCUMULATE,
-    ADD_LOW,
-    ADD_HIGH
+    RESOLVE
   } state_t;
 
   state_t                        state;
@@ -33,12 +31,10 @@ module tic_multiplier #(
   logic [MULTIPLICAND_WIDTH-1:0] sum_bits;
   logic [MULTIPLICAND_WIDTH-1:0] carry_bits;
   logic [COUNT_WIDTH-1:0]        count;
-  logic                          low_carry;
   logic [MULTIPLICAND_WIDTH-1:0] addend;
   logic [MULTIPLICAND_WIDTH-1:0] sum_next;
   logic [MULTIPLICAND_WIDTH-1:0] carry_next;
-  logic [LOW_WIDTH:0]            low_next;
-  logic [HIGH_WIDTH-1:0]         high_next;
+  logic [UPPER_WIDTH-1:0]        upper_next;
 
   // Register the request at the port
   always_ff @(posedge clk or negedge rst_n) begin
@@ -58,10 +54,10 @@ module tic_multiplier #(
   assign sum_next = sum_bits ^ carry_bits ^ addend;
   assign carry_next = (sum_bits & carry_bits) | (sum_bits & addend) | (carry_bits & addend);
 
-  // Resolve the upper product half, low part first, the high part with its carry in the next cycle
-  assign low_next = {1'b0, sum_bits[LOW_WIDTH-1:0]} + {1'b0, carry_bits[LOW_WIDTH-1:0]};
-  assign high_next = sum_bits[MULTIPLICAND_WIDTH-1:LOW_WIDTH] + carry_bits[MULTIPLICAND_WIDTH-1:LOW_WIDTH]
-                   + HIGH_WIDTH'(low_carry);
+  // Resolve the upper product bits in one add
+  // The caller keeps every product below 2^PRODUCT_WIDTH, so the sum and carry words are zero above the upper bits and
+  // the add has no carry out. The range is proved in the solver's formal check (Closure review, mutants class).
+  assign upper_next = sum_bits[UPPER_WIDTH-1:0] + carry_bits[UPPER_WIDTH-1:0];
 
   // Shift one product bit out per cycle, then resolve the rest
   // Suppress the done of an operation in flight when a new one is requested, so no stale done follows the request.
@@ -73,7 +69,6 @@ module tic_multiplier #(
       carry_bits <= '0;
       product <= '0;
       count <= '0;
-      low_carry <= 1'b0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
@@ -81,7 +76,7 @@ module tic_multiplier #(
         multiplicand_q <= multiplicand_in;
         sum_bits <= '0;
         carry_bits <= '0;
-        product <= {{MULTIPLICAND_WIDTH{1'b0}}, multiplier_in};
+        product <= {{UPPER_WIDTH{1'b0}}, multiplier_in};
         count <= COUNT_WIDTH'(MULTIPLIER_WIDTH - 1);
         state <= ACCUMULATE;
       end else begin
@@ -92,16 +87,11 @@ module tic_multiplier #(
             product[MULTIPLIER_WIDTH-1:0] <= {sum_next[0], product[MULTIPLIER_WIDTH-1:1]};
             count <= count - 1'b1;
             if (count == '0) begin
-              state <= ADD_LOW;
+              state <= RESOLVE;
             end
           end
-          ADD_LOW: begin
-            product[MULTIPLIER_WIDTH+LOW_WIDTH-1:MULTIPLIER_WIDTH] <= low_next[LOW_WIDTH-1:0];
-            low_carry <= low_next[LOW_WIDTH];
-            state <= ADD_HIGH;
-          end
-          ADD_HIGH: begin
-            product[PRODUCT_WIDTH-1:MULTIPLIER_WIDTH+LOW_WIDTH] <= high_next;
+          RESOLVE: begin
+            product[PRODUCT_WIDTH-1:MULTIPLIER_WIDTH] <= upper_next;
             done <= !start;
             state <= IDLE;
           end

@@ -106,9 +106,7 @@ module tic_solver (
   logic                 multiplicand_negative;
   logic                 multiplier_negative;
   logic                 multiply_done;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [53:0]          product;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [37:0]          product;
   logic signed [39:0]   product_signed;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [40:0]          product_total;
@@ -211,9 +209,11 @@ module tic_solver (
   assign multiply_start = multiply_state && !launched;
   assign divide_start = divide_state && !launched;
 
+  // Size the product to 38 bits, above every product of the operands here (Closure review, mutants class)
   tic_multiplier #(
     .MULTIPLICAND_WIDTH (32),
     .MULTIPLIER_WIDTH   (22),
+    .PRODUCT_WIDTH      (38),
     .COUNT_WIDTH        (5)
   ) u_multiplier (
     .clk          (clk),
@@ -226,7 +226,7 @@ module tic_solver (
   );
 
   // Apply the product sign
-  assign product_signed = product_negative ? -$signed(product[39:0]) : $signed(product[39:0]);
+  assign product_signed = product_negative ? -$signed(40'(product)) : $signed(40'(product));
 
   // Add or subtract in one adder, the sign entering as the carry into bit 0
   assign product_total = {acc, 1'b1} + {term ^ {40{product_negative}}, product_negative};
@@ -287,7 +287,7 @@ module tic_solver (
   assign quotient_limited = (quotient[52:15] != '0) ? ESTIMATE_LIMIT : quotient[14:0];
 
   // Qualify a lane against the threshold
-  assign qualify = (work_im != '0) && ({work_im, 8'b0} >= product[39:0]);
+  assign qualify = (work_im != '0) && ({work_im, 8'b0} >= 40'(product));
 
   // Scale a lane by the qualified count
   always_comb begin
@@ -577,7 +577,7 @@ module tic_solver (
         end
         SQUARE_IM: begin
           if (multiply_done) begin
-            term <= product[39:0];
+            term <= 40'(product);
             launched <= 1'b0;
             state <= DISTANCE_SUM;
           end
@@ -611,7 +611,7 @@ module tic_solver (
         end
         NUMER_RE_SECOND: begin
           if (multiply_done) begin
-            term <= product[39:0];
+            term <= 40'(product);
             launched <= 1'b0;
             state <= NUMER_RE_ADD;
           end
@@ -640,7 +640,7 @@ module tic_solver (
         end
         NUMER_IM_SECOND: begin
           if (multiply_done) begin
-            term <= product[39:0];
+            term <= 40'(product);
             launched <= 1'b0;
             state <= NUMER_IM_ADD;
           end

@@ -95,6 +95,14 @@ from = ["adc_*", "apb_*"]
 modes = ["scan_shift"]
 reason = "while scan_en is high every flop loads its scan input, so nothing from the functional inputs is captured in shift"
 
+# Assertions bound to the SRAM macros, the clock gates and the solver's multiplier. The design check keeps binds out
+# of the design's own bench, so they stand beside it.
+[[extra_bench]]
+top = "tic_top_tb"
+files = ["tb/tic_tb_pkg.sv", "tb/tic_top_tb.sv", "tb/tic_sram_checks.sv", "tb/tic_clock_gate_checks.sv",
+  "tb/tic_multiplier_checks.sv"]
+plusargs = ["+test=impulse", "+test=converge_gain"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

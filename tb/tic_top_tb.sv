@@ -1482,7 +1482,7 @@ module tic_top_tb;
     int nonzero_tap;
     int weights_checked [4][8];
     int weight_errors;
-    watchdog_limit = 20000.0;
+    watchdog_limit = 25000.0;
     load_case(0, "impulse");
     if (param(0, 0) != TAPS) begin
       fail($sformatf("impulse vectors are for TAPS = %0d, the package has %0d", param(0, 0), TAPS));
@@ -1550,6 +1550,66 @@ module tic_top_tb;
     end
     note($sformatf("impulse weights: %0d outputs off the equations, every tap seen alone %0d times or more",
                    weight_errors, min_weight(weights_checked)));
+    hold_test_inputs();
+  endtask
+
+  // Test inputs and clock gates
+  // Hold each test input in turn and count clk_smp edges on out_clk, which must follow clk_scan while test_mode is
+  // high. The clock gate checks, when they are bound to this bench, compare every gated clock with the test inputs.
+
+  task automatic count_smp_rises(real window, output int rises);
+    int first;
+    first = rise_count;
+    #(window);
+    rises = rise_count - first;
+  endtask
+
+  task automatic hold_test_inputs();
+    int rises;
+    check_mode = CHECK_OFF;
+    monitor_enable = 1'b0;
+
+    // Raise scan_en alone, just after a clk_smp edge
+    @(posedge out_clk);
+    #0.5;
+    scan_en = 1'b1;
+    note("scan_en high, test_mode low");
+    count_smp_rises(32.0 * period_h, rises);
+    if (rises < 16) begin
+      fail($sformatf("clk_smp rose %0d times in 32 clk_adc_h periods with scan_en high, expected 16 or more", rises));
+    end
+
+    // Add test_mode, which moves clk_smp to clk_scan
+    @(posedge out_clk);
+    #0.5;
+    test_mode = 1'b1;
+    note("test_mode and scan_en high");
+    count_smp_rises(8.0 * period_scan, rises);
+    count_smp_rises(24.0 * period_scan, rises);
+    if (rises < 22 || rises > 26) begin
+      fail($sformatf("clk_smp rose %0d times in 24 clk_scan periods with test_mode high, expected 22 to 26", rises));
+    end
+
+    // Drop scan_en, leaving test_mode to hold the gates open
+    @(posedge out_clk);
+    #0.5;
+    scan_en = 1'b0;
+    note("test_mode high, scan_en low");
+    count_smp_rises(16.0 * period_scan, rises);
+    if (rises < 14 || rises > 18) begin
+      fail($sformatf("clk_smp rose %0d times in 16 clk_scan periods with test_mode high, expected 14 to 18", rises));
+    end
+
+    // Return to an ADC clock
+    @(posedge out_clk);
+    #0.5;
+    test_mode = 1'b0;
+    note("test inputs low");
+    count_smp_rises(8.0 * period_scan, rises);
+    count_smp_rises(32.0 * period_h, rises);
+    if (rises < 16) begin
+      fail($sformatf("clk_smp rose %0d times in 32 clk_adc_h periods after test_mode fell, expected 16 or more", rises));
+    end
   endtask
 
   function automatic int min_weight(int counts [4][8]);
