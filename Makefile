@@ -243,15 +243,21 @@ ci:
 	$(MAKE) --no-print-directory TOP_VIEWS=placed ci-top
 
 # Whole sign-off: both levels to GDS, the command at each level, then the project's own checks
+# Each of the project's checks runs even when one before it fails, and make then ends with an error.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) --no-print-directory tic_channel-final tic_channel-views
 	$(MAKE) --no-print-directory tic_top-final
-	$(SIGNOFF) run signoff/tic_channel.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/tic_top.toml -j $(THREADS)
-	$(MAKE) --no-print-directory flat-timing clock-report sim-reset-x sim-scan-tic_channel sim-scan-tic_top \
-	  check-sram-inputs-tic_channel check-sram-inputs-tic_top check-floorplan check-floorplan-final
+	$(SIGNOFF) run signoff/tic_channel.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/tic_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory -k flat-timing clock-report sim-reset-x sim-scan-tic_channel sim-scan-tic_top \
+	  check-sram-inputs-tic_channel check-sram-inputs-tic_top check-floorplan check-floorplan-final \
+	  views check-views sim-band-switch
 
 include flow/tic_channel/backend.mk
 include flow/tic_top/backend.mk
+include flow/tic_top/views.mk
+include scripts/band_switch.mk
 
 FORCE:
