@@ -164,8 +164,8 @@ resolved by case analysis and no exception missing. The findings follow.
      - The kit has only a single-drive XNOR. Its rising output, the capture edge, passes the clock pin slew limit of
        150 ps at the typical corner with about 40 um of wire, and nothing placed it beside its register.
      - medium
-     - The tree stage puts each capture XNOR on its register and fails if one lies more than 20 um away after
-       legalization.
+     - Global placement puts each capture XNOR 5 to 27 um from its register, and the tree stage fails if one lies more
+       than 40 um away after its port buffers are placed.
      - the tree stage's check; sign-off clock pin slew at typical
    * - C2
      - The flow's repairs hold test_mode low, so paths into the capture registers' scan inputs, same-edge paths in shift,
@@ -183,9 +183,10 @@ resolved by case analysis and no exception missing. The findings follow.
      - No test clocks the capture registers with test_mode high: a netlist that tied the XNOR to the functional
        polarity would pass the bench and the equivalence check, which holds test_mode low.
      - medium
-     - The scan shift simulation runs with test_mode high through every chain, the capture registers included, and a
-       wrong polarity shifts the flush by a cycle.
-     - ``make sim-scan-tic_top`` on the final netlist
+     - The bench's ``impulse`` run sets test_mode under both resets, drives ADC words on clk_scan and checks every
+       output 12 clk_scan cycles later (one more than in function, since capture and retime take the same edge). With
+       the XNOR tied to the functional polarity it fails (best lag 11). The scan shift simulation covers the netlist.
+     - bench ``impulse``; ``make sim-scan-tic_top`` on the final netlist
    * - C5
      - test_mode reaches the capture clocks and the APB clock mux directly, so changing it while the clocks run gives
        runt pulses (seen in the reviewer's simulation) and a capture in mid-cycle.

@@ -339,6 +339,11 @@ For harmonic h with lane bins B_i:
 Only lanes above the threshold form the reference R, so an empty lane cannot pull the others (a fill of lanes 0 to 2 alone
 gives g_i = 0 for all three). U sums to zero over the qualifying lanes, so the mean gain of those lanes is kept.
 
+Every product that the solver forms stays below 2^38, so its multiplier resolves 38 product bits. Each bin part stays below
+2^25 in magnitude, since a partition's result is at most 2^8 x 32767 per part and the rotation's gain is below 1.65. The
+solver's formal range check proves from bins below 2^29 that each pair of operands fits one of three shapes (below 2^30 by
+below 2^8, below 2^20 by below 2^18, or below 2^16 by any 22-bit multiplier).
+
 Update
 ~~~~~~
 
@@ -433,6 +438,11 @@ clk_adc_h and clk_adc_l both run. The band mux (``u_band_mux``) selects one of t
 path, the estimator and the register file. clk_apb clocks the APB slave and the bridge's APB half. Each mux gates its sources
 with kit cells, so the timing constraints can hold exactly one source by case analysis on the gating cells' enable pins. The
 constraints create ``clk_smp`` as a generated clock at the band mux output in func_h and func_l.
+
+Each partition stops its correlator's clock with a kit clock gate (sg13g2_slgcp_1) while the correlator is idle. The gate's
+test enable is test_mode or scan_en, so while either is high the gate stays open and the correlator's registers take every
+clk_smp edge, as scan shift needs. With both low, the gated clock runs only in cycles whose enable was high at the rising
+edge. The top has no clock gate of its own.
 
 ``test_mode`` may change only while ``rst_smp_n`` and ``rst_apb_n`` are both asserted. It reaches the capture registers'
 clock cells and the APB clock mux directly, so a change while the clocks run can give a runt pulse. With both resets

@@ -16,8 +16,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from tic_model import (LANES, GAIN_UNITY, center_of, identity_set, stream_outputs, apply_schedule,
                        table_entry_taps)
-from tic_calibration import (PHASE_MODULUS, Bank, MeasureConfig, bank_set, harmonic_constants,
-                             run_calibration)
+from tic_calibration import (PHASE_MODULUS, Bank, MeasureConfig, bank_set, cordic_rotate, harmonic_constants,
+                             lane_records, run_calibration, solve_harmonic, sweep)
 from tic_signal import adc_samples
 from tic_vectors import (ApbScript, CTRL, TURN, MEASURE, STEP, EMPTY, COMMAND, harmonic_address,
                          write_lines, input_lines, expect_lines, bank_lines, bin_lines, params_lines)
@@ -353,6 +353,56 @@ def converge_gain(taps):
     return calibration_case(taps, samples, config, measurements, figures)
 
 
+def skew_spread(bank, adc_skews):
+    residuals = [adc_skews[lane] + bank.skews[lane] / 65536 for lane in range(LANES)]
+    return max(residuals) - min(residuals)
+
+
+def skew_terms(bank, samples, config, taps):
+    """Sums of the skew terms and the qualified harmonic count of every lane, as one measurement forms them."""
+    records = lane_records(samples, bank_set(bank, {}, taps), config.turns_log2)
+    sums = [0] * LANES
+    counts = [0] * LANES
+    for harmonic in config.harmonics:
+        constants = harmonic_constants(harmonic, config.buckets)
+        if constants is None:
+            continue
+        step, step4, skew_gain = constants
+        rotated = [cordic_rotate(*sweep(records[lane], step4, config.turns_log2), (-lane * step) % PHASE_MODULUS)
+                   for lane in range(LANES)]
+        for lane, (_, skew_error) in solve_harmonic(rotated, config.threshold, skew_gain).items():
+            sums[lane] += skew_error
+            counts[lane] += 1
+    return sums, counts
+
+
+def converge_skew(taps):
+    buckets = 64
+    adc_skews = (0.0, 0.02, -0.015, 0.01)
+    fill = balanced_fill(LANES * buckets, (5, 13, 21), (0.45, 0.4, 0.35), (0.0, 1.1, 2.3))
+    samples = adc_samples(fill, LANES * buckets, 1050.0, skews=adc_skews, noise=0.5, seed=43)
+    config = MeasureConfig(buckets, 1, [5, 13, 21], threshold=64, fill_balanced=1)
+    measurements = 16
+
+    # Require three qualified harmonics and a negative skew sum in the first measurement
+    # With a power-of-two count the division only shifts the sum, so errors in the sum's upper bits can drop out of
+    # the 16-bit average. A count of three and a negative sum keep them in the bank.
+    sums, counts = skew_terms(Bank(), samples, config, taps)
+    print("    first measurement: skew sums %s over %s qualified harmonics" % (sums, counts))
+    check(all(count == 3 for count in counts), "every lane must qualify at all three harmonics")
+    check(min(sums) < 0, "no lane has a negative skew sum")
+
+    def figures(banks):
+        spreads = [skew_spread(bank, adc_skews) for bank in banks]
+        initial = skew_spread(Bank(), adc_skews)
+        print("    skew spread %.4f sample at start, %.4f sample after %d measurements"
+              % (initial, spreads[-1], len(banks)))
+        check(spreads[-1] < initial / 4, "the skew spread does not fall below a quarter of its start")
+        return [round(1e4 * initial), round(1e4 * spreads[-1])]
+
+    return calibration_case(taps, samples, config, measurements, figures)
+
+
 def offset_figures(adc_offsets, label):
     def figures(banks):
         final = banks[-1]
@@ -493,6 +543,7 @@ CASES = {
     "impulse": impulse,
     "apply_step": apply_step,
     "converge_gain": converge_gain,
+    "converge_skew": converge_skew,
     "converge_bunches": converge_bunches,
     "converge_train": converge_train,
     "unbalanced_charge": unbalanced_charge,

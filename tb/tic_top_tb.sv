@@ -173,6 +173,7 @@ module tic_top_tb;
   int band_change_count = 0;
   int band_change_cycle = 0;
   int probe_state = 1;
+  bit adc_drive_hold = 1'b0;
 
   // Synthetic periodic turn
   int synth_period = 64;
@@ -465,9 +466,20 @@ module tic_top_tb;
     end
   end
 
+  // Test mode changes only inside both resets, after the initial value at time zero
+  always @(test_mode) begin
+    if ($realtime > 0.0 && (rst_smp_n !== 1'b0 || rst_apb_n !== 1'b0)) begin
+      fail($sformatf("test_mode changed to %b with rst_smp_n %b and rst_apb_n %b, expected both asserted", test_mode,
+                     rst_smp_n, rst_apb_n));
+    end
+  end
+
   // Stream step on a rising edge of an ADC clock, 1 ns after it
   task automatic edge_step(int source, real edge_at);
     bit smp_edge;
+    if (adc_drive_hold) begin
+      return;
+    end
     smp_edge = monitor_enable && smp_edge_source == source && smp_edge_time > edge_at - EDGE_TOLERANCE
                && smp_edge_time < edge_at + EDGE_TOLERANCE;
     check_unclassified();
@@ -1564,6 +1576,18 @@ module tic_top_tb;
     rises = rise_count - first;
   endtask
 
+  // Change test_mode only with both resets asserted
+  task automatic set_test_mode(bit value);
+    rst_smp_n = 1'b0;
+    rst_apb_n = 1'b0;
+    #(RESET_LENGTH / 2.0);
+    test_mode = value;
+    #(RESET_LENGTH / 2.0);
+    rst_apb_n = 1'b1;
+    rst_smp_n = 1'b1;
+    note($sformatf("test_mode %0d set under both resets", value));
+  endtask
+
   task automatic hold_test_inputs();
     int rises;
     check_mode = CHECK_OFF;
@@ -1580,10 +1604,7 @@ module tic_top_tb;
     end
 
     // Add test_mode, which moves clk_smp to clk_scan
-    @(posedge out_clk);
-    #0.5;
-    test_mode = 1'b1;
-    note("test_mode and scan_en high");
+    set_test_mode(1'b1);
     count_smp_rises(8.0 * period_scan, rises);
     count_smp_rises(24.0 * period_scan, rises);
     if (rises < 22 || rises > 26) begin
@@ -1599,16 +1620,93 @@ module tic_top_tb;
     if (rises < 14 || rises > 18) begin
       fail($sformatf("clk_smp rose %0d times in 16 clk_scan periods with test_mode high, expected 14 to 18", rises));
     end
+    check_test_capture();
 
-    // Return to an ADC clock
+    // Return to an ADC clock with scan_en high, so the clock gates stay open across the change
     @(posedge out_clk);
     #0.5;
-    test_mode = 1'b0;
-    note("test inputs low");
+    scan_en = 1'b1;
+    set_test_mode(1'b0);
     count_smp_rises(8.0 * period_scan, rises);
     count_smp_rises(32.0 * period_h, rises);
     if (rises < 16) begin
       fail($sformatf("clk_smp rose %0d times in 32 clk_adc_h periods after test_mode fell, expected 16 or more", rises));
+    end
+    @(posedge out_clk);
+    #0.5;
+    scan_en = 1'b0;
+    note("test inputs low");
+    count_smp_rises(32.0 * period_h, rises);
+    if (rises < 16) begin
+      fail($sformatf("clk_smp rose %0d times in 32 clk_adc_h periods with both test inputs low, expected 16 or more",
+                     rises));
+    end
+  endtask
+
+  // Capture registers in test mode
+  // With test_mode high the capture registers take the same rising edge as the retime register behind them, so a
+  // word reaches out_data one clk_scan cycle later than in functional operation. The banks are at identity after the
+  // resets that set test_mode, so every output is its own input word shifted left by four.
+  localparam int TEST_LATENCY = LATENCY + 1;
+  localparam int TEST_WORDS = 96;
+  localparam int TEST_MARKER_AT = 40;
+
+  task automatic check_test_capture();
+    logic [48:0] words [TEST_WORDS];
+    logic [64:0] samples [TEST_WORDS + TEST_LATENCY];
+    int matched;
+    int best_lag;
+    int best_matched;
+
+    // Drive the ADC pins from clk_scan, 1 ns after each rising edge
+    adc_drive_hold = 1'b1;
+    for (int index = 0; index < TEST_WORDS + TEST_LATENCY; index++) begin
+      @(posedge clk_scan);
+      #1.0;
+      samples[index] = {out_marker, out_data};
+      if (index < TEST_WORDS) begin
+        words[index] = {index == TEST_MARKER_AT, 16'(random_next()), 32'(random_next())};
+        adc_data = words[index][47:0];
+        adc_marker = words[index][48];
+      end
+      else begin
+        adc_data = '0;
+        adc_marker = 1'b0;
+      end
+    end
+    adc_drive_hold = 1'b0;
+
+    // Find the lag that matches best, then require every word at the specified one
+    best_lag = -1;
+    best_matched = -1;
+    for (int lag = 1; lag <= TEST_LATENCY + 4 && lag < TEST_WORDS; lag++) begin
+      matched = 0;
+      for (int index = 0; index < TEST_WORDS && index + lag < TEST_WORDS + TEST_LATENCY; index++) begin
+        if (samples[index + lag] === identity_output(words[index])) begin
+          matched++;
+        end
+      end
+      if (matched > best_matched) begin
+        best_matched = matched;
+        best_lag = lag;
+      end
+    end
+    note($sformatf("test mode capture: best lag %0d clk_scan cycles with %0d of %0d words", best_lag, best_matched,
+                   TEST_WORDS));
+    matched = 0;
+    for (int index = 0; index < TEST_WORDS; index++) begin
+      if (samples[index + TEST_LATENCY] === identity_output(words[index])) begin
+        matched++;
+      end
+      else begin
+        fail($sformatf("test mode word %0d: output %h marker %b after %0d clk_scan cycles, expected %h marker %b",
+                       index, samples[index + TEST_LATENCY][63:0], samples[index + TEST_LATENCY][64], TEST_LATENCY,
+                       identity_output(words[index])[63:0], words[index][48]));
+      end
+    end
+    if (matched != TEST_WORDS) begin
+      fail($sformatf("test mode capture: %0d of %0d words on out_data after %0d clk_scan cycles", matched, TEST_WORDS,
+                     TEST_LATENCY));
     end
   endtask
 
@@ -1946,6 +2044,41 @@ module tic_top_tb;
     if (measurements > 40 || spread >= 0.0005) begin
       fail($sformatf("gain spread %0.4f %% after %0d measurements, the limit is 0.05 %% within 40", 100.0 * spread,
                      measurements));
+    end
+    run_converge_skew();
+  endtask
+
+  // Skew spread of the corrected lanes for injected ADC skews, in samples
+  function automatic real skew_spread(int measurement, real adc_skew [4]);
+    real residual [4];
+    real low;
+    real high;
+    for (int lane = 0; lane < 4; lane++) begin
+      residual[lane] = adc_skew[lane] + real'($signed(bank_history[measurement][lane * 3 + 2])) / 65536.0;
+    end
+    low = residual[0];
+    high = residual[0];
+    for (int lane = 1; lane < 4; lane++) begin
+      low = residual[lane] < low ? residual[lane] : low;
+      high = residual[lane] > high ? residual[lane] : high;
+    end
+    return high - low;
+  endfunction
+
+  // Skew mismatch over three qualified harmonics, so each lane's average divides by three
+  task automatic run_converge_skew();
+    real adc_skew [4];
+    real spread;
+    int measurements;
+    adc_skew = '{0.0, 0.02, -0.015, 0.01};
+    calibration_case(1, "converge_skew");
+    measurements = param(1, 7);
+    spread = skew_spread(measurements - 1, adc_skew);
+    note($sformatf("skew spread %0.4f sample at start, %0.4f sample after %0d measurements (model %0.4f)",
+                   real'(param(1, 16)) / 1.0e4, spread, measurements, real'(param(1, 17)) / 1.0e4));
+    if (spread >= real'(param(1, 16)) / 4.0e4) begin
+      fail($sformatf("skew spread %0.4f sample after %0d measurements, not below a quarter of the %0.4f at start",
+                     spread, measurements, real'(param(1, 16)) / 1.0e4));
     end
   endtask
 
