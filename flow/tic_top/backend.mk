@@ -14,7 +14,7 @@ $(TOP_DIR)/route.stamp: $(TOP_DIR)/4_cts.odb $(TOP_DIR)/flow_env.sh FORCE
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/5_route.odb $(TOP_DIR)/flow_env.sh FORCE
 	$(call refresh_stamp,$(filter-out FORCE,$^) flow/tic_top/eco.tcl flow/tic_top/clock_pins.tcl flow/tic_top/scan_clock.tcl flow/common/parasitics.tcl $(COMMON_TCL) $(call sdc_files,tic_top))
 
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/5_3_eco.odb $(TOP_DIR)/flow_env.sh $(BUILD)/tic_channel/6_final.gds FORCE
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/5_4_eco.odb $(TOP_DIR)/flow_env.sh $(BUILD)/tic_channel/6_final.gds FORCE
 	$(call refresh_stamp,$(filter-out FORCE,$^) flow/tic_top/final.tcl flow/tic_top/clock_report.tcl flow/common/parasitics.tcl flow/tic_top/clock_pins.tcl flow/tic_channel/clock_arrivals.tcl $(COMMON_TCL) $(call sdc_files,tic_top))
 
 # Stages
@@ -25,8 +25,9 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.stamp
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.stamp
 	$(call stage,tic_top,route)
 
-$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/eco.stamp
-	$(call stage,tic_top,eco)
+$(TOP_DIR)/5_3_eco.odb $(TOP_DIR)/5_4_eco.odb &: $(TOP_DIR)/eco.stamp
+	$(call stage,tic_top,eco,ECO_INPUT=5_route ECO_OUTPUT=5_3_eco)
+	$(call stage,tic_top,eco,ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco,_2)
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef \
   $(TOP_DIR)/6_final.gds &: $(TOP_DIR)/final.stamp
@@ -43,5 +44,5 @@ clock_report = $(call stage,tic_top,clock_report,FLOW_SDC=$(CURDIR)/constraints/
 # Level targets
 tic_top-cts: $(TOP_DIR)/4_cts.odb
 tic_top-route: $(TOP_DIR)/5_route.odb
-tic_top-eco: $(TOP_DIR)/5_3_eco.odb
+tic_top-eco: $(TOP_DIR)/5_4_eco.odb
 tic_top-final: $(TOP_DIR)/6_final.gds

@@ -53,9 +53,11 @@ detailed_placement
 # Clone the tree's inverters to their registers
 repair_clock_inverters
 
-# Put each capture register's clock XNOR beside its register
-# The kit has only a single-drive XNOR, and its rising output, the capture edge, passes the clock pin slew limit
-# of 150 ps at the typical corner with about 40 um of wire.
+# Check that each capture register's clock XNOR sits beside its register
+# The kit has only a single-drive XNOR, and its rising output, the capture edge, passes the clock pin slew limit of
+# 150 ps at the typical corner with about 40 um of wire. Global placement puts them 5 to 27 um apart and the port
+# buffers push a few to 36 um; moving them onto their registers only made the legalizer push some further away in
+# the crowded west end.
 set capture_clocks 0
 foreach inst [$block getInsts] {
   if { ![string match u_capture/* [$inst getName]] || ![string match sg13g2_xnor2_* [[$inst getMaster] getName]] } {
@@ -70,24 +72,16 @@ foreach inst [$block getInsts] {
   if { [llength $registers] != 1 } {
     error "[$inst getName] clocks [llength $registers] registers, not one"
   }
-  $inst setLocation {*}[[lindex $registers 0] getLocation]
+  lassign [$inst getLocation] x y
+  lassign [[lindex $registers 0] getLocation] register_x register_y
+  set distance [expr { (abs($x - $register_x) + abs($y - $register_y)) / double([$block getDbUnitsPerMicron]) }]
+  if { $distance > 40.0 } {
+    error [format "%s lies %.1f um from its register" [$inst getName] $distance]
+  }
   incr capture_clocks
 }
 if { $capture_clocks != 49 } {
   error "Found $capture_clocks capture clock XNORs, not 49"
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if { [string match u_capture/* [$inst getName]] && [string match sg13g2_xnor2_* [[$inst getMaster] getName]] } {
-    set register [[lindex [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
-      expr { [$iterm isClocked] ? $iterm : [continue] } }] 0] getInst]
-    lassign [$inst getLocation] x y
-    lassign [$register getLocation] register_x register_y
-    set distance [expr { (abs($x - $register_x) + abs($y - $register_y)) / double([$block getDbUnitsPerMicron]) }]
-    if { $distance > 20.0 } {
-      error [format "%s lies %.1f um from its register" [$inst getName] $distance]
-    }
-  }
 }
 
 # Strengthen the clock muxes and keep them together beside the ADC clock pins
@@ -157,6 +151,37 @@ foreach pin $detached {
 }
 puts "Detached from [$clock_net getName]: [llength $detached] pins"
 
+# Put the capture registers on the sample clock in place of their XNORs while the tree is built
+# The tree builder took the XNORs for macros, clustered them with the partitions' clock pins and built the
+# partitions' tree 1.3 ns longer. Each capture register takes its XNOR's place on the clock net, so that it joins
+# the register tree, and the XNOR goes back between its leaf and the register once the tree is built.
+set capture_pairs {}
+foreach inst [$block getInsts] {
+  if { ![string match u_capture/* [$inst getName]] || ![string match sg13g2_xnor2_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set input [$inst findITerm A]
+  if { [$input getNet] != $clock_net } {
+    error "[$inst getName] is not on [$clock_net getName]"
+  }
+  set capture_net [[$inst findITerm Y] getNet]
+  set register_pin ""
+  foreach iterm [$capture_net getITerms] {
+    if { [$iterm isClocked] } {
+      set register_pin $iterm
+    }
+  }
+  set register [$register_pin getInst]
+  set kept [$register isDoNotTouch]
+  $register setDoNotTouch false
+  $input disconnect
+  $register_pin disconnect
+  $register_pin connect $clock_net
+  $register setDoNotTouch $kept
+  lappend capture_pairs [list $inst $register_pin $capture_net]
+}
+puts "Capture registers on [$clock_net getName] for the tree: [llength $capture_pairs]"
+
 # Build the trees of the sample clock and the APB clock
 # The tree of the sample clock starts at the test mux output, and its trunk runs on Metal4 and Metal5 (see the
 # routing stage), so its wires are estimated on Metal5 and buffered up to 1200 um apart. The source nets ahead of
@@ -178,6 +203,19 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 \
   -distance_between_buffers 1200 \
   -repair_clock_nets
 report_cts
+
+# Put each capture XNOR back between the register's leaf and the register
+foreach pair $capture_pairs {
+  lassign $pair inst register_pin capture_net
+  set leaf_net [$register_pin getNet]
+  set register [$register_pin getInst]
+  set kept [$register isDoNotTouch]
+  $register setDoNotTouch false
+  $register_pin disconnect
+  [$inst findITerm A] connect $leaf_net
+  $register_pin connect $capture_net
+  $register setDoNotTouch $kept
+}
 
 # Bring the APB clock's tree to its registers
 # The tree builder's dummy loads, buffers that drive nothing, stay where it put them.

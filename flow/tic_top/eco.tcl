@@ -6,9 +6,13 @@ source $::env(PROJECT_ROOT)/flow/common/parasitics.tcl
 source $::env(PROJECT_ROOT)/flow/tic_top/scan_clock.tcl
 
 # Open the routed database with the clocks propagated
-# The global routes' estimates take each corner's capacitance as sign-off reads it (see parasitics.tcl).
+# The global routes' estimates take each corner's capacitance as sign-off reads it (see parasitics.tcl). A second
+# round runs on the first round's database, with every net extracted: the first round's repair judged the nets that
+# it made on their global routes, and once routed they read worse (runs/closure.rst).
 set ::clock_tree_built 1
-load_stage $::env(LEVEL_DIR)/5_route.odb
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+load_stage $::env(LEVEL_DIR)/$eco_input.odb
 scale_estimated_capacitance
 set block [ord::get_db_block]
 
@@ -18,7 +22,7 @@ proc read_routed_parasitics { spef } {
   write_spef $spef
   read_corner_parasitics $spef
 }
-read_routed_parasitics $::env(LEVEL_DIR)/5_3_eco_before.spef
+read_routed_parasitics $::env(LEVEL_DIR)/${eco_output}_before.spef
 
 # Give the values at which the constraints hold the test inputs, as {port value} pairs
 proc held_test_inputs { } {
@@ -249,6 +253,86 @@ for { set round 1 } { $round <= 3 } { incr round } {
   }
 }
 
+# Drive the scan clock pin's registers from an eight-drive buffer
+# Behind the tree stage's two-drive buffer their clock pins read 180 ps of slew at the typical corner, against 150
+# (runs/closure.rst).
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_port_clk_scan* [$inst getName]] && [[$inst getMaster] getName] != "sg13g2_buf_8" } {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    puts "[$inst getName] is now an sg13g2_buf_8"
+  }
+}
+
+# Buffer again each SRAM output that drives its loads directly, and keep every SRAM output buffer from the repairs
+# A repair took the tree stage's buffer off the bin SRAM's A_DOUT[16], which then drove 230 um of wire, 67.1 fF
+# against its limit of 64 at sign-off (runs/closure.rst).
+set sram_outputs 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] || [$master getName] == "tic_channel" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net == "NULL" } {
+      continue
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] && ![string match sram_out* [lindex [split [[$load getInst] getName] /] end]] } {
+        lappend loads [[$load getInst] getName]/[[$load getMTerm] getName]
+      }
+    }
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    lassign [$iterm getAvgXY] located x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $loads] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr { $y - 5000 }]]] \
+      -buffer_name sram_out_eco_$sram_outputs -net_name sram_out_eco_net_$sram_outputs
+    incr sram_outputs
+  }
+}
+puts "SRAM outputs buffered again: $sram_outputs"
+foreach inst [$block getInsts] {
+  if { [string match sram_out* [lindex [split [$inst getName] /] end]] } {
+    $inst setDoNotTouch true
+  }
+}
+
+# Delay scan_in at the head of each of the top's chains
+# A chain's head takes scan_in with its input delay counted from a reference register's clock, and its own clock
+# comes later: one missed hold in shift by 0.036 ns at sign-off's fast corner (runs/closure.rst). Shift's 40 ns
+# period leaves room for a delay cell ahead of each head's scan input.
+set head_delays 0
+for { set index 0 } { $index < $::env(SCAN_CHAINS) } { incr index } {
+  set nets [list [[$block findBTerm "scan_in\[$index\]"] getNet]]
+  set head ""
+  while { [llength $nets] > 0 && $head == "" } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if { [[$iterm getMTerm] getName] == "SCD" } {
+        set head $iterm
+      } elseif { [$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$load getMaster] getName]] } {
+        lappend nets [[$load findITerm X] getNet]
+      }
+    }
+  }
+  if { $head == "" } {
+    error "scan_in\[$index\] reaches no scan input"
+  }
+  set driver [[$head getNet] getFirstOutput]
+  if { $driver != "NULL" && [string match sg13g2_dlygate* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins [[$head getInst] getName]/SCD] \
+    -buffer_name eco_scan_head_$index -net_name eco_scan_head_net_$index
+  incr head_delays
+}
+puts "Chain heads delayed: $head_delays"
+
 # Legalize the delay cells and take every signal wire off
 # The detailed router cannot take the routed database as it stands: some of its own wires from the partitions'
 # off-grid pins read back as non-orthogonal (DRT-1010), and with those nets' wires taken off as well it still met
@@ -273,9 +357,9 @@ foreach {layer adjustment} {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
-global_route -congestion_iterations 30 -congestion_report_file $::env(LEVEL_DIR)/5_3_eco_congestion.rpt
+global_route -congestion_iterations 30 -congestion_report_file $::env(LEVEL_DIR)/${eco_output}_congestion.rpt
 estimate_parasitics -global_routing
-read_corner_parasitics $::env(LEVEL_DIR)/5_3_eco_before.spef
+read_corner_parasitics $::env(LEVEL_DIR)/${eco_output}_before.spef
 
 # Repair setup in the functional mode, then hold
 # The paths of the ADC and output ports stay out of the repair, as at the earlier stages (see keep_port_paths).
@@ -343,7 +427,7 @@ puts "ECO nets changed: [llength $changed]"
 
 # Route the whole design again in detail
 # The global routes are made again first, since the repair changed nets after the last ones.
-global_route -congestion_iterations 30 -congestion_report_file $::env(LEVEL_DIR)/5_3_eco_congestion.rpt
+global_route -congestion_iterations 30 -congestion_report_file $::env(LEVEL_DIR)/${eco_output}_congestion.rpt
 
 # Repair antennas on the global routes, as the routing stage does
 # Without it the first detailed route left 66 nets over the ratio, and three more rounds still left one.
@@ -351,11 +435,11 @@ repair_antennas -iterations 5
 check_placement -verbose
 connect_supplies
 
-set drc_report $::env(LEVEL_DIR)/5_3_eco_drc.rpt
+set drc_report $::env(LEVEL_DIR)/${eco_output}_drc.rpt
 set route_options [list -output_drc $drc_report -droute_end_iter 64 -or_seed 1 -verbose 1]
 detailed_route {*}$route_options
 set rounds 0
-while { [check_antennas -report_file $::env(LEVEL_DIR)/5_3_eco_antennas.rpt] > 0 && $rounds < 4 } {
+while { [check_antennas -report_file $::env(LEVEL_DIR)/${eco_output}_antennas.rpt] > 0 && $rounds < 4 } {
   repair_antennas
   check_placement -verbose
   detailed_route {*}$route_options
@@ -363,23 +447,23 @@ while { [check_antennas -report_file $::env(LEVEL_DIR)/5_3_eco_antennas.rpt] > 0
 }
 connect_supplies
 check_supplies
-set antennas [check_antennas -report_file $::env(LEVEL_DIR)/5_3_eco_antennas.rpt]
+set antennas [check_antennas -report_file $::env(LEVEL_DIR)/${eco_output}_antennas.rpt]
 set markers [count_markers $drc_report]
 puts "Router markers: $markers, antenna violations: $antennas"
 if { $markers > 0 || $antennas > 0 } {
-  write_db $::env(LEVEL_DIR)/5_3_eco_failed.odb
+  write_db $::env(LEVEL_DIR)/${eco_output}_failed.odb
   error "The ECO's routing left $markers markers and $antennas antenna violations, see $drc_report"
 }
 
 # Save the routed database before extraction, which drops the router's patches from it
 # A database saved after extraction lost every patch, and sign-off's layout checks then found 25,611 Metal2 areas
 # under the minimum in the GDS (runs/top_backend.rst).
-save_stage 5_3_eco
+save_stage $eco_output
 
 # Report timing on the parasitics of the patched routing
-read_routed_parasitics $::env(LEVEL_DIR)/5_3_eco_after.spef
+read_routed_parasitics $::env(LEVEL_DIR)/${eco_output}_after.spef
 report_internal_slack "After the ECO"
-set report $::env(LEVEL_DIR)/5_3_eco_timing.rpt
+set report $::env(LEVEL_DIR)/${eco_output}_timing.rpt
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3 > $report

@@ -4,7 +4,7 @@ source $::env(PROJECT_ROOT)/flow/common/load.tcl
 
 # Open the routed database after the timing ECO with the clocks propagated
 set ::clock_tree_built 1
-load_stage $::env(LEVEL_DIR)/5_3_eco.odb
+load_stage $::env(LEVEL_DIR)/5_4_eco.odb
 source $::env(PROJECT_ROOT)/flow/tic_channel/clock_arrivals.tcl
 source $::env(PROJECT_ROOT)/flow/tic_top/clock_pins.tcl
 source $::env(PROJECT_ROOT)/flow/common/parasitics.tcl
