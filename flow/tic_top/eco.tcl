@@ -253,19 +253,37 @@ for { set round 1 } { $round <= 3 } { incr round } {
   }
 }
 
-# Drive the scan clock pin's registers from an eight-drive buffer
-# Behind the tree stage's two-drive buffer their clock pins read 180 ps of slew at the typical corner, against 150
-# (runs/closure.rst).
+# Give the scan clock's reset synchronizer a clock buffer of its own beside it
+# Its clock pins shared the long net from the scan clock's repeater to the test mux and read 180 ps of slew at the
+# typical corner, against 150 (runs/closure.rst).
+set scan_registers {}
+set xs {}
+set ys {}
 foreach inst [$block getInsts] {
-  if { [string match clkbuf_port_clk_scan* [$inst getName]] && [[$inst getMaster] getName] != "sg13g2_buf_8" } {
-    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
-    puts "[$inst getName] is now an sg13g2_buf_8"
+  set clock_pin [$inst findITerm CLK]
+  if { ![string match u_reset_both_scan/* [$inst getName]] || $clock_pin == "NULL" } {
+    continue
   }
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if { $driver != "NULL" && [string match clkbuf_scan_registers* [[$driver getInst] getName]] } {
+    continue
+  }
+  lappend scan_registers [$inst getName]/CLK
+  lassign [$inst getLocation] x y
+  lappend xs $x
+  lappend ys $y
 }
+if { [llength $scan_registers] > 0 } {
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $scan_registers] \
+    -location [list [ord::dbu_to_microns [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]] \
+      [ord::dbu_to_microns [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]] \
+    -buffer_name clkbuf_scan_registers -net_name clknet_scan_registers
+}
+puts "Scan clock reset synchronizer registers behind their own buffer: [llength $scan_registers]"
 
 # Buffer again each SRAM output that drives its loads directly, and keep every SRAM output buffer from the repairs
-# A repair took the tree stage's buffer off the bin SRAM's A_DOUT[16], which then drove 230 um of wire, 67.1 fF
-# against its limit of 64 at sign-off (runs/closure.rst).
+# The repairs of the tree and routing stages took 87 of the tree stage's 144 buffers off, and the bin SRAM's
+# A_DOUT[16] then drove 230 um of wire, 67.1 fF against its limit of 64 at sign-off (runs/closure.rst).
 set sram_outputs 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -279,8 +297,10 @@ foreach inst [$block getInsts] {
     }
     set loads {}
     foreach load [$net getITerms] {
-      if { [$load isInputSignal] && ![string match sram_out* [lindex [split [[$load getInst] getName] /] end]] } {
-        lappend loads [[$load getInst] getName]/[[$load getMTerm] getName]
+      set load_inst [$load getInst]
+      if { [$load isInputSignal] && ![string match sram_out* [lindex [split [$load_inst getName] /] end]] &&
+           ![string match sg13g2_antenna* [[$load_inst getMaster] getName]] } {
+        lappend loads [$load_inst getName]/[[$load getMTerm] getName]
       }
     }
     if { [llength $loads] == 0 } {
