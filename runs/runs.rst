@@ -198,3 +198,53 @@ stage did not produce the figure.
      - 0
      - 628,820 of cells
      - top_backend.rst
+   * - tic_channel
+     - core resized to 52% (growth 1.275), routing gate at -0.3
+     - global route, stopped
+     - -0.240 at global route
+     - -2.226
+     - +0.091
+     - 0
+     - 
+     - 
+     - closure.rst
+   * - tic_channel
+     - same, routed, whole sign-off
+     - GDS, SIGNOFF PASS
+     - +0.396, sign-off
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 1,338,600 outline
+     - closure.rst
+   * - tic_top
+     - rebuilt on the resized partition, die rounded to 10 um
+     - power grid, stopped (PDN-0179)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - closure.rst
+   * - tic_top
+     - capture XNORs, APB region, SRAM output buffers; tree stage checks
+     - tree, stopped (XNOR 27.4 um, then 35.5 um from its register)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - closure.rst
+   * - tic_top
+     - capture registers in their XNORs' places for the tree, shift hold repair, first ECO round
+     - GDS, timing checks only
+     - -0.116, sign-off
+     - -0.541
+     - -0.036 (shift)
+     - 0
+     - 0
+     - 
+     - closure.rst
