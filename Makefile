@@ -168,6 +168,7 @@ check-floorplan-final-%: $(BUILD)/%/6_final.odb
 	source $(BUILD)/$*/flow_env.sh && LEVEL_DIR=$(CURDIR)/$(BUILD)/$* CHECK_DB=$(CURDIR)/$< \
 	  openroad -threads $(THREADS) -exit -no_init -log $(BUILD)/$*/check_floorplan_final.log scripts/check_floorplan.tcl
 
+.PHONY: check-floorplan-final
 check-floorplan-final: $(foreach level,$(LEVELS),check-floorplan-final-$(level))
 
 # Placed layout pictures, scaled to 800 pixels and 16 colours to stay small

@@ -115,9 +115,10 @@ set leaf_count [llength [get_cells -hierarchical *]]
 progress "Linked tic_top with [llength $channels] partitions as logic ($leaf_count instances)"
 
 # Read the parasitics, with the corner's capacitance as sign-off reads it
-# Each session writes its corner's copies into a folder of its own, so that sessions can run side by side.
+# Each session writes its corner's copies into a folder of its own, named by its process, so that sessions can run
+# side by side: the flat timing and the clock report of one mode and corner wrote one folder at once and broke a copy.
 source [project_path flow/common/parasitics.tcl]
-set spef_dir [file join $output_dir parasitics_${mode}_$corner]
+set spef_dir [file join $output_dir parasitics_${mode}_${corner}_[pid]]
 if {$top_spef ne "none"} {
   progress "Reading top parasitics"
   read_spef [corner_spef [project_path $top_spef] $corner $spef_dir]
