@@ -1,0 +1,382 @@
+Thuban-TIC integration
+======================
+
+``tic_top`` is delivered as a hard block with one supply (VDD, VSS). The four partitions sit in a row along its south edge
+and the three top SRAMs in the north strip, and every signal pin is on the west, east or north edge. The outline derived in
+the Thuban-TIC specification (section Floorplan) is 4,745 x 1,718 um, and the delivered block measures that. Measured figures in
+this document come from the fourth final top and the resized partition, both built by the flow at commit 9613bbb, and
+from their whole sign-off runs, unless another run is named (runs/closure.rst).
+
+Ports and registers are described in the Thuban-TIC interface, and the reasons behind the rules below are in the
+specification.
+
+Pins
+----
+
+Signal pins are placed in rows at a pitch of about 1.44 um. The LEF abstract gives their exact positions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins, in order along the edge
+     - Place
+   * - west
+     - Metal3
+     - ``clk_adc_h``, ``clk_adc_l``, ``adc_marker``, ``adc_data[0]`` to ``adc_data[47]``, south to north
+     - centred on the mid-height of the north strip, beside the capture registers
+   * - east
+     - Metal3
+     - ``out_marker``, ``out_data[0]`` to ``out_data[31]``, ``out_clk``, ``out_data[32]`` to ``out_data[63]``, south to
+       north
+     - centred on the mid-height of the north strip, beside the output registers
+   * - north
+     - Metal4
+     - ``rst_smp_n``, ``clk_scan``, ``test_mode``, ``scan_en``, ``scan_in[29]`` to ``scan_in[0]``, ``scan_out[29]`` to
+       ``scan_out[0]``, west to east
+     - ending 20 um west of the SRAM row
+   * - north
+     - Metal4
+     - ``clk_apb``, ``rst_apb_n``, the single APB controls, ``apb_paddr``, ``apb_pprot``, ``apb_prdata``, ``apb_pstrb``,
+       ``apb_pwdata``, ``stat_band``, ``stat_busy``, ``stat_marker_error``, ``stat_smp_reset``, west to east
+     - starting 20 um east of the SRAM row
+   * - south
+     - 
+     - none
+     - 
+
+The order of the north pins within a bus (highest bit to the west) is that of the fourth final top. The block's signals
+route on Metal2 to Metal5, and the abstract carries obstructions on Metal1 to Metal5 and TopMetal1.
+
+Supply
+~~~~~~
+
+VDD and VSS are TopMetal2 straps, 5.0 um wide, that run east to west across the whole block with a pitch of 75.6 um for
+each net, the two nets interleaved. They are the block's only supply pins, and they reach the west and east edges, where
+your grid joins them. Every SRAM supply pin, the array supply included, is on VDD or VSS inside the block.
+
+The specification gives the block 3% of the supply as static drop per rail, measured from the TopMetal2 pins, of which 2%
+falls inside a partition and 1% in the top's own grid. The top passed sign-off's IR drop check (limit 1%) in the fourth
+final top's run, and the partition passed its own (limit 2%) in its run on the same commit. The drop in your grid up to the
+TopMetal2 pins is not part of that 3%, and the block sets no figure for it, so it must fit whatever your chip's budget
+leaves above 3%. Sign-off's power check passed on its simulated workload at 8.403 ns, each partition counting 22.21 mW.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Source
+     - Use
+   * - ``clk_adc_h``
+     - in, west
+     - 8.403 ns (119.00 MHz)
+     - the ADC's divided clock, band H
+     - clk_smp in band H
+   * - ``clk_adc_l``
+     - in, west
+     - 11.357 ns (88.05 MHz)
+     - the ADC's divided clock, band L
+     - clk_smp in band L
+   * - ``clk_apb``
+     - in, north
+     - 20.0 ns (50 MHz)
+     - your APB clock, asynchronous to the ADC clocks
+     - APB slave and the bridge's APB half
+   * - ``clk_scan``
+     - in, north
+     - 40.0 ns (25 MHz)
+     - the tester
+     - clk_smp and the APB registers while ``test_mode`` is high
+   * - ``out_clk``
+     - out, east
+     - that of clk_smp
+     - clk_smp, forwarded beside the data
+     - your capture clock for ``out_data`` and ``out_marker``
+
+The band mux selects clk_adc_h or clk_adc_l as ``CTRL.band`` asks, and the test mux then selects clk_scan when
+``test_mode`` is high. The result is clk_smp, which clocks the partitions, the top's data path, the estimator and the
+register file. It is not a pin.
+
+Both ADC clocks must run at all times, because the band mux takes its select through synchronizers on each of them. Run
+``clk_scan`` as well while both resets are asserted at power-up. The test mux settles its clk_scan side only on falling
+edges of ``clk_scan``, and it passes the band clock only once that side is off.
+
+Capture ``out_data`` and ``out_marker`` on the rising edge of ``out_clk``. The output budget counts from the ``out_clk``
+pin, so it holds whatever the block's insertion delay, and your receiver follows a band switch without being told of it.
+At the pins the data changes no earlier than the ``out_clk`` edge, and that is all the hold margin the block gives. Route
+``out_clk`` with the data, because any delay that your wiring adds to ``out_clk`` beyond that of a data bit adds to your
+receiver's hold requirement. In test mode ``out_clk`` carries clk_scan.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification holds the sample clock's insertion delay from the ADC clock pin within 5.1 ns and its skew within 0.7 ns
+over every clk_smp register and SRAM clock pin of the top and the four partitions. The clock report across the hierarchy
+(``make clock-report``) measured them on the fourth final top with the resized partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Insertion delay, most (ns)
+     - Skew over the tree's sinks (ns)
+     - Result
+   * - func_h slow
+     - 4.776
+     - 0.448
+     - pass
+   * - func_h fast
+     - 2.083
+     - 0.254
+     - pass
+   * - func_l slow
+     - 4.766
+     - 0.448
+     - pass
+   * - func_l fast
+     - 2.080
+     - 0.254
+     - pass
+
+The report covers the functional modes only. In scan_shift, sign-off's clock check found the clk_scan port skew met.
+
+Port budgets
+------------
+
+The block is timed with an ``sg13g2_buf_4`` driving every input and 20 fF on every output, a setup uncertainty of 0.25 ns
+(0.34 ns in func_l), a hold uncertainty of 0.05 ns and derates of 0.95 and 1.05. The APB and scan budgets count from the
+mean arrival of their clock at the block's own registers, so clock your APB master and your scan interface to meet that
+arrival. The ADC and output budgets count from the clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Against
+     - func_h
+     - func_l
+     - scan_shift
+   * - ``adc_data``, ``adc_marker``
+     - the band's ADC clock at its pin
+     - valid 0.6 to 3.4 ns after the edge
+     - valid 0.6 to 4.5 ns after the edge
+     - not timed
+   * - ``out_data``, ``out_marker``
+     - ``out_clk`` at its pin
+     - 4.2 ns left to you before the next edge, hold 0 ns
+     - 5.7 ns left to you, hold 0 ns
+     - not timed
+   * - APB inputs
+     - clk_apb at the registers
+     - arrive 0 to 9.0 ns after the edge
+     - same
+     - not timed
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``stat_*``
+     - clk_apb at the registers
+     - 9.0 ns left to you, hold 0 ns
+     - same
+     - not timed
+   * - ``scan_en``, ``scan_in``
+     - clk_scan at the registers
+     - ``scan_en`` held low
+     - ``scan_en`` held low
+     - arrive 0 to 18.0 ns after the edge
+   * - ``scan_out``
+     - clk_scan at the registers
+     - not observed
+     - not observed
+     - 18.0 ns left to you, hold 0 ns
+   * - ``rst_smp_n``, ``rst_apb_n``
+     - asynchronous
+     - bounded at 8.0 ns from the pin inside the block, no hold check
+     - same
+     - same
+   * - ``test_mode``
+     - static
+     - 0
+     - 0
+     - 1
+
+Keep ``test_mode`` static and change it only while both resets are asserted. The APB clock's test mux is a plain kit
+multiplexer with no glitch protection.
+
+Latency
+-------
+
+The corrected stream leaves the output pins exactly 11 clk_smp cycles after its input reached the ADC pins, in both bands
+(specification, section Pipeline and latency, limit 14). That is 92.4 ns in band H and 124.9 ns in band L. The sign-off
+bench (``signoff run signoff/tic_top.toml --only bench``) measured it on the RTL: run ``workload`` found 11 cycles in band
+H by marker and by data, and run ``band_switch`` compared the band L outputs with their inputs 11 cycles back. The bench
+also passed in the fourth final top's whole sign-off run.
+
+Reset
+-----
+
+Both resets are active low and may be asserted asynchronously. Each is released inside the block through a two-stage
+synchronizer in every clock domain that it clears, so you need not synchronize the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Released through synchronizers on
+     - Minimum low time
+   * - ``rst_smp_n`` alone
+     - clk_smp and clk_apb
+     - 200 ns
+   * - ``rst_apb_n`` alone
+     - clk_apb and clk_smp
+     - 200 ns
+   * - both together
+     - the above, and the clock muxes' own on clk_adc_h, clk_adc_l, the band clock and clk_scan
+     - 200 ns
+
+What each reset clears and keeps is listed in the specification, section Resets. At power-up:
+
+1. Hold ``test_mode`` and ``scan_en`` low, assert both resets, and start all four source clocks.
+2. Keep both resets asserted for at least 200 ns with the clocks running. clk_smp and ``out_clk`` are undefined for up to
+   40 ns after both resets first assert.
+3. Release both resets. The APB slave accepts no transfer during its two-cycle release, and bridged registers answer
+   with PSLVERR until ``STATUS.smp_reset`` (or ``stat_smp_reset``) reads 0.
+4. Load the harmonic lists and the delay table, which are undefined at power-up and survive every later reset, then the
+   turn lengths, MEASURE, STEP, EMPTY and CTRL.
+
+After ``rst_smp_n`` is released, ``out_data`` carries zeros for 11 output cycles while the pipeline refills. The bench's
+bring-up holds both resets for 300 ns with every clock running, then polls ``STATUS.smp_reset`` before its first access.
+
+Band switch
+-----------
+
+1. Keep both ADC clocks running, and set the new band's turn length and harmonic list beforehand.
+2. Write ``CTRL.band`` with the new band, keeping ``cal_enable`` and ``fill_balanced`` as they were.
+3. The band mux stops the old clock on one of its falling edges, and only then starts the new one on a falling edge of
+   the new clock, so no clk_smp phase is shorter than 4.2015 ns. Any measurement in progress is aborted, and the new
+   band's coefficients are applied at once.
+4. Deliver ADC data on the new clock within 64 cycles of its first edge. The output is correct from 64 cycles after that
+   edge on, and you discard what comes before.
+5. Read ``STATUS.band`` or ``stat_band`` to confirm the band in use. ``stat_band`` may lag by up to three clk_apb cycles.
+
+The bench's run ``band_switch`` switches H to L and back with data running, on the RTL. Its last mismatch came 42 cycles
+after the new clock's first edge, and its shortest clk_smp phases were 4.201 ns high and 4.202 ns low. ``make sdf`` writes
+the routed delays of the final database at the slow and fast corners, and ``make sim-band-switch`` runs the same switch on
+the final netlist with them. No result of that netlist simulation is recorded yet.
+
+Test mode and scan
+------------------
+
+``test_mode`` high selects clk_scan for clk_smp and for the APB registers, and it takes every reset synchronizer out of
+the path, so both reset pins act directly on the registers. Only shift is constrained (mode scan_shift). The repository
+holds no capture patterns.
+
+There are 30 chains, each with its own ``scan_in`` and ``scan_out`` bit, and no chain crosses a partition boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Chains
+     - Flip-flops in the fourth final top
+   * - 0
+     - the top's APB clock registers
+     - 139
+   * - 1 to 5
+     - the top's sample clock registers
+     - 663 or 664
+   * - 6i + 6 to 6i + 11
+     - chains 0 to 5 of partition i (``u_channel0`` to ``u_channel3``)
+     - 321 or 322
+
+Every chain shifts on the rising edge of clk_scan (specification, section Scan), so the longest chain of the fourth final
+top takes 664 cycles to load or unload. To shift:
+
+1. Hold both resets low, set ``test_mode`` and ``scan_en`` high with all source clocks running, and keep the resets low
+   for at least 200 ns.
+2. Release both resets and wait eight clk_scan cycles.
+3. Drive ``scan_in`` within 0 to 18.0 ns after each rising edge of clk_scan, and strobe ``scan_out`` from 22.0 ns after
+   the edge until the next edge. Both times count from clk_scan's mean arrival at the registers, as the budgets do.
+
+``make sim-scan-tic_top`` flushes a pattern through all 30 chains of the final netlist with this sequence, and it passed on
+the fourth final top.
+
+Views
+-----
+
+``make views`` builds every view from the final databases of both levels, and ``make check-views`` reads them back. Nothing
+under ``build/`` is committed. The Liberty corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
+-40 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+     - Target
+   * - GDS
+     - layout of ``tic_top``
+     - ``make views``
+   * - LEF abstract
+     - signal pins on their edge and layer, TopMetal2 supply pins, obstructions on Metal1 to Metal5 and TopMetal1
+     - ``make views``
+   * - Liberty
+     - func_h, func_l and scan_shift, each at slow, typical and fast
+     - ``make views``
+   * - netlists
+     - final netlists of ``tic_top`` and ``tic_channel``
+     - ``make views``
+   * - SPEF
+     - both levels, one file per corner
+     - ``make views``
+   * - SDC
+     - stand-alone constraints for each mode
+     - ``make views``
+   * - SDF
+     - routed delays at slow and fast, for the band switch simulation
+     - ``make sdf``, then ``make sim-band-switch``
+
+The flat timing of the hierarchy (``make flat-timing``) reads worse than the top's own sign-off (see below), so time the
+block flat in your chip from the netlists and SPEF of both levels. The stand-alone SDC of each mode gives the block's
+clocks, case analysis and timing exceptions for that.
+
+Sign-off status
+---------------
+
+The design is not signed off. Only a whole sign-off run that ends SIGNOFF PASS counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Run
+   * - ``tic_channel``
+     - SIGNOFF PASS, 29 checks
+     - ``signoff run signoff/tic_channel.toml -j 4 --record`` on the resized partition of 1,156.16 x 1,157.78 um
+   * - ``tic_top``
+     - every check passed but electrical (two SRAM outputs), see below
+     - ``signoff run signoff/tic_top.toml -j 6 --record`` on the fourth final top
+
+The top's passing checks include the bench, coverage, mutants, equivalence, gate-level simulation, crossings,
+constraints, every timing check in func_h, func_l and scan_shift at slow, typical and fast, clocks, DRC, routing,
+antenna, LVS, grid, IR drop, power and macros. These stay open, each in signoff/pending:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - electrical
+     - the bin SRAM's A_DOUT[16] at 71.26 fF and A_DOUT[7] at 66.56 fF at the slow corner, limit 64 fF
+   * - flat timing of the hierarchy
+     - func_h slow setup -0.130 ns (3 endpoints), scan_shift fast hold -0.019 ns (1), both met in the top's sign-off
+   * - band-switch netlist simulation with routed delays
+     - shortest phase 4.1636 ns at the band mux output and 4.1413 ns at a partition's clock pin (slow), as in steady
+       band H, against 4.2015 ns; the output is correct 41 cycles after each switch (42 at fast), limit 64
+
+The hand-off views read back with 105 checks passed (``make check-views``). At a release the mutants' bar binds to the
+design's own bench, which catches 25 of 30 at the top (bar 26).
