@@ -202,3 +202,12 @@ The clock report from the ADC clock pins passes in func_h and func_l at both cor
 slow, runs/clock_report.rst). The scan flush passes through all 30 chains of the final netlists, the four-state reset
 simulation passes, the floorplan and scan check passes on the placed and the final databases of both levels, and the
 hand-off views read back (``make check-views``, 105 checks passed).
+
+The whole run on the fourth final top ended::
+
+   SIGNOFF FAIL tic_top (not signed off): 27 passed; failed: slack, clocks; open: electrical; not applicable: frozen, rebuilt, faults, record
+
+where slack and clocks failed only on the stale pending rows. With those rows removed, ``signoff run
+signoff/tic_top.toml --only slack,clocks,electrical`` gave ``PASS slack 63 of 63``, ``PASS clocks 21 of 21`` and
+``OPEN electrical 22 of 28``. The figures of the whole run (runs/signoff.csv): setup +0.005 ns, hold +0.031 ns, 24,332
+cells at synthesis, die 8,151,900 um2, 659,550 um2 of cells, 5.42 m of wire, 127 mW.

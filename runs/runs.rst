@@ -248,3 +248,13 @@ stage did not produce the figure.
      - 0
      - 
      - closure.rst
+   * - tic_top
+     - second ECO round, fourth final top, whole sign-off
+     - GDS, electrical open
+     - +0.005, sign-off
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 659,550 of cells
+     - closure.rst
