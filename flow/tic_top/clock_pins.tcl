@@ -274,7 +274,26 @@ proc reaches_partition { net } {
 # With both corners in one session the sample clock's latency, a generated clock's, mixes them (slow data against
 # a fast clock and the other way round), so these paths read up to 4 ns off and the repair filled them with hold
 # buffers. Each is a port, a port buffer and a register; sign-off times them one corner at a time.
+# While kept, these paths and those to the scan outputs are also false paths of the session, and the release
+# takes those exceptions off again, so that the stage's saved constraints are the flow's own. Without them every
+# repair of the fourth final top named such a port as its worst endpoint (out_data, -1.19 ns setup and -2.95 ns hold
+# in the ECO; scan_out, timed from the ideal clock edge, -4.69 ns setup at the tree stage), the hold repairs
+# stopped on them (RSZ-0064), and the estimator's register paths that the ECO left at +0.005 ns read -0.130 ns in
+# flat timing (runs/closure.rst).
+proc port_path_exceptions { set } {
+  set from_ports [get_ports {adc_data* adc_marker}]
+  set to_ports [get_ports {out_data* out_marker scan_out*}]
+  if { $set } {
+    set_false_path -from $from_ports
+    set_false_path -to $to_ports
+  } else {
+    unset_path_exceptions -from $from_ports
+    unset_path_exceptions -to $to_ports
+  }
+}
+
 proc keep_port_paths { keep } {
+  port_path_exceptions $keep
   set block [ord::get_db_block]
   set nets {}
   foreach port [get_ports {out_data* out_marker adc_data* adc_marker}] {

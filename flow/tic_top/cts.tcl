@@ -15,39 +15,10 @@ buffer_ports -inputs -buffer_cell sg13g2_buf_8
 buffer_ports -outputs
 detailed_placement
 
-# Give each SRAM data output a buffer beside its pin
-# The table SRAM's A_DOUT pins drove up to 76 fF of wire, against their limit of 64 (runs/top_backend.rst).
-set sram_outputs 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { ![$master isBlock] || [$master getName] == "tic_channel" } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { ![$iterm isOutputSignal] || $net == "NULL" } {
-      continue
-    }
-    set loads {}
-    foreach load [$net getITerms] {
-      if { [$load isInputSignal] } {
-        lappend loads [[$load getInst] getName]/[[$load getMTerm] getName]
-      }
-    }
-    if { [llength $loads] == 0 } {
-      continue
-    }
-    lassign [$iterm getAvgXY] located x y
-    if { !$located } {
-      error "No shape for [$inst getName]/[[$iterm getMTerm] getName]"
-    }
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $loads] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr { $y - 5000 }]]] \
-      -buffer_name sram_out_$sram_outputs -net_name sram_out_net_$sram_outputs
-    incr sram_outputs
-  }
-}
-puts "SRAM outputs buffered: $sram_outputs"
+# Give each SRAM data output a buffer beside its pin (see sram_outputs.tcl)
+source $::env(PROJECT_ROOT)/flow/tic_top/sram_outputs.tcl
+buffer_sram_outputs sram_out
+check_sram_outputs
 detailed_placement
 
 # Clone the tree's inverters to their registers

@@ -281,44 +281,11 @@ if { [llength $scan_registers] > 0 } {
 }
 puts "Scan clock reset synchronizer registers behind their own buffer: [llength $scan_registers]"
 
-# Buffer again each SRAM output that drives its loads directly, and keep every SRAM output buffer from the repairs
-# The repairs of the tree and routing stages took 87 of the tree stage's 144 buffers off, and the bin SRAM's
-# A_DOUT[16] then drove 230 um of wire, 67.1 fF against its limit of 64 at sign-off (runs/closure.rst).
-set sram_outputs 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { ![$master isBlock] || [$master getName] == "tic_channel" } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { ![$iterm isOutputSignal] || $net == "NULL" } {
-      continue
-    }
-    set loads {}
-    foreach load [$net getITerms] {
-      set load_inst [$load getInst]
-      if { [$load isInputSignal] && ![string match sram_out* [lindex [split [$load_inst getName] /] end]] &&
-           ![string match sg13g2_antenna* [[$load_inst getMaster] getName]] } {
-        lappend loads [$load_inst getName]/[[$load getMTerm] getName]
-      }
-    }
-    if { [llength $loads] == 0 } {
-      continue
-    }
-    lassign [$iterm getAvgXY] located x y
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $loads] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr { $y - 5000 }]]] \
-      -buffer_name sram_out_eco_$sram_outputs -net_name sram_out_eco_net_$sram_outputs
-    incr sram_outputs
-  }
-}
-puts "SRAM outputs buffered again: $sram_outputs"
-foreach inst [$block getInsts] {
-  if { [string match sram_out* [lindex [split [$inst getName] /] end]] } {
-    $inst setDoNotTouch true
-  }
-}
+# Buffer again each SRAM output that drives loads of its own, and keep every SRAM output buffer from the repairs
+# (see sram_outputs.tcl)
+source $::env(PROJECT_ROOT)/flow/tic_top/sram_outputs.tcl
+buffer_sram_outputs sram_out_eco
+check_sram_outputs
 
 # Delay scan_in at the head of each of the top's chains
 # A chain's head takes scan_in with its input delay counted from a reference register's clock, and its own clock
@@ -437,6 +404,7 @@ foreach held $held_inputs {
 }
 repair_timing -hold -hold_margin [expr { 2 * $::env(HOLD_SLACK_MARGIN) }]
 keep_port_paths 0
+check_sram_outputs
 
 # Legalize only the new and resized cells
 legalize_new_cells $places_before
