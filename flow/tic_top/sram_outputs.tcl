@@ -1,7 +1,7 @@
 # SRAM output buffers of the top
 
 # Give each SRAM data output that drives loads of its own a buffer beside its pin, and keep those buffers from the
-# repairs
+# repairs, with the nets that join them to their pins
 # The table SRAM's A_DOUT pins drove up to 76 fF of wire, against their limit of 64 (runs/top_backend.rst). The
 # loads go to insert_buffer as timing pins found by their database names: a get_pins pattern matched no pin whose
 # name holds an escaped bracket (read_data\[16\]$_DFF_P_/D), insert_buffer then only warned (RSZ-3015), and 87 of the
@@ -63,10 +63,12 @@ proc buffer_sram_outputs { prefix } {
       incr buffered
     }
   }
+  # The buffers and the SRAM pins' own nets are kept, so that no later repair resizes, removes or splits them
   set kept 0
   foreach inst [$block getInsts] {
     if { [string match sram_out* [lindex [split [$inst getName] /] end]] } {
       $inst setDoNotTouch true
+      [[$inst findITerm A] getNet] setDoNotTouch true
       incr kept
     }
   }
