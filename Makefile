@@ -216,12 +216,12 @@ FLAT_CORNERS = slow fast
 
 flat-timing:
 	failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl || failed=1; \
+	  FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl || failed=1; \
 	done; done; exit $$failed
 
 clock-report:
 	for mode in func_h func_l; do for corner in $(FLAT_CORNERS); do \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl || exit 1; \
+	  FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl || exit 1; \
 	done; done
 
 # Continuous integration
