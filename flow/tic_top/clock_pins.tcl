@@ -274,21 +274,23 @@ proc reaches_partition { net } {
 # With both corners in one session the sample clock's latency, a generated clock's, mixes them (slow data against
 # a fast clock and the other way round), so these paths read up to 4 ns off and the repair filled them with hold
 # buffers. Each is a port, a port buffer and a register; sign-off times them one corner at a time.
-# While kept, these paths and those to the scan outputs are also false paths of the session, and the release
-# takes those exceptions off again, so that the stage's saved constraints are the flow's own. Without them every
-# repair of the fourth final top named such a port as its worst endpoint (out_data, -1.19 ns setup and -2.95 ns hold
-# in the ECO; scan_out, timed from the ideal clock edge, -4.69 ns setup at the tree stage), the hold repairs
-# stopped on them (RSZ-0064), and the estimator's register paths that the ECO left at +0.005 ns read -0.130 ns in
-# flat timing (runs/closure.rst).
+# While kept, these paths are also false paths of the session, and setup to the scan outputs as well; the release
+# takes those exceptions off again, so that the session ends on the flow's own constraints. Without them every repair
+# of the fourth final top named such a port as its worst endpoint (out_data, -1.19 ns setup and -2.95 ns hold in the
+# ECO; scan_out, timed from the ideal clock edge, -4.69 ns setup at the tree stage) and the hold repairs stopped on
+# them (RSZ-0064) (runs/closure.rst). The exceptions go through the ports, since OpenSTA merges a -from or -to
+# exception with the constraints' own on those ports (scan_shift cuts the functional ports, the flow the top's scan
+# outputs), and taking it off again then dropped theirs too. Hold to the scan outputs stays timed, for the shift
+# repair and the partitions' chain ports.
 proc port_path_exceptions { set } {
-  set from_ports [get_ports {adc_data* adc_marker}]
-  set to_ports [get_ports {out_data* out_marker scan_out*}]
+  set corner_ports [get_ports {out_data* out_marker adc_data* adc_marker}]
+  set scan_outputs [get_ports scan_out*]
   if { $set } {
-    set_false_path -from $from_ports
-    set_false_path -to $to_ports
+    set_false_path -through $corner_ports
+    set_false_path -setup -through $scan_outputs
   } else {
-    unset_path_exceptions -from $from_ports
-    unset_path_exceptions -to $to_ports
+    unset_path_exceptions -through $corner_ports
+    unset_path_exceptions -setup -through $scan_outputs
   }
 }
 
