@@ -51,7 +51,7 @@ define refresh_stamp
 @if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "Inputs of $@ changed"; fi
 endef
 
-PHONY_CHECKS = ci-sram-inputs sim-reset-x flat-timing clock-report signoff-tic_channel signoff-tic_top
+PHONY_CHECKS = ci-sram-inputs sim-reset-x flat-timing clock-report signoff-tic_channel signoff-tic_top own-checks
 .PHONY: $(PHONY_CHECKS) FORCE all synth floorplan place abstract ci ci-bench ci-channel ci-top ci-bench-top check-floorplan images signoff \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-scan $(level)-pdn $(level)-place)
 
@@ -244,8 +244,9 @@ ci:
 	$(MAKE) --no-print-directory TOP_VIEWS=placed ci-top
 
 # Whole sign-off: both levels to GDS, the command at each level, then the project's own checks
-# The partition's sign-off runs beside the top's back end, which needs only the partition's views and GDS. Each of
-# the project's checks runs even when one before it fails, and make then ends with an error. SIGNOFF_JOBS sets how
+# The partition's sign-off runs beside the top's back end, which needs only the partition's views and GDS, and the
+# top's beside the project's own checks. Each of the project's checks runs even when one before it fails, and make
+# then ends with an error. SIGNOFF_JOBS sets how
 # many checks the command runs at once; the flow's thread count stays THREADS.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
@@ -256,11 +257,13 @@ OWN_CHECKS = flat-timing clock-report sim-reset-x sim-scan-tic_channel sim-scan-
 signoff-tic_channel signoff-tic_top: signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+own-checks:
+	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(OWN_CHECKS)
+
 signoff:
 	$(MAKE) --no-print-directory tic_channel-final tic_channel-views
 	$(MAKE) --no-print-directory -j 2 signoff-tic_channel tic_top-final
-	$(MAKE) --no-print-directory signoff-tic_top
-	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(OWN_CHECKS)
+	$(MAKE) --no-print-directory -j 2 signoff-tic_top own-checks
 
 include flow/tic_channel/backend.mk
 include flow/tic_top/backend.mk

@@ -418,8 +418,9 @@ puts "ECO nets changed: [llength $changed]"
 global_route -congestion_iterations 30 -congestion_report_file $::env(LEVEL_DIR)/${eco_output}_congestion.rpt
 
 # Repair antennas on the global routes, as the routing stage does
-# Without it the first detailed route left 66 nets over the ratio, and three more rounds still left one.
-repair_antennas -iterations 5
+# Without it the first detailed route left 66 nets over the ratio, and three more rounds still left one. The margin
+# of 20% on the ratios is the routing stage's (see route.tcl).
+repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 connect_supplies
 

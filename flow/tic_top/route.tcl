@@ -128,8 +128,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 
-# Repair antennas with diodes
-repair_antennas -iterations 5
+# Repair antennas with diodes, with a margin of 20% on the ratios
+# Without the margin one net read 200.16 against 200 on Metal3 once routed in detail, and the rounds below
+# inserted no diode for it (runs/closure.rst).
+repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 connect_supplies
 check_supplies
@@ -191,9 +193,14 @@ puts "Router markers: $markers, antenna violations: $antennas"
 report_design_area
 
 # Keep a failed route apart from the stage's database
-if { $markers > 0 || $antennas > 0 } {
+# Antenna violations alone pass on to the ECO, which takes every signal wire off and routes again, with its own
+# antenna repair and check; only the extracted timing of this routing reaches it.
+if { $markers > 0 } {
   write_db $::env(LEVEL_DIR)/5_route_failed.odb
   error "Routing left $markers markers and $antennas antenna violations, see $drc_report"
+}
+if { $antennas > 0 } {
+  puts "Antenna violations left to the ECO: $antennas, see $::env(LEVEL_DIR)/5_2_route_antennas.rpt"
 }
 
 save_stage 5_route
