@@ -52,7 +52,7 @@ define refresh_stamp
 endef
 
 PHONY_CHECKS = ci-sram-inputs sim-reset-x flat-timing clock-report signoff-tic_channel signoff-tic_top own-checks
-.PHONY: $(PHONY_CHECKS) FORCE all synth floorplan place abstract ci ci-bench ci-channel ci-top ci-bench-top check-floorplan images signoff \
+.PHONY: $(PHONY_CHECKS) FORCE all synth floorplan place abstract ci ci-bench ci-channel ci-top ci-bench-top check-floorplan images images-routed signoff \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-scan $(level)-pdn $(level)-place)
 
 all: place
