@@ -4,8 +4,9 @@ Thuban-TIC integration
 ``tic_top`` is delivered as a hard block with one supply (VDD, VSS). The four partitions sit in a row along its south edge
 and the three top SRAMs in the north strip, and every signal pin is on the west, east or north edge. The outline derived in
 the Thuban-TIC specification (section Floorplan) is 4,745 x 1,718 um, and the delivered block measures that. Measured figures in
-this document come from the fourth final top and the resized partition, both built by the flow at commit 9613bbb, and
-from their whole sign-off runs, unless another run is named (runs/closure.rst).
+this document come from the fifth final top and the resized partition, both built by ``make signoff`` in a clean checkout
+at commit aa75df6, and from their whole sign-off runs in that checkout, unless another run is named (runs/closure.rst).
+The top's sign-off run was made at commit 30f035b, which only shortens the pending list.
 
 Ports and registers are described in the Thuban-TIC interface, and the reasons behind the rules below are in the
 specification.
@@ -46,7 +47,7 @@ Signal pins are placed in rows at a pitch of about 1.44 um. The LEF abstract giv
      - none
      - 
 
-The order of the north pins within a bus (highest bit to the west) is that of the fourth final top. The block's signals
+The order of the north pins within a bus (highest bit to the west) is that of the fifth final top. The block's signals
 route on Metal2 to Metal5, and the abstract carries obstructions on Metal1 to Metal5 and TopMetal1.
 
 Supply
@@ -57,7 +58,7 @@ each net, the two nets interleaved. They are the block's only supply pins, and t
 your grid joins them. Every SRAM supply pin, the array supply included, is on VDD or VSS inside the block.
 
 The specification gives the block 3% of the supply as static drop per rail, measured from the TopMetal2 pins, of which 2%
-falls inside a partition and 1% in the top's own grid. The top passed sign-off's IR drop check (limit 1%) in the fourth
+falls inside a partition and 1% in the top's own grid. The top passed sign-off's IR drop check (limit 1%) in the fifth
 final top's run, and the partition passed its own (limit 2%) in its run on the same commit. The drop in your grid up to the
 TopMetal2 pins is not part of that 3%, and the block sets no figure for it, so it must fit whatever your chip's budget
 leaves above 3%. Sign-off's power check passed on its simulated workload at 8.403 ns, each partition counting 22.21 mW.
@@ -118,7 +119,8 @@ Insertion delay and skew
 
 The specification holds the sample clock's insertion delay from the ADC clock pin within 5.1 ns and its skew within 0.7 ns
 over every clk_smp register and SRAM clock pin of the top and the four partitions. The clock report across the hierarchy
-(``make clock-report``) measured them on the fourth final top with the resized partition.
+(``make clock-report``, run by ``make signoff`` in a clean checkout at commit aa75df6) measured them on the fifth final
+top with the resized partition.
 
 .. list-table::
    :header-rows: 1
@@ -128,20 +130,20 @@ over every clk_smp register and SRAM clock pin of the top and the four partition
      - Skew over the tree's sinks (ns)
      - Result
    * - func_h slow
-     - 4.776
-     - 0.448
+     - 4.783
+     - 0.461
      - pass
    * - func_h fast
-     - 2.083
-     - 0.254
+     - 2.082
+     - 0.252
      - pass
    * - func_l slow
-     - 4.766
-     - 0.448
+     - 4.773
+     - 0.461
      - pass
    * - func_l fast
-     - 2.080
-     - 0.254
+     - 2.079
+     - 0.252
      - pass
 
 The report covers the functional modes only. In scan_shift, sign-off's clock check found the clk_scan port skew met.
@@ -213,7 +215,7 @@ The corrected stream leaves the output pins exactly 11 clk_smp cycles after its 
 (specification, section Pipeline and latency, limit 14). That is 92.4 ns in band H and 124.9 ns in band L. The sign-off
 bench (``signoff run signoff/tic_top.toml --only bench``) measured it on the RTL: run ``workload`` found 11 cycles in band
 H by marker and by data, and run ``band_switch`` compared the band L outputs with their inputs 11 cycles back. The bench
-also passed in the fourth final top's whole sign-off run.
+also passed in the fifth final top's whole sign-off run.
 
 Reset
 -----
@@ -265,7 +267,8 @@ Band switch
 The bench's run ``band_switch`` switches H to L and back with data running, on the RTL. Its last mismatch came 42 cycles
 after the new clock's first edge, and its shortest clk_smp phases were 4.201 ns high and 4.202 ns low. ``make sdf`` writes
 the routed delays of the final database at the slow and fast corners, and ``make sim-band-switch`` runs the same switch on
-the final netlist with them. No result of that netlist simulation is recorded yet.
+the final netlist with them. Its result on the fifth final top, from ``make signoff`` in a clean checkout at commit
+aa75df6, is listed under Sign-off status.
 
 Test mode and scan
 ------------------
@@ -281,7 +284,7 @@ There are 30 chains, each with its own ``scan_in`` and ``scan_out`` bit, and no 
 
    * - Bits
      - Chains
-     - Flip-flops in the fourth final top
+     - Flip-flops in the fifth final top
    * - 0
      - the top's APB clock registers
      - 139
@@ -292,7 +295,7 @@ There are 30 chains, each with its own ``scan_in`` and ``scan_out`` bit, and no 
      - chains 0 to 5 of partition i (``u_channel0`` to ``u_channel3``)
      - 321 or 322
 
-Every chain shifts on the rising edge of clk_scan (specification, section Scan), so the longest chain of the fourth final
+Every chain shifts on the rising edge of clk_scan (specification, section Scan), so the longest chain of the fifth final
 top takes 664 cycles to load or unload. To shift:
 
 1. Hold both resets low, set ``test_mode`` and ``scan_en`` high with all source clocks running, and keep the resets low
@@ -302,7 +305,7 @@ top takes 664 cycles to load or unload. To shift:
    the edge until the next edge. Both times count from clk_scan's mean arrival at the registers, as the budgets do.
 
 ``make sim-scan-tic_top`` flushes a pattern through all 30 chains of the final netlist with this sequence, and it passed on
-the fourth final top.
+the fifth final top in ``make signoff`` in a clean checkout at commit aa75df6.
 
 Views
 -----
@@ -339,14 +342,15 @@ under ``build/`` is committed. The Liberty corners are slow (1.08 V, 125 C), typ
      - routed delays at slow and fast, for the band switch simulation
      - ``make sdf``, then ``make sim-band-switch``
 
-The flat timing of the hierarchy (``make flat-timing``) reads worse than the top's own sign-off (see below), so time the
-block flat in your chip from the netlists and SPEF of both levels. The stand-alone SDC of each mode gives the block's
+The flat timing of the hierarchy (``make flat-timing``) meets every mode at both corners, with 0.028 ns less hold slack
+than the top's own sign-off on the partitions' views, so time the block flat in your chip from the netlists and SPEF
+of both levels. The stand-alone SDC of each mode gives the block's
 clocks, case analysis and timing exceptions for that.
 
 Sign-off status
 ---------------
 
-The design is not signed off. Only a whole sign-off run that ends SIGNOFF PASS counts.
+Both levels end SIGNOFF PASS. The band-switch simulation's phase bound stays open (see below).
 
 .. list-table::
    :header-rows: 1
@@ -355,28 +359,29 @@ The design is not signed off. Only a whole sign-off run that ends SIGNOFF PASS c
      - Verdict
      - Run
    * - ``tic_channel``
-     - SIGNOFF PASS, 29 checks
-     - ``signoff run signoff/tic_channel.toml -j 4 --record`` on the resized partition of 1,156.16 x 1,157.78 um
+     - SIGNOFF PASS, 28 checks
+     - ``signoff run signoff/tic_channel.toml -j 6 --record`` in ``make signoff`` (clean checkout at commit aa75df6) on
+       the resized partition of 1,156.16 x 1,157.78 um
    * - ``tic_top``
-     - every check passed but electrical (two SRAM outputs), see below
-     - ``signoff run signoff/tic_top.toml -j 6 --record`` on the fourth final top
+     - SIGNOFF PASS, 29 checks
+     - ``signoff run signoff/tic_top.toml -j 8 --record`` on the fifth final top
 
 The top's passing checks include the bench, coverage, mutants, equivalence, gate-level simulation, crossings,
 constraints, every timing check in func_h, func_l and scan_shift at slow, typical and fast, clocks, DRC, routing,
-antenna, LVS, grid, IR drop, power and macros. These stay open, each in signoff/pending:
+antenna, LVS, grid, IR drop, power, macros and electrical. Flat timing of the hierarchy has no negative slack in
+func_h, func_l or scan_shift at either corner, the worst being 0.128 ns of setup (func_h slow) and 0.059 ns of hold
+(fast), in ``make flat-timing``. This item stays open in the pending list:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - electrical
-     - the bin SRAM's A_DOUT[16] at 71.26 fF and A_DOUT[7] at 66.56 fF at the slow corner, limit 64 fF
-   * - flat timing of the hierarchy
-     - func_h slow setup -0.130 ns (3 endpoints), scan_shift fast hold -0.019 ns (1), both met in the top's sign-off
    * - band-switch netlist simulation with routed delays
-     - shortest phase 4.1636 ns at the band mux output and 4.1413 ns at a partition's clock pin (slow), as in steady
-       band H, against 4.2015 ns; the output is correct 41 cycles after each switch (42 at fast), limit 64
+     - shortest phase 4.1635 ns at the band mux output and 4.1411 ns at a partition's clock pin (slow), as in steady
+       band H, against 4.2015 ns; the output is correct 41 cycles after each switch (42 at fast), limit 64, in
+       ``make sim-band-switch``
 
-The hand-off views read back with 105 checks passed (``make check-views``). At a release the mutants' bar binds to the
-design's own bench, which catches 25 of 30 at the top (bar 26).
+The hand-off views of the fifth final top read back with 105 checks passed and none failed (``make check-views`` in
+``make signoff``). At a release the mutants' bar binds to the design's own bench, which catches 25 of 30 at the top (bar
+26).

@@ -211,3 +211,104 @@ where slack and clocks failed only on the stale pending rows. With those rows re
 signoff/tic_top.toml --only slack,clocks,electrical`` gave ``PASS slack 63 of 63``, ``PASS clocks 21 of 21`` and
 ``OPEN electrical 22 of 28``. The figures of the whole run (runs/signoff.csv): setup +0.005 ns, hold +0.031 ns, 24,332
 cells at synthesis, die 8,151,900 um2, 659,550 um2 of cells, 5.42 m of wire, 127 mW.
+
+Fifth final top
+---------------
+
+The fourth final top left electrical open at two bin SRAM outputs, and flat timing open at func_h slow setup (-0.130
+ns, 3 endpoints) and scan_shift fast hold (-0.019 ns, 1). Four causes were found, each from the tool's lines, and all
+fixes went into one rebuild of the top from the tree stage.
+
+SRAM outputs. The tree stage's buffering looked up each load pin with get_pins, which matched no pin whose name holds
+an escaped bracket; insert_buffer then only warned, and 87 of the 144 outputs kept their loads::
+
+   u_estimator/u_bins/u_macro A_DOUT[16] net u_estimator/u_bins/macro_data\[16\] loads {u_estimator/u_bins/read_data\[16\]$_DFF_P_/D}
+     get_pins: 0
+
+The buffering (flow/tic_top/sram_outputs.tcl) now finds each load by its database name (sta::find_pin), checks after
+each insertion that the SRAM's own net drives no load but its buffer, keeps the buffers and those nets from the
+repairs, and the tree stage and the ECO end on a check that stops the stage on any SRAM output with a load of its own.
+Run on the fourth final top's database, the check failed as it should (``SRAM outputs that drive loads of their own:
+77, first u_estimator/u_bins/u_macro/A_DOUT[18]``), and after buffering it passed.
+
+Flat timing's library. The flat session read the standard cells' Liberty from the kit's folder, revision 0.1.4; the
+flow and sign-off read the flow platform's copy, revision 0.1.3, whose pin capacitances differ::
+
+   flow:  u_estimator/_07707_/A input (sg13g2_inv_16) 0.0403-0.0420
+   flat:  u_estimator/_07707_/A input (sg13g2_inv_16) 0.0309-0.0485
+
+On the same parasitics, the estimator path that the flow read at +0.005 ns read -0.130 ns flat. With the flow's copy,
+the flat session reads +0.005 ns on the fourth final top (func_h slow) and scan_shift fast hold +0.031 ns, both as the
+flow and sign-off read them.
+
+Repairs stopped on port paths. Every repair of the top named a port as its worst endpoint and ended there::
+
+   tree stage   final ... -4.688 ... scan_out[26]       (setup)
+   ECO          final ... -1.150 ... out_data[7]        (setup)
+   ECO          final ... -2.976 ... out_data[44]       (hold; 0 buffers inserted)
+
+The ADC and output ports' paths mix the corners in a two-corner session, and the partitions' scan outputs are timed
+from the ideal clock edge; sign-off times all of them one corner at a time and met them. They are now false paths of
+the repair sessions only (through the ports, setup alone for the scan outputs), taken off again before each stage saves
+its database; an exception -from or -to those ports merged with the constraints' own and took them off too, which a
+first try showed (the shift session then read -5.9 ns on ADC paths), so the exceptions go through the ports, and the
+saved constraints equal the file's in both sessions.
+
+The tree stage's shift hold margin went to 0.3 ns for one build, from the flat reading of -0.019 ns. That reading came
+from the later Liberty revision, and the 0.3 ns margin put in 4,025 hold buffers, so the margin is 0.2 ns again
+(2,038 buffers, +0.195 ns after the shift repair at placement estimates).
+
+The routing stage then stopped on one antenna violation (``Router markers: 0, antenna violations: 1``), a net at
+200.16 against 200 on Metal3 for which the detailed rounds inserted no diode. The ECO takes every signal wire off and
+routes again with its own antenna repair and check, so an antenna violation alone now passes from the routing stage to
+the ECO, and the repair on the global routes keeps a ratio margin of 20% in both stages.
+
+The rebuild, ``make signoff`` in a clean checkout at commit aa75df6 (the partition and the top's stages up to placement
+were built in that checkout at commit ce830bd, with the same inputs, before the routing stage stopped):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow's own reading)
+     - Fourth final top
+     - Fifth final top
+   * - tree stage setup repair, worst endpoint
+     - -4.688 ns at scan_out[26]
+     - +0.022 ns between registers
+   * - routing stage repair at global route, setup and hold
+     - -0.752 ns at scan_out[26], hold -2.630 ns at out_data[44]
+     - +0.112 ns and +0.134 ns
+   * - first ECO round, after routing, setup and hold between registers
+     - -0.180 ns and +0.129 ns
+     - +0.022 ns and +0.114 ns
+   * - second ECO round, after routing
+     - +0.005 ns and +0.148 ns
+     - +0.128 ns and +0.111 ns
+   * - SRAM outputs buffered
+     - 57 of 144 (the ECO added 10 a round)
+     - 144 of 144 at the tree stage
+
+The project's own checks in that run passed on the fifth final top: flat timing in every mode at both corners (worst
+setup +0.128 ns at func_h slow, worst hold +0.059 ns at fast), the clock report (4.783 ns and 0.461 ns at func_h slow,
+runs/clock_report.rst), the scan flush through all 30 chains, the four-state reset simulation, the SRAM input check,
+the floorplan and scan check on the placed and the final databases of both levels, and the views' read-back (105
+checks passed). The band-switch simulation with routed delays still fails its phase bound only (signoff/pending).
+
+The run's own top sign-off was stopped after its electrical check passed every item and failed on the pending row
+alone::
+
+   FAIL  electrical   28 of 29 items passed, 509 s
+           fail pending/*: nothing fails under the pending row tic_top:electrical: remove the row
+
+With that row and the flat timing row taken off (commit 30f035b), the top's whole sign-off, ``signoff run
+signoff/tic_top.toml -j 8 --record`` on the same databases, ended::
+
+   PASS  electrical   28 of 28 items passed, 489 s
+   PASS  slack        63 of 63 items passed, 493 s
+   PASS  drc          3 of 3 items passed, 2880 s
+   SIGNOFF PASS tic_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+Its figures (runs/signoff.csv): setup +0.128 ns (func_h slow), hold +0.087 ns (fast), 24,332 cells at synthesis, die
+8,151,910 um2, 656,662 um2 of cells, 5.43 m of wire, 127 mW. The partition's sign-off in the same ``make signoff`` run
+ended ``SIGNOFF PASS tic_channel: 28 passed`` with the figures of the resized partition unchanged. ``make signoff``
+itself ended with an error, from the stopped top sign-off and from the band-switch simulation's phase bound.

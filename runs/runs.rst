@@ -258,3 +258,33 @@ stage did not produce the figure.
      - 0
      - 659,550 of cells
      - closure.rst
+   * - tic_top
+     - port paths out of the repairs (exceptions -from and -to the ports)
+     - tree, shift repair read -5.9 ns after the exceptions came off; stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - closure.rst
+   * - tic_top
+     - SRAM outputs by database name, port paths out of the repairs through the ports
+     - routing, stopped on 1 antenna violation (200.16 against 200)
+     - +0.112, global route
+     - 
+     - +0.134
+     - 0
+     - 0
+     - 
+     - closure.rst
+   * - tic_top
+     - antenna margin 20%, fifth final top, ``make signoff`` in a clean checkout, whole sign-off
+     - GDS, SIGNOFF PASS
+     - +0.128, sign-off
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 656,662 of cells
+     - closure.rst
