@@ -263,8 +263,10 @@ The routing stage then stopped on one antenna violation (``Router markers: 0, an
 routes again with its own antenna repair and check, so an antenna violation alone now passes from the routing stage to
 the ECO, and the repair on the global routes keeps a ratio margin of 20% in both stages.
 
-The rebuild, ``make signoff`` in a clean checkout at commit aa75df6 (the partition and the top's stages up to placement
-were built in that checkout at commit ce830bd, with the same inputs, before the routing stage stopped):
+The rebuild, ``make signoff`` in a clean checkout at commit aa75df6 (the partition and the top's synthesis were built
+in that checkout at commit ce830bd, with the same inputs, before the routing stage stopped; the top was built again
+from its floorplan, since make's command-line variables, such as SIGNOFF_JOBS, reach the flow's settings file that the
+stamps hash):
 
 .. list-table::
    :header-rows: 1
