@@ -85,9 +85,13 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.stamp
 	cp $(call orfs_results,$*)/1_2_yosys.v $@
 
 # Flow settings for the project's stages
+# The stage stamps hash this file, so it holds only settings: MAKEFLAGS is emptied, so that variables given on make's
+# command line (job counts, sign-off flags) stay out, and the lists of files that ORFS finds in its results folder
+# (RESULTS_V and the like, which no stage reads) are left out, so that the file does not change once synthesis has run.
 $(BUILD)/%/flow_env.sh: $(BUILD)/%/config.stamp
-	$(call orfs,$*) vars > /dev/null
-	grep -v -e '^export ??=' -e '^export REMOVE_CELLS_FOR_LEC=' $(call orfs_objects,$*)/vars.sh > $@
+	MAKEFLAGS= $(call orfs,$*) vars > /dev/null
+	grep -v -e '^export ??=' -e '^export REMOVE_CELLS_FOR_LEC=' -e '^export RESULTS_\(V\|DEF\|GDS\|OAS\)=' \
+	  $(call orfs_objects,$*)/vars.sh > $@
 
 # Project stages
 $(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/floorplan.stamp
