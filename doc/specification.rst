@@ -423,6 +423,12 @@ After power-up the clock muxes' own flip-flops settle on the first falling edge 
 ``out_clk`` are undefined for up to one period of the slowest source (40 ns of clk_scan) after both resets first assert.
 Every output is defined from then on.
 
+While ``test_mode`` is high, each reset pin passes around its synchronizers and clears the registers of the table above
+directly, so a tester may pulse a reset with the clocks stopped. Every register with an asynchronous reset, the
+bridge's handshake flags among them, is then clear before the next clock edge (the SRAM-side registers below clear on
+the edges that follow), and an APB transfer set up while the clock is still stopped completes with the register's value
+once the clock runs (bench run ``impulse``).
+
 While the clk_smp side is in reset, an APB access to any register behind the bridge completes with PSLVERR, reads zero and has
 no effect. The APB slave accepts no transfer while ``rst_apb_n`` is asserted or during its two-cycle release.
 

@@ -45,6 +45,8 @@ module tic_top_tb;
   logic clk_adc_l = 1'b0;
   logic clk_apb = 1'b0;
   logic clk_scan = 1'b0;
+  // Park clk_scan low at the end of its period while set
+  bit scan_clock_stop = 1'b0;
   // Start the reset pins high, so that asserting them is an edge that the asynchronous resets see
   logic rst_smp_n = 1'b1;
   logic rst_apb_n = 1'b1;
@@ -326,6 +328,9 @@ module tic_top_tb;
   initial begin
     #1.7;
     forever begin
+      if (scan_clock_stop) begin
+        wait (!scan_clock_stop);
+      end
       clk_scan = 1'b1;
       #(period_scan / 2.0);
       clk_scan = 1'b0;
@@ -1621,6 +1626,7 @@ module tic_top_tb;
       fail($sformatf("clk_smp rose %0d times in 16 clk_scan periods with test_mode high, expected 14 to 18", rises));
     end
     check_test_capture();
+    check_test_reset();
 
     // Return to an ADC clock with scan_en high, so the clock gates stay open across the change
     @(posedge out_clk);
@@ -1707,6 +1713,81 @@ module tic_top_tb;
     if (matched != TEST_WORDS) begin
       fail($sformatf("test mode capture: %0d of %0d words on out_data after %0d clk_scan cycles", matched, TEST_WORDS,
                      TEST_LATENCY));
+    end
+  endtask
+
+  // Reset in test mode with the clocks stopped
+  // test_mode passes rst_apb_n straight to the registers that it clears, so a tester may pulse it with clk_scan stopped.
+  // One bridged read leaves the bridge's request and acknowledge flags high. A second read, set up while the clock is
+  // still stopped after the reset, must return the same value once clk_scan runs again: a flag that the reset did not
+  // clear would complete it at once with the cleared response.
+  localparam int SCAN_APB_TIMEOUT = 64;
+
+  task automatic scan_clock_complete(output logic [31:0] read_data, output logic error, output bit done);
+    done = 1'b0;
+    error = 1'b0;
+    read_data = '0;
+    apb_penable = 1'b1;
+    for (int waited = 0; waited < SCAN_APB_TIMEOUT && !done; waited++) begin
+      @(posedge clk_scan);
+      #1.0;
+      if (apb_pready === 1'b1) begin
+        read_data = apb_prdata;
+        error = apb_pslverr;
+        done = 1'b1;
+      end
+    end
+    apb_idle();
+  endtask
+
+  task automatic scan_clock_setup(logic [15:0] address);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = address;
+    apb_pwdata = 32'h0;
+    apb_pstrb = 4'h0;
+  endtask
+
+  task automatic check_test_reset();
+    logic [31:0] first_data;
+    logic [31:0] second_data;
+    logic error;
+    bit done;
+
+    // One bridged read on clk_scan
+    @(posedge clk_scan);
+    #1.0;
+    scan_clock_setup(ADDR_TURN_H);
+    @(posedge clk_scan);
+    #1.0;
+    scan_clock_complete(first_data, error, done);
+    if (!done || error !== 1'b0 || first_data === 32'h0) begin
+      fail($sformatf("TURN_H read in test mode: done %b, PSLVERR %b, data 0x%08h, expected done, 0 and a nonzero count",
+                     done, error, first_data));
+    end
+
+    // Stop clk_scan low and pulse rst_apb_n
+    scan_clock_stop = 1'b1;
+    #(1.5 * period_scan);
+    rst_apb_n = 1'b0;
+    note("asserted rst_apb_n in test mode with clk_scan stopped");
+    #(RESET_LENGTH);
+    rst_apb_n = 1'b1;
+    #(period_scan / 2.0);
+
+    // Set up the second read, then let clk_scan run
+    scan_clock_setup(ADDR_TURN_H);
+    #(period_scan / 2.0);
+    scan_clock_stop = 1'b0;
+    #1.0;
+    scan_clock_complete(second_data, error, done);
+    if (!done || error !== 1'b0 || second_data !== first_data) begin
+      fail({$sformatf("TURN_H read as clk_scan restarts after rst_apb_n in test mode: done %b, PSLVERR %b, ", done,
+                      error), $sformatf("data 0x%08h, expected done, 0 and 0x%08h", second_data, first_data)});
+    end
+    else begin
+      note($sformatf("test mode reset with clk_scan stopped: TURN_H 0x%08h before and after", first_data));
     end
   endtask
 
