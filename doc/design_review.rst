@@ -146,10 +146,10 @@ Capture clocking in test mode
 
 The capture registers were moved to the rising edge in test mode (specification, sections Clocking, ADC capture window
 and Scan), because scan_en reached them only 2 ns before their falling edge in shift and missed its setup by 0.543 ns
-at sign-off (runs/top_backend.rst). A reviewer who had no part in the change read it against the requirements and the
-changed specification, and ran small timing sessions on the kit's Liberty and an Icarus simulation of the capture
-unit with the kit's cell models. The change itself was found equivalent in func_h and func_l, with the timing sense
-resolved by case analysis and no exception missing. The findings follow.
+at sign-off (Top back end, section Third final top). A reviewer who had no part in the change read it against the
+requirements and the changed specification, and ran small timing sessions on the kit's Liberty and an Icarus simulation
+of the capture unit with the kit's cell models. The change itself was found equivalent in func_h and func_l, with the
+timing sense resolved by case analysis and no exception missing. The findings follow.
 
 .. list-table::
    :header-rows: 1

@@ -5,8 +5,8 @@ Thuban-TIC integration
 and the three top SRAMs in the north strip, and every signal pin is on the west, east or north edge. The outline derived in
 the Thuban-TIC specification (section Floorplan) is 4,745 x 1,718 um, and the delivered block measures that. Measured figures in
 this document come from the fifth final top and the resized partition, both built by ``make signoff`` in a clean checkout
-at commit aa75df6, and from their whole sign-off runs in that checkout, unless another run is named (runs/closure.rst).
-The top's sign-off run was made at commit 30f035b, which only shortens the pending list.
+at commit aa75df6, and from their whole sign-off runs in that checkout, unless another run is named (Closure round,
+section Fifth final top). The top's sign-off run was made at commit 30f035b, which only shortens the pending list.
 
 Ports and registers are described in the Thuban-TIC interface, and the reasons behind the rules below are in the
 specification.

@@ -82,7 +82,7 @@ Fourth final top
 ----------------
 
 The top was rebuilt on the resized partition (die 4,745 x 1,718 um) with the changes below, each answering a miss of
-the third final top (runs/top_backend.rst).
+the third final top (Top back end, section Third final top).
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +97,7 @@ the third final top (runs/top_backend.rst).
    * - scan_en setup -0.543 ns at 49 falling-edge capture registers, scan_shift slow
      - shift's 18 ns scan_en budget left a falling-edge register 2 ns
      - the capture registers take the rising edge while test_mode is high (specification, section ADC capture window;
-       its review is in doc/design_review.rst, C1 to C7)
+       its review is in the Thuban-TIC design review, section Capture clocking in test mode, C1 to C7)
    * - 3 APB clock pins at 417 ps of slew, typical
      - one leaf served registers 1.35 mm apart
      - the APB clock's 139 registers are placed in a region beside the APB pins
@@ -199,9 +199,9 @@ those rows are gone. What stays open:
        phase than steady band H, and the output is right 41 cycles after each switch (42 at fast), limit 64
 
 The clock report from the ADC clock pins passes in func_h and func_l at both corners (4.776 ns and 0.448 ns at func_h
-slow, runs/clock_report.rst). The scan flush passes through all 30 chains of the final netlists, the four-state reset
-simulation passes, the floorplan and scan check passes on the placed and the final databases of both levels, and the
-hand-off views read back (``make check-views``, 105 checks passed).
+slow, Clock report across the hierarchy). The scan flush passes through all 30 chains of the final netlists, the
+four-state reset simulation passes, the floorplan and scan check passes on the placed and the final databases of both
+levels, and the hand-off views read back (``make check-views``, 105 checks passed).
 
 The whole run on the fourth final top ended::
 
@@ -292,9 +292,10 @@ stamps hash):
 
 The project's own checks in that run passed on the fifth final top: flat timing in every mode at both corners (worst
 setup +0.128 ns at func_h slow, worst hold +0.059 ns at fast), the clock report (4.783 ns and 0.461 ns at func_h slow,
-runs/clock_report.rst), the scan flush through all 30 chains, the four-state reset simulation, the SRAM input check,
-the floorplan and scan check on the placed and the final databases of both levels, and the views' read-back (105
-checks passed). The band-switch simulation with routed delays still fails its phase bound only (signoff/pending).
+Clock report across the hierarchy), the scan flush through all 30 chains, the four-state reset simulation, the SRAM
+input check, the floorplan and scan check on the placed and the final databases of both levels, and the views'
+read-back (105 checks passed). The band-switch simulation with routed delays still fails its phase bound only
+(signoff/pending).
 
 The run's own top sign-off was stopped after its electrical check passed every item and failed on the pending row
 alone::

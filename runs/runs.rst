@@ -27,7 +27,7 @@ stage did not produce the figure.
      - 
      - 
      - 635,701
-     - placement.rst
+     - Placement of both levels
    * - tic_channel
      - reset budget 40/60, scan enable buffered
      - placement
@@ -37,7 +37,7 @@ stage did not produce the figure.
      - 
      - 
      - 635,300
-     - placement.rst
+     - Placement of both levels
    * - tic_top
      - power grid island
      - power grid
@@ -47,7 +47,7 @@ stage did not produce the figure.
      - 
      - 
      - 
-     - placement.rst
+     - Placement of both levels
    * - tic_top
      - first placement
      - placement
@@ -57,7 +57,7 @@ stage did not produce the figure.
      - 
      - 
      - 
-     - placement.rst
+     - Placement of both levels
    * - tic_top
      - estimator pipelined, west region
      - placement
@@ -67,7 +67,7 @@ stage did not produce the figure.
      - 
      - 
      - 583,838 of cells
-     - placement.rst
+     - Placement of both levels
    * - tic_channel
      - back end, first sign-off
      - GDS
@@ -77,7 +77,7 @@ stage did not produce the figure.
      - 0
      - 0
      - 367,020 of cells
-     - channel_backend.rst
+     - Partition back end
    * - tic_channel
      - back end, port buffers and double hold margin
      - GDS, full sign-off OPEN (mutants)
@@ -87,7 +87,7 @@ stage did not produce the figure.
      - 0
      - 0
      - 367,020 of cells
-     - channel_backend.rst
+     - Partition back end
    * - tic_top
      - routed partition views
      - placement
@@ -97,7 +97,7 @@ stage did not produce the figure.
      - 
      - 
      - 
-     - top_backend.rst
+     - Top back end
    * - tic_top
      - clock tree
      - clock tree
@@ -107,7 +107,7 @@ stage did not produce the figure.
      - 
      - 
      - 
-     - top_backend.rst
+     - Top back end
    * - tic_top
      - global route
      - stopped, not converging
@@ -117,7 +117,7 @@ stage did not produce the figure.
      - 128,021 (diagnostic run)
      - 
      - 
-     - top_backend.rst
+     - Top back end
    * - tic_top
      - north strip 520 um
      - global route, stopped
@@ -127,7 +127,7 @@ stage did not produce the figure.
      - not converged
      - 
      - 
-     - top_backend.rst
+     - Top back end
    * - tic_top
      - lighter layer derating (diagnostic)
      - global route
@@ -137,7 +137,7 @@ stage did not produce the figure.
      - 0 (Metal3 46.2%)
      - 
      - 
-     - top_backend.rst
+     - Top back end
    * - tic_top
      - clock muxes strengthened, routed
      - detailed route
@@ -147,7 +147,7 @@ stage did not produce the figure.
      - 0
      - 0
      - 
-     - top_backend.rst
+     - Top back end
    * - tic_channel
      - own bench added, whole sign-off again
      - GDS, SIGNOFF PASS
@@ -157,7 +157,7 @@ stage did not produce the figure.
      - 0
      - 0
      - 367,020 of cells
-     - channel_backend.rst
+     - Partition back end
    * - tic_top
      - timing ECO, first final top, whole sign-off
      - GDS, SIGNOFF FAIL
@@ -167,7 +167,7 @@ stage did not produce the figure.
      - 0
      - 0 markers; 25,611 M2.d in the GDS
      - 623,820 of cells
-     - top_backend.rst
+     - Top back end
    * - tic_top
      - corner capacitance, APB tree moved, shift balance, ECO kept patches; routing gate at -0.1
      - global route, stopped
@@ -177,7 +177,7 @@ stage did not produce the figure.
      - 0
      - 
      - 
-     - top_backend.rst
+     - Top back end
    * - tic_top
      - same, routing gate at -0.15, second final top, whole sign-off
      - GDS, SIGNOFF FAIL
@@ -187,7 +187,7 @@ stage did not produce the figure.
      - 0
      - 0
      - 626,837 of cells
-     - top_backend.rst
+     - Top back end
    * - tic_top
      - ECO trims the scan delay buffers, keeps repeaters; third final top, whole sign-off
      - GDS, all misses pending
@@ -197,7 +197,7 @@ stage did not produce the figure.
      - 0
      - 0
      - 628,820 of cells
-     - top_backend.rst
+     - Top back end
    * - tic_channel
      - core resized to 52% (growth 1.275), routing gate at -0.3
      - global route, stopped
@@ -207,7 +207,7 @@ stage did not produce the figure.
      - 0
      - 
      - 
-     - closure.rst
+     - Closure round
    * - tic_channel
      - same, routed, whole sign-off
      - GDS, SIGNOFF PASS
@@ -217,7 +217,7 @@ stage did not produce the figure.
      - 0
      - 0
      - 1,338,600 outline
-     - closure.rst
+     - Closure round
    * - tic_top
      - rebuilt on the resized partition, die rounded to 10 um
      - power grid, stopped (PDN-0179)
@@ -227,7 +227,7 @@ stage did not produce the figure.
      - 
      - 
      - 
-     - closure.rst
+     - Closure round
    * - tic_top
      - capture XNORs, APB region, SRAM output buffers; tree stage checks
      - tree, stopped (XNOR 27.4 um, then 35.5 um from its register)
@@ -237,7 +237,7 @@ stage did not produce the figure.
      - 
      - 
      - 
-     - closure.rst
+     - Closure round
    * - tic_top
      - capture registers in their XNORs' places for the tree, shift hold repair, first ECO round
      - GDS, timing checks only
@@ -247,7 +247,7 @@ stage did not produce the figure.
      - 0
      - 0
      - 
-     - closure.rst
+     - Closure round
    * - tic_top
      - second ECO round, fourth final top, whole sign-off
      - GDS, electrical open
@@ -257,7 +257,7 @@ stage did not produce the figure.
      - 0
      - 0
      - 659,550 of cells
-     - closure.rst
+     - Closure round
    * - tic_top
      - port paths out of the repairs (exceptions -from and -to the ports)
      - tree, shift repair read -5.9 ns after the exceptions came off; stopped
@@ -267,7 +267,7 @@ stage did not produce the figure.
      - 
      - 
      - 
-     - closure.rst
+     - Closure round
    * - tic_top
      - SRAM outputs by database name, port paths out of the repairs through the ports
      - routing, stopped on 1 antenna violation (200.16 against 200)
@@ -277,7 +277,7 @@ stage did not produce the figure.
      - 0
      - 0
      - 
-     - closure.rst
+     - Closure round
    * - tic_top
      - antenna margin 20%, fifth final top, ``make signoff`` in a clean checkout, whole sign-off
      - GDS, SIGNOFF PASS
@@ -287,4 +287,4 @@ stage did not produce the figure.
      - 0
      - 0
      - 656,662 of cells
-     - closure.rst
+     - Closure round

@@ -245,7 +245,7 @@ had waited for a final database now ran, and its misses were these.
 
 The run also found that every check waiting only for a final database (structure, placement, antenna, equiv,
 parasitics, grid, corners, gatesim, power, macros, ir, rtl, lvs) now passed, and the clock report across the hierarchy
-passed in both modes and at both corners (runs/clock_report.rst).
+passed in both modes and at both corners (Clock report across the hierarchy).
 
 Changes for the second final top:
 

@@ -48,7 +48,7 @@ if {$corner ni {slow fast}} {
 # The standard cells' Liberty is the flow platform's copy, which the flow and sign-off read (revision 0.1.3). The
 # kit's own folder holds revision 0.1.4, whose pin capacitances differ (sg13g2_inv_16 A: 0.0309 to 0.0485 pF
 # against 0.0403 to 0.0420), and with it the flat session read the estimator's worst path 0.135 ns slower than the
-# flow on the same parasitics (runs/closure.rst).
+# flow on the same parasitics (Closure round, section Fifth final top).
 set stdcell_dir [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/lib
 set sram_dir $pdk_root/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 if {$corner eq "slow"} {

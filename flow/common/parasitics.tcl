@@ -3,7 +3,7 @@
 # Give a corner's capacitance scale
 # The kit's extraction rules are nominal only. Sign-off reads the slow corner with their capacitance times 1.12
 # and the fast corner with it times 0.88, so the flow reads each corner the same way. Before this, the top's
-# routed paths read up to 0.5 ns better in the flow than at sign-off (runs/top_backend.rst).
+# routed paths read up to 0.5 ns better in the flow than at sign-off (Top back end).
 proc corner_capacitance_scale { corner } {
   switch -- $corner {
     slow { return 1.12 }

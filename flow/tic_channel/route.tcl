@@ -68,7 +68,7 @@ save_stage 5_1_grt
 
 # Stop before detailed routing unless timing is nearly met
 # Setup reads worse at global route than once extracted, so a small miss is let through; hold must be met. The
-# partition of commit bd122ad read -0.060 ns here and +0.496 ns at sign-off (runs/channel_backend.rst).
+# partition of commit bd122ad read -0.060 ns here and +0.496 ns at sign-off (Partition back end).
 set setup_limit -0.3
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]

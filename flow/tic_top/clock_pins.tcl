@@ -278,10 +278,10 @@ proc reaches_partition { net } {
 # takes those exceptions off again, so that the session ends on the flow's own constraints. Without them every repair
 # of the fourth final top named such a port as its worst endpoint (out_data, -1.19 ns setup and -2.95 ns hold in the
 # ECO; scan_out, timed from the ideal clock edge, -4.69 ns setup at the tree stage) and the hold repairs stopped on
-# them (RSZ-0064) (runs/closure.rst). The exceptions go through the ports, since OpenSTA merges a -from or -to
-# exception with the constraints' own on those ports (scan_shift cuts the functional ports, the flow the top's scan
-# outputs), and taking it off again then dropped theirs too. Hold to the scan outputs stays timed, for the shift
-# repair and the partitions' chain ports.
+# them (RSZ-0064) (Closure round, section Fifth final top). The exceptions go through the ports, since OpenSTA merges a
+# -from or -to exception with the constraints' own on those ports (scan_shift cuts the functional ports, the flow the
+# top's scan outputs), and taking it off again then dropped theirs too. Hold to the scan outputs stays timed, for the
+# shift repair and the partitions' chain ports.
 proc port_path_exceptions { set } {
   set corner_ports [get_ports {out_data* out_marker adc_data* adc_marker}]
   set scan_outputs [get_ports scan_out*]

@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 # Buffer the data ports
 # The inputs take an eight-drive buffer: the stock single-drive one drove the wire from rst_smp_n and scan_in[1]
 # at 176 to 181 fF with 1.1 ns of slew, and the scan input missed its setup at the falling-edge capture register
-# by 0.44 ns in shift (runs/top_backend.rst).
+# by 0.44 ns in shift (Top back end).
 buffer_ports -inputs -buffer_cell sg13g2_buf_8
 buffer_ports -outputs
 detailed_placement
@@ -59,7 +59,7 @@ if { $capture_clocks != 49 } {
 # Placement left the test mux's OR gate in the middle of the strip, 2.1 mm from its AND gate at the west end, and
 # the single-drive gates drove that wire and the tree's root. The falling edge, which the capture registers take,
 # then spent 2.2 ns in the muxes at the slow corner, and the capture registers' hold against the ADC word missed
-# by 0.81 ns in func_h (runs/top_backend.rst, section The clock muxes). The gates are swapped for their
+# by 0.81 ns in func_h (Top back end, section The clock muxes). The gates are swapped for their
 # double-drive variants (same function and pins), the buffers that repair put between them are removed, and the
 # tree starts at the west end.
 set mux_gates {
@@ -192,7 +192,7 @@ foreach pair $capture_pairs {
 # The tree builder's dummy loads, buffers that drive nothing, stay where it put them.
 # The APB clock's 125 registers sit together by the APB pins in the north-east corner, but the tree builder moved
 # the APB clock mux 1.4 mm west, built the tree from there and put repeaters on the wires back: its clock pins read up
-# to 676 ps of slew at the typical corner, against 150 (runs/top_backend.rst). The repeaters come out, each of the
+# to 676 ps of slew at the typical corner, against 150 (Top back end). The repeaters come out, each of the
 # tree's buffers moves to the middle of the pins that it drives, leaves first, and the mux moves beside the tree's
 # first buffer; the wires are then repaired again and the legalization below places the cells.
 proc tree_buffers { root_net } {
@@ -312,8 +312,8 @@ while { 1 } {
 # The clock muxes' reset synchronizers took clk_adc_h, clk_adc_l and clk_scan straight from their pins, which
 # sign-off counts as registers with no tree; on clk_scan, a 0.39 pF net from its pin in the middle of the north
 # edge to the west end, their clock pins read 445 ps of slew at the typical corner, against 150
-# (runs/top_backend.rst). The muxes' own flops take their clock through an inverter each, and keep it. A pin's net
-# that the wire repair has already buffered may have no register left on it.
+# (Top back end, section First final top and its sign-off run). The muxes' own flops take their clock through an
+# inverter each, and keep it. A pin's net that the wire repair has already buffered may have no register left on it.
 foreach port_name {clk_adc_h clk_adc_l clk_scan} {
   set pins {}
   foreach iterm [[$block findNet $port_name] getITerms] {
@@ -393,9 +393,9 @@ proc scan_tree_means { } {
 # In shift both trees take clk_scan: the sample clock's through the test mux, the delay buffers above and its tree,
 # the APB clock's through its own mux and a shorter tree. The APB registers were clocked 2.9 ns before the mean of
 # clk_scan at the slow corner, and shift paths from them to the sample clock's registers missed hold by up to
-# 2.5 ns (runs/top_backend.rst). Buffers of the kind that delays the register tree go in ahead of the APB clock
-# mux's scan input, which only test mode selects, until the APB registers' mean arrival in shift comes within
-# 0.1 ns of the sample registers' mean at the slow corner.
+# 2.5 ns (Top back end, section First final top and its sign-off run). Buffers of the kind that delays the register
+# tree go in ahead of the APB clock mux's scan input, which only test mode selects, until the APB registers' mean
+# arrival in shift comes within 0.1 ns of the sample registers' mean at the slow corner.
 set scan_delays 0
 while { 1 } {
   estimate_parasitics -placement
@@ -415,9 +415,9 @@ while { 1 } {
 
 # Split the tree's buffers that drive more than eight pins
 # The tree builder gave each of the sample clock's four second-level buffers 16 loads, and the library's fanout
-# limit of 8 binds the tree too (runs/top_backend.rst). Each such buffer gets a twin beside it on the same input,
-# which takes the eastern half of its loads; the legalization below places the twin. A parent that then drives
-# more than eight is split in turn.
+# limit of 8 binds the tree too (Top back end, section First final top and its sign-off run). Each such buffer gets a
+# twin beside it on the same input, which takes the eastern half of its loads; the legalization below places the twin.
+# A parent that then drives more than eight is split in turn.
 proc clock_loads { net } {
   set loads {}
   foreach iterm [$net getITerms] {

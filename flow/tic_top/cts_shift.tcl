@@ -6,7 +6,7 @@ source $::env(PROJECT_ROOT)/flow/tic_top/clock_pins.tcl
 # Open the tree's database on the shift constraints
 # The tree stage repairs on the flow's constraints, which hold test_mode low, so the paths that only shift has,
 # where clk_scan clocks both the sample clock's tree and the APB clock's, got no hold repair there. Sign-off read
-# up to -0.197 ns on them (runs/top_backend.rst). This session reads scan_shift's own constraints.
+# up to -0.197 ns on them (Top back end, section Third final top). This session reads scan_shift's own constraints.
 set ::clock_tree_built 1
 load_stage $::env(LEVEL_DIR)/4_1_cts.odb
 estimate_parasitics -placement

@@ -8,7 +8,7 @@ source $::env(PROJECT_ROOT)/flow/tic_top/scan_clock.tcl
 # Open the routed database with the clocks propagated
 # The global routes' estimates take each corner's capacitance as sign-off reads it (see parasitics.tcl). A second
 # round runs on the first round's database, with every net extracted: the first round's repair judged the nets that
-# it made on their global routes, and once routed they read worse (runs/closure.rst).
+# it made on their global routes, and once routed they read worse (Closure round, section Fourth final top).
 set ::clock_tree_built 1
 set eco_input $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
@@ -39,7 +39,7 @@ proc held_test_inputs { } {
 # Report the worst slack between registers, with the test inputs held low for setup
 # The constraints' own values are set back after: without them test_mode was left free, clk_scan reached the APB
 # registers through the scan delay buffers as well as clk_apb, and the hold repair put 982 delay cells on paths that
-# no mode has (runs/top_backend.rst).
+# no mode has (Top back end).
 proc report_internal_slack { title } {
   set held [held_test_inputs]
   set hold [worst_internal_slack min]
@@ -146,7 +146,7 @@ proc legalize_new_cells { places_before } {
 # Delay the ADC words ahead of the capture registers
 # The specification's capture window puts the falling-edge capture registers no later than about 4.5 ns after
 # the ADC clock pin at the slow corner; the tree leaves them near that end, and their hold against the next ADC
-# word read -0.18 ns after the tree at the slow corner, alone in its session (runs/top_backend.rst). As the
+# word read -0.18 ns after the tree at the slow corner, alone in its session (Top back end). As the
 # specification's section on the capture window says, the delay goes on the ADC inputs and none comes off the
 # tree. Delay cells go in ahead of each capture register whose hold slack at the slow corner is under the
 # margin, one a round, up to three; the slow corner's latency is the generated clock's own, since the slow
@@ -183,7 +183,7 @@ if { $adc_hold < 0.0 || $adc_setup < 0.0 } {
 # Trim the scan clock's delay buffers to the routed arrivals in shift
 # The tree stage put 23 buffers ahead of the APB clock mux's scan input, on the placement's estimate. Once routed,
 # sign-off read the APB registers 1.5 ns after the mean of clk_scan in shift at the slow corner, and shift paths from
-# the sample clock's registers into them missed hold by up to 0.85 ns (runs/top_backend.rst). The buffers nearest the
+# the sample clock's registers into them missed hold by up to 0.85 ns (Top back end). The buffers nearest the
 # mux come out, one at a time, until the APB registers' mean arrival is no later than the sample registers' mean on
 # the extracted parasitics.
 proc scan_delay_buffers { } {
@@ -255,7 +255,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
 
 # Give the scan clock's reset synchronizer a clock buffer of its own beside it
 # Its clock pins shared the long net from the scan clock's repeater to the test mux and read 180 ps of slew at the
-# typical corner, against 150 (runs/closure.rst).
+# typical corner, against 150 (Closure round, section Fourth final top).
 set scan_registers {}
 set xs {}
 set ys {}
@@ -289,8 +289,8 @@ check_sram_outputs
 
 # Delay scan_in at the head of each of the top's chains
 # A chain's head takes scan_in with its input delay counted from a reference register's clock, and its own clock
-# comes later: one missed hold in shift by 0.036 ns at sign-off's fast corner (runs/closure.rst). Shift's 40 ns
-# period leaves room for a delay cell ahead of each head's scan input.
+# comes later: one missed hold in shift by 0.036 ns at sign-off's fast corner (Closure round, section Fourth final
+# top). Shift's 40 ns period leaves room for a delay cell ahead of each head's scan input.
 set head_delays 0
 for { set index 0 } { $index < $::env(SCAN_CHAINS) } { incr index } {
   set nets [list [[$block findBTerm "scan_in\[$index\]"] getNet]]
@@ -359,12 +359,12 @@ set_case_analysis 0 [get_ports -quiet $::env(TEST_INPUTS)]
 
 # Take the repair buffers off the failing paths between registers, then buffer them again as trees
 # Placement's repair strung the CORDIC's shift count (step) through a chain of ten buffers, each driving seven
-# loads and the next, and the setup misses after routing all ran through such chains (3.4 ns of a path, runs/
-# top_backend.rst). repair_design then gives each of those nets a tree within the fanout limit, with 20% of
-# slew and capacitance in hand: without it, its buffers on the reset tree drove up to 466 fF against the limit of
-# 300 once routed, and a recovery path through two of them missed by 0.92 ns at sign-off. The reset tree's own
-# paths (to RESET_B) keep their buffers, and so do the long wires' repeaters: with them taken off, two single-drive
-# CORDIC gates drove 172 and 193 fF and took 2.0 ns each at sign-off (runs/top_backend.rst).
+# loads and the next, and the setup misses after routing all ran through such chains (3.4 ns of a path, Top back end,
+# section Routed top). repair_design then gives each of those nets a tree within the fanout limit, with 20% of slew and
+# capacitance in hand: without it, its buffers on the reset tree drove up to 466 fF against the limit of 300 once
+# routed, and a recovery path through two of them missed by 0.92 ns at sign-off. The reset tree's own paths (to
+# RESET_B) keep their buffers, and so do the long wires' repeaters: with them taken off, two single-drive CORDIC gates
+# drove 172 and 193 fF and took 2.0 ns each at sign-off (Top back end, section Second final top).
 set chain_buffers [dict create]
 foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
                 -slack_max 0.0 -sort_by_slack] {
@@ -390,7 +390,7 @@ if { [dict size $chain_buffers] > 0 } {
 }
 # The single- and double-drive buffers stay out of this repair: its fanout buffers of those kinds drove up to 433 fF on
 # the reset tree once routed (recovery -0.672 ns at sign-off), since the estimates of the nets that it makes are
-# short of the routed wire (runs/top_backend.rst). The delay cells stay out too: with the weak buffers barred, the
+# short of the routed wire (Top back end). The delay cells stay out too: with the weak buffers barred, the
 # repair took sg13g2_dlygate4sd3_1 as its fanout buffer on the reset tree, 1.8 ns a stage, and recovery missed by
 # 0.377 ns at sign-off. They are free again for the hold repair below.
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
@@ -446,7 +446,7 @@ if { $markers > 0 || $antennas > 0 } {
 
 # Save the routed database before extraction, which drops the router's patches from it
 # A database saved after extraction lost every patch, and sign-off's layout checks then found 25,611 Metal2 areas
-# under the minimum in the GDS (runs/top_backend.rst).
+# under the minimum in the GDS (Top back end, section First final top and its sign-off run).
 save_stage $eco_output
 
 # Report timing on the parasitics of the patched routing

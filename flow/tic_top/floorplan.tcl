@@ -143,7 +143,7 @@ puts "West end cells: $west_count"
 # Keep the APB clock's registers together beside the APB pins, its reset synchronizers too
 # Placed freely, the status synchronizers sat beside their sources, up to 1.35 mm from the read data registers that
 # share their leaf of the APB tree, and three clock pins read 417 ps of slew at the typical corner, against 150
-# (runs/top_backend.rst).
+# (Top back end).
 set apb_net [[[$block findInst u_apb_clock_mux/u_mux] findITerm X] getNet]
 set apb_end [odb::dbRegion_create $block apb_end]
 $apb_end setRegionType INCLUSIVE

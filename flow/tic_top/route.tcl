@@ -69,7 +69,7 @@ check_placement -verbose
 # The top's logic sits in the north strip beside the partitions, whose abstracts leave no routing over them, so
 # the strip needs its layers' capacity. With the shared derating (0.65 on Metal2, 0.5 on Metal3) global routing
 # did not converge; with the figures below it ended without overflow, Metal3 the fullest layer at 46%
-# (runs/top_backend.rst, section Routing the strip).
+# (Top back end, section Routing the strip).
 source $::env(FASTROUTE_TCL)
 foreach {layer adjustment} {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1} {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -94,7 +94,7 @@ puts "Global route, before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 # Slew and capacitance keep 20% in hand, since buffers repaired on these estimates read up to 466 fF against the
-# limit of 300 once routed and extracted at sign-off's slow corner (runs/top_backend.rst).
+# limit of 300 once routed and extracted at sign-off's slow corner (Top back end).
 repair_design -slew_margin 20 -cap_margin 20
 
 # Repair setup with the test inputs held low
@@ -109,7 +109,7 @@ foreach port [get_ports -quiet $::env(TEST_INPUTS)] {
 }
 # The repair keeps 0.3 ns in hand, since the extracted routes read worse than the global routes here: a run that
 # passed this stage's gate at no worse than -0.1 ns read -0.312 ns once routed, on long nets of the CORDIC's adder
-# chains (runs/top_backend.rst).
+# chains (Top back end).
 set_case_analysis 0 [get_ports -quiet $::env(TEST_INPUTS)]
 keep_port_paths 1
 repair_timing -setup -setup_margin 0.3 -skip_last_gasp
@@ -130,7 +130,7 @@ global_route -end_incremental -congestion_report_file $congestion_report
 
 # Repair antennas with diodes, with a margin of 20% on the ratios
 # Without the margin one net read 200.16 against 200 on Metal3 once routed in detail, and the rounds below
-# inserted no diode for it (runs/closure.rst).
+# inserted no diode for it (Closure round, section Fifth final top).
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 connect_supplies

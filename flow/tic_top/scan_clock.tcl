@@ -2,7 +2,7 @@
 # The tree stage (cts.tcl) keeps its own copy of scan_tree_means, which it used to place the delay buffers; that copy
 # leaves the test mux's gate pins free, and the tree stage reads the constraints again after it. This one sets the
 # constraints' values back: without them the first ECO run with it timed clk_scan against clk_smp at every register
-# and repaired 13,737 endpoints that no mode has (runs/top_backend.rst).
+# and repaired 13,737 endpoints that no mode has (Top back end, section Second final top).
 
 # Give the mean arrival of clk_scan in shift at the sample clock's registers and at the APB registers, at the slow
 # corner, in ns

@@ -2,12 +2,12 @@
 
 # Give each SRAM data output that drives loads of its own a buffer beside its pin, and keep those buffers from the
 # repairs, with the nets that join them to their pins
-# The table SRAM's A_DOUT pins drove up to 76 fF of wire, against their limit of 64 (runs/top_backend.rst). The
-# loads go to insert_buffer as timing pins found by their database names: a get_pins pattern matched no pin whose
-# name holds an escaped bracket (read_data\[16\]$_DFF_P_/D), insert_buffer then only warned (RSZ-3015), and 87 of the
-# 144 outputs were left unbuffered without an error (runs/closure.rst). Each output is therefore checked after its
-# insertion, and a load left on the SRAM's own net stops the stage. The buffers already in place and the antenna
-# diodes are no loads of their own.
+# The table SRAM's A_DOUT pins drove up to 76 fF of wire, against their limit of 64 (Closure round, section Fourth
+# final top). The loads go to insert_buffer as timing pins found by their database names: a get_pins pattern matched
+# no pin whose name holds an escaped bracket (read_data\[16\]$_DFF_P_/D), insert_buffer then only warned (RSZ-3015),
+# and 87 of the 144 outputs were left unbuffered without an error (Closure round). Each output is therefore checked
+# after its insertion, and a load left on the SRAM's own net stops the stage. The buffers already in place and the
+# antenna diodes are no loads of their own.
 proc sram_output_loads { net } {
   set loads {}
   foreach load [$net getITerms] {
