@@ -68,10 +68,11 @@ The whole run, ``signoff run signoff/tic_channel.toml -j 4`` at commit bd122ad, 
      - Result
    * - mutants
      - 28 of 30 and 20 of 20; by the top's bench alone 25 of 30 (83.3%) and 18 of 20 (90.0%). Survivors: the
-       correlator clock gate's test enable held high (the gate then passes every edge, which scan shift needs and
-       function does not see, since every register behind it has its own enable; the top's extra bench checks the
-       gated clock against its enables) and ``track`` without reset (after a reset it can add one extra partial at the next sweep's
-       start, and that partial is 0, since the reset clears the record word)
+       correlator clock gate's test enable held high (the gate then passes every edge, which scan shift needs; in
+       function the registers behind it that run without an enable, the factor shifter and the partial product, are
+       reloaded in each sweep before they count, and the top's extra bench checks the gated clock against its
+       enables) and ``track`` without reset (after a reset it can add one extra partial at the next sweep's start, and
+       that partial is 0, since the reset clears the record word)
    * - coverage
      - 99.0% of lines and 98.7% of branches by the top's bench alone
    * - setup, hold
