@@ -4,9 +4,10 @@ Thuban-TIC integration
 ``tic_top`` is delivered as a hard block with one supply (VDD, VSS). The four partitions sit in a row along its south edge
 and the three top SRAMs in the north strip, and every signal pin is on the west, east or north edge. The outline derived in
 the Thuban-TIC specification (section Floorplan) is 4,745 x 1,718 um, and the delivered block measures that. Measured figures in
-this document come from the fifth final top and the resized partition, both built by ``make signoff`` in a clean checkout
-at commit aa75df6, and from their whole sign-off runs in that checkout, unless another run is named (Closure round,
-section Fifth final top). The top's sign-off run was made at commit 30f035b, which only shortens the pending list.
+this document come from the release run, one ``make signoff`` in a clean checkout at commit a42bef5 that built the
+partition and the top from an empty build folder and signed both off, unless another run is named (Closure round,
+section Release run). It built the fifth final top and the resized partition again, with the same figures, and this
+document calls its top the release top.
 
 Ports and registers are described in the Thuban-TIC interface, and the reasons behind the rules below are in the
 specification.
@@ -47,7 +48,7 @@ Signal pins are placed in rows at a pitch of about 1.44 um. The LEF abstract giv
      - none
      - 
 
-The order of the north pins within a bus (highest bit to the west) is that of the fifth final top. The block's signals
+The order of the north pins within a bus (highest bit to the west) is that of the release top. The block's signals
 route on Metal2 to Metal5, and the abstract carries obstructions on Metal1 to Metal5 and TopMetal1.
 
 Supply
@@ -58,8 +59,8 @@ each net, the two nets interleaved. They are the block's only supply pins, and t
 your grid joins them. Every SRAM supply pin, the array supply included, is on VDD or VSS inside the block.
 
 The specification gives the block 3% of the supply as static drop per rail, measured from the TopMetal2 pins, of which 2%
-falls inside a partition and 1% in the top's own grid. The top passed sign-off's IR drop check (limit 1%) in the fifth
-final top's run, and the partition passed its own (limit 2%) in its run on the same commit. The drop in your grid up to the
+falls inside a partition and 1% in the top's own grid. The top passed sign-off's IR drop check (limit 1%) in the release
+run, and the partition passed its own (limit 2%) in the same run. The drop in your grid up to the
 TopMetal2 pins is not part of that 3%, and the block sets no figure for it, so it must fit whatever your chip's budget
 leaves above 3%. Sign-off's power check passed on its simulated workload at 8.403 ns, each partition counting 22.21 mW.
 
@@ -119,8 +120,7 @@ Insertion delay and skew
 
 The specification holds the sample clock's insertion delay from the ADC clock pin within 5.1 ns and its skew within 0.7 ns
 over every clk_smp register and SRAM clock pin of the top and the four partitions. The clock report across the hierarchy
-(``make clock-report``, run by ``make signoff`` in a clean checkout at commit aa75df6) measured them on the fifth final
-top with the resized partition.
+(``make clock-report``, run by the release run) measured them on the release top with the resized partition.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +215,7 @@ The corrected stream leaves the output pins exactly 11 clk_smp cycles after its 
 (specification, section Pipeline and latency, limit 14). That is 92.4 ns in band H and 124.9 ns in band L. The sign-off
 bench (``signoff run signoff/tic_top.toml --only bench``) measured it on the RTL: run ``workload`` found 11 cycles in band
 H by marker and by data, and run ``band_switch`` compared the band L outputs with their inputs 11 cycles back. The bench
-also passed in the fifth final top's whole sign-off run.
+also passed in the release run's whole sign-off of the top.
 
 Reset
 -----
@@ -267,8 +267,8 @@ Band switch
 The bench's run ``band_switch`` switches H to L and back with data running, on the RTL. Its last mismatch came 42 cycles
 after the new clock's first edge, and its shortest clk_smp phases were 4.201 ns high and 4.202 ns low. ``make sdf`` writes
 the routed delays of the final database at the slow and fast corners, and ``make sim-band-switch`` runs the same switch on
-the final netlist with them. Its result on the fifth final top, from ``make signoff`` in a clean checkout at commit
-aa75df6, is listed under Sign-off status.
+the final netlist with them. Its result on the release top, from the release run, is listed under Sign-off
+status.
 
 Test mode and scan
 ------------------
@@ -284,7 +284,7 @@ There are 30 chains, each with its own ``scan_in`` and ``scan_out`` bit, and no 
 
    * - Bits
      - Chains
-     - Flip-flops in the fifth final top
+     - Flip-flops in the release top
    * - 0
      - the top's APB clock registers
      - 139
@@ -295,7 +295,7 @@ There are 30 chains, each with its own ``scan_in`` and ``scan_out`` bit, and no 
      - chains 0 to 5 of partition i (``u_channel0`` to ``u_channel3``)
      - 321 or 322
 
-Every chain shifts on the rising edge of clk_scan (specification, section Scan), so the longest chain of the fifth final
+Every chain shifts on the rising edge of clk_scan (specification, section Scan), so the longest chain of the release
 top takes 664 cycles to load or unload. To shift:
 
 1. Hold both resets low, set ``test_mode`` and ``scan_en`` high with all source clocks running, and keep the resets low
@@ -305,7 +305,7 @@ top takes 664 cycles to load or unload. To shift:
    the edge until the next edge. Both times count from clk_scan's mean arrival at the registers, as the budgets do.
 
 ``make sim-scan-tic_top`` flushes a pattern through all 30 chains of the final netlist with this sequence, and it passed on
-the fifth final top in ``make signoff`` in a clean checkout at commit aa75df6.
+the release top in the release run.
 
 Views
 -----
@@ -360,11 +360,11 @@ Both levels end SIGNOFF PASS. The band-switch simulation's phase bound stays ope
      - Run
    * - ``tic_channel``
      - SIGNOFF PASS, 28 checks
-     - ``signoff run signoff/tic_channel.toml -j 6 --record`` in ``make signoff`` (clean checkout at commit aa75df6) on
-       the resized partition of 1,156.16 x 1,157.78 um
+     - ``signoff run signoff/tic_channel.toml -j 8 --record`` in the release run, on the resized partition of
+       1,156.16 x 1,157.78 um
    * - ``tic_top``
      - SIGNOFF PASS, 29 checks
-     - ``signoff run signoff/tic_top.toml -j 8 --record`` on the fifth final top
+     - ``signoff run signoff/tic_top.toml -j 8 --record`` in the release run, on the release top
 
 The top's passing checks include the bench, coverage, mutants, equivalence, gate-level simulation, crossings,
 constraints, every timing check in func_h, func_l and scan_shift at slow, typical and fast, clocks, DRC, routing,
@@ -382,6 +382,9 @@ func_h, func_l or scan_shift at either corner, the worst being 0.128 ns of setup
        band H, against 4.2015 ns; the output is correct 41 cycles after each switch (42 at fast), limit 64, in
        ``make sim-band-switch``
 
-The hand-off views of the fifth final top read back with 105 checks passed and none failed (``make check-views`` in
-``make signoff``). At a release the mutants' bar binds to the design's own bench, which catches 25 of 30 at the top (bar
-26).
+The hand-off views of the release top read back with 105 checks passed and none failed (``make check-views`` in
+the release run). At a release the mutants' bar binds to the design's own bench. At the top it catches 26 of 30 and
+meets the bar (26). The partition's design bench is the top's bench, which catches 25 of 30 of the partition's mutants,
+so ``signoff run signoff/tic_channel.toml --release`` on the release run's partition ends SIGNOFF FAIL on mutants
+alone, with its other 28 checks passed. The top's release run passes its own 29 checks and fails on ``levels`` alone,
+which reads that verdict (Closure round, section Release run).

@@ -315,3 +315,141 @@ Its figures (runs/signoff.csv): setup +0.128 ns (func_h slow), hold +0.087 ns (f
 8,151,910 um2, 656,662 um2 of cells, 5.43 m of wire, 127 mW. The partition's sign-off in the same ``make signoff`` run
 ended ``SIGNOFF PASS tic_channel: 28 passed`` with the figures of the resized partition unchanged. ``make signoff``
 itself ended with an error, from the stopped top sign-off and from the band-switch simulation's phase bound.
+
+Release run
+-----------
+
+Three changes came after the fifth final top: a bench check, the records of the surviving mutants, and the rule that
+writes the flow's settings file. The design did not change, and the flow's scripts changed only in their comments.
+
+Reset in test mode. Two mutants survived every bench at the top: the channel control's sweep start stuck at 1, and
+the APB bridge's acknowledge flag without reset. The second changes what a tester sees when it pulses ``rst_apb_n``
+with the clocks stopped, which the specification now states (section Resets: while ``test_mode`` is high each reset
+clears its registers without a clock, and a transfer set up while the clock is stopped completes with the register's
+value once it runs). The bench's run ``impulse`` now reads TURN_H through the bridge on clk_scan in test mode, stops
+clk_scan, pulses ``rst_apb_n``, sets up a second read and restarts the clock, and expects the same value (0x400). With
+the flag's reset taken out of a copy of the bridge, the run failed as it should::
+
+   ERROR TURN_H read as clk_scan restarts ... data 0x00000000, expected ... 0x00000400
+
+The design's bench now catches 26 of 30 of the top's mutants, which meets the release bar.
+
+Survivors. Each mutant that the design's bench leaves, with what a test would need to reach it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mutant
+     - Change
+     - Why the design's bench leaves it
+   * - top 16
+     - the channel control's sweep start guard ``(state == IDLE) && bin_ready`` stuck at 1
+     - the estimator sends a sweep command only when all four partitions are idle with their bins ready, so the guard
+       never decides anything that the top's pins can see; the partition's own bench drives commands directly
+   * - top 25 and 30
+     - the correlator clock gate's test enable held high (directly, or through ``scan_en``)
+     - the gate then passes every edge, which scan shift needs; in function the registers behind it that run without
+       an enable (the factor shifter and the partial product) are reloaded in each sweep before they count. The top's
+       extra bench checks the gated clock against its enables and catches both
+   * - top 28
+     - the bin SRAM's read enable held high during a write
+     - the read data of a write cycle is never used; the extra bench's assertion that the single-port SRAM wrappers
+       never enable a read and a write together catches it
+   * - partition 5
+     - the channel control's state bit 2 stuck at 0 (the sweep states fold into idle)
+     - the sweep state reads as idle, so ``bin_busy`` falls one cycle after the sweep starts instead of at its end;
+       the estimator neither reads ``bin_busy`` nor sends a command during a sweep. The partition's own bench catches it
+   * - partition 9
+     - the correlator clock gate's test enable held high (``test_mode`` stuck at 1)
+     - as top 25; no bench of the partition checks the gated clock, so it survives there with the partition's own
+       bench as well
+   * - partition 12
+     - ``empty_first`` without reset
+     - the estimator always writes the empty range before an accumulation; the partition's own bench catches it
+   * - partition 18
+     - ``track`` without reset
+     - after a reset it can add one extra partial at the next sweep's start, and that partial is 0, since the reset
+       clears the record word; no bench can see it
+   * - partition 21
+     - ``bin_busy`` without reset
+     - the estimator reads ``bin_busy`` only after an accumulation; the partition's own bench catches it
+
+
+Settings file. The stage stamps hash the flow's settings file, which ORFS writes with its ``vars`` target. Variables
+given on make's command line (SIGNOFF_JOBS, SIGNOFF_FLAGS) reached it through MAKEFLAGS, and so did the lists of
+result files that ORFS finds once synthesis has run, so a ``make signoff`` with its own job count rebuilt the top from
+its floorplan. The rule now empties MAKEFLAGS and leaves the result lists out (Makefile, flow settings), and the run
+below built every stage once.
+
+Partition at a release. ``signoff run signoff/tic_channel.toml --release -j 4`` on the partition of the release run
+(a42bef5), in a folder of its own, ended::
+
+   FAIL  mutants      1 of 2 items passed, 1630 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 1 set aside)
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL tic_channel (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+
+At a release the mutants' bar counts the design's bench alone, and the partition's design bench is the top's. Its
+survivors are partitions 5, 9, 12, 18 and 21 of the table above; three of them are caught by the partition's own bench,
+which counts only as an extra bench. Every other check passed, the record check among them (the run's main figures
+lie within 2% of runs/signoff.csv).
+
+The release run, ``make signoff SIGNOFF_JOBS=8 CHECK_JOBS=2 SIGNOFF_FLAGS=--record`` in a clean checkout at commit
+a42bef5, started from an empty build folder and ran without a stop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the run
+     - Result (the tool's own lines)
+   * - partition, routing and GDS
+     - 0 router markers; placed at 52.12% of the final placement
+   * - partition sign-off, ``signoff run signoff/tic_channel.toml -j 8 --record``
+     - ``SIGNOFF PASS tic_channel: 28 passed``; setup +0.396 ns (func_h slow), hold +0.046 ns (fast), 24,234 cells at
+       synthesis, die 1,338,600 um2, 22.21 mW
+   * - top, routing stage
+     - 0 router markers, 1 antenna violation left to the ECO, as in the fifth final top
+   * - top, first and second ECO rounds
+     - ``After the ECO: setup 0.022 ns, hold 0.114 ns between registers``, then 0.128 ns and 0.111 ns, with 0 router
+       markers and 0 antenna violations
+   * - top sign-off, ``signoff run signoff/tic_top.toml -j 8 --record``
+     - ``SIGNOFF PASS tic_top: 29 passed``; setup +0.128 ns (func_h slow), hold +0.087 ns (fast), 24,332 cells at
+       synthesis, die 8,151,910 um2, 656,662 um2 of cells, 5.43 m of wire, 126.8 mW; DRC 3 of 3 in 3,026 s
+   * - flat timing of the hierarchy
+     - no negative slack in func_h, func_l and scan_shift at slow and fast; worst setup +0.128 ns (clk_smp, func_h
+       slow), worst hold +0.059 ns (clk_smp and clk_scan, fast)
+   * - clock report across the hierarchy
+     - func_h 4.783 ns and 0.461 ns (slow), 2.082 ns and 0.252 ns (fast); func_l 4.773 ns and 0.461 ns (slow), 2.079 ns
+       and 0.252 ns (fast), against 5.1 ns and 0.7 ns
+   * - scan shift of the final netlists
+     - ``PASS tic_channel: 6 chains flushed``, ``PASS tic_top: 30 chains flushed``
+   * - four-state reset simulation
+     - ``PASS: no unknown control output, out_data and out_marker zero``
+   * - SRAM input registers
+     - 104 registers in front of the partition's 2 SRAMs and 129 in front of the top's 3, none with an asynchronous
+       reset
+   * - floorplan and scan check
+     - passed on the placed and the final databases of both levels
+   * - hand-off views and their read-back
+     - ``check_views: 105 passed, 0 failed``
+   * - band-switch simulation with routed delays
+     - FAIL on the phase bound alone: shortest phase 4.1635 ns at the band mux output and 4.1411 ns at a partition's
+       clock pin (slow), 4.1859 and 4.1878 ns (fast), the same in steady band H as at a switch; last mismatch 41
+       (slow) and 42 (fast) cycles after the new clock's first edge, limit 64
+
+``make signoff`` ended with an error from the band-switch simulation alone, whose row stays in signoff/pending. The
+run wrote runs/signoff.csv again without a change, and ``make images-routed`` in the same checkout drew the routed
+pictures, which match the fifth final top's pixel for pixel. Every figure of the fifth final top recorded above came out
+the same.
+
+Top at a release. ``signoff run signoff/tic_top.toml --release -j 4`` on the release run's databases, in a folder of
+its own, passed every check of the top and failed on the partition's verdict alone::
+
+   PASS  mutants      2 of 2 items passed, 2067 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail tic_channel: .../report.json says FAIL
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL tic_top (not signed off): 29 passed; failed: levels; not applicable: lock, frozen, rebuilt, faults
+
+The top's mutants meet the release bar with the design's bench alone (26 of 30, survivors 16, 25, 28 and 30 of the
+table above); ``levels`` reads the partition's release verdict, which fails on its mutants as given above.

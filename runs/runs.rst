@@ -288,3 +288,23 @@ stage did not produce the figure.
      - 0
      - 656,662 of cells
      - Closure round
+   * - tic_channel
+     - release run, ``make signoff`` in a clean checkout at commit a42bef5, whole sign-off
+     - GDS, SIGNOFF PASS
+     - +0.396, sign-off
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 1,338,600 outline
+     - Closure round
+   * - tic_top
+     - release run, same ``make signoff``, whole sign-off
+     - GDS, SIGNOFF PASS
+     - +0.128, sign-off
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 656,662 of cells
+     - Closure round
