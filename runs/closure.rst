@@ -453,3 +453,16 @@ its own, passed every check of the top and failed on the partition's verdict alo
 
 The top's mutants meet the release bar with the design's bench alone (26 of 30, survivors 16, 25, 28 and 30 of the
 table above); ``levels`` reads the partition's release verdict, which fails on its mutants as given above.
+
+Antenna probe beyond sign-off. The kit's antenna deck, which sign-off runs, exempts a net by one diode flag for the
+whole net, so it counts a diode that only a higher metal joins to the gate. A stricter copy of the deck, edited at run
+time outside the repository so that the flag exempts nothing and a diode counts only in the ratio of a layer on which
+it already joins the gate, was run on the release top's GDS with KLayout, as a probe and not as a check of this
+project::
+
+   Ant.b_Metal4 ... Ant.b_TopMetal2: 6 gate polygons each, [#sum_m1_m4] float: 200.281379731
+   [#m3_ratio] float: 148.130189255  [#has_diode] float: 0
+
+The six gates are one net's, inside the scan flop ``u_estimator/skew_sum[0]`` near (4,430 um, 1,423 um): a cumulative
+ratio of 200.28 against the deck's 200 from Metal4 up, all other nets within the limit. Sign-off's antenna check and
+the kit's own deck pass the same GDS. The net stays as it is, and the figure is listed under the README's open items.
