@@ -233,6 +233,7 @@ CI_OUT = $(BUILD)/ci
 
 ci-bench:
 	$(SIGNOFF) run signoff/tic_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/bench
+	$(SIGNOFF) run signoff/tic_channel.toml --only design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/bench_channel
 
 ci-channel: check-floorplan-tic_channel
 	$(SIGNOFF) run signoff/tic_channel.toml -j $(THREADS) --early $(BUILD)/tic_channel/3_place.odb --out $(CI_OUT)/tic_channel_early

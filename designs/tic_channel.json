@@ -21,48 +21,11 @@
   ],
   "reset": {"port": "rst_smp_n", "active": "low", "sync": false},
   "bench": {
-    "top": "tic_top_tb",
-    "files": [
-      "rtl/tic_sync.sv",
-      "rtl/tic_apb_bridge.sv",
-      "rtl/tic_apb_slave.sv",
-      "rtl/tic_capture_clock.sv",
-      "rtl/tic_capture.sv",
-      "rtl/tic_clock_mux.sv",
-      "rtl/tic_cordic.sv",
-      "rtl/tic_sram_1p_256x32.sv",
-      "rtl/tic_sram_1p_256x48.sv",
-      "rtl/tic_sram_1p_256x64.sv",
-      "rtl/tic_delay_table.sv",
-      "rtl/tic_divider.sv",
-      "rtl/tic_multiplier.sv",
-      "rtl/tic_solver.sv",
-      "rtl/tic_estimator.sv",
-      "rtl/tic_output.sv",
-      "rtl/tic_registers.sv",
-      "rtl/tic_reset_sync.sv",
-      "rtl/tic_scan_clock_mux.sv",
-      "rtl/tic_top.sv",
-      "tb/tic_tb_pkg.sv",
-      "tb/tic_top_tb.sv"
-    ],
+    "top": "tic_channel_tb",
+    "files": ["tests/tic_channel_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
-    "instance": "dut.u_channel0",
-    "plusargs": [
-      "+test=workload",
-      "+test=band_switch",
-      "+test=converge_gain",
-      "+test=converge_bunches",
-      "+test=converge_train",
-      "+test=unbalanced",
-      "+test=apply_step",
-      "+test=impulse",
-      "+test=band_abort",
-      "+test=apb_reset",
-      "+test=smp_reset",
-      "+test=resets_registers"
-    ]
+    "data": [],
+    "plusargs": ["+test=workload +lane=0", "+lane=0", "+lane=1", "+lane=2", "+lane=3"]
   },
   "spec": "doc/specification.rst",
   "model": "model/tic_model.py",

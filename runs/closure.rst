@@ -466,3 +466,90 @@ project::
 The six gates are one net's, inside the scan flop ``u_estimator/skew_sum[0]`` near (4,430 um, 1,423 um): a cumulative
 ratio of 200.28 against the deck's 200 from Metal4 up, all other nets within the limit. Sign-off's antenna check and
 the kit's own deck pass the same GDS. The net stays as it is, and the figure is listed under the README's open items.
+
+Partition bench at a release
+----------------------------
+
+At a release the mutants' bar counts the design's bench alone, and the partition's design bench was the top's, which
+caught 25 of 30 of the partition's mutants (section Release run). Its five survivors change only the partition's own
+ports, or nothing at all, and the top's pins cannot show them. The partition's own bench, tests/tic_channel_tb.sv, is
+now its design bench (designs/tic_channel.json), in five runs: ``+test=workload +lane=0`` and ``+lane=0`` to
+``+lane=3``. The top's bench still tests the partition where it stands, in the top's own sign-off, which simulates it
+as RTL.
+
+The bench was extended so that it checks, from the specification, what the top's bench checked inside the top:
+
+- a model of the correction at the pins (sections Correction arithmetic and Coefficient sets), against which
+  ``cor_data`` and ``cor_marker`` are compared in every cycle, so that each output must use the set that serves it;
+- sets applied with APPLY_NOW and with APPLY_MARKER, a second apply while one is pending, which replaces it and takes
+  the shadow set as it stands, and writes just after an apply, which leave the set in flight alone;
+- a set that saturates the corrected samples and the output at both ends, and the identity set that ``rst_smp_n``
+  loads, checked in the outputs after a reset in the middle of a sweep with a saturating set active;
+- a missing marker during an accumulation (section Marker faults), next to the early marker that it had;
+- a sweep aborted halfway, an empty range that leaves the revolution and one of no buckets (both give 0, while the
+  harmonic sweeps still run over the whole record), and a coefficient write after the empty range's settings;
+- the longest revolution, 1,024 buckets in one turn, swept at a step of 2^14, which visits every entry of the
+  quarter-wave table, with each sweep's result compared with the correlation of the model's record;
+- the figures ``msps_h`` (this lane's corrected samples per microsecond, each checked) and ``latency_cycles`` (from
+  ``smp_marker`` at the pins to ``cor_marker``, 9 cycles, edges 1 to 10 of section Pipeline and latency).
+
+Runs of ``signoff run`` with ``--only design,bench,coverage,mutants`` on a copy of the configuration whose design
+bench was the partition's own (folders of their own, outside the repository):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Coverage, lines and branches
+     - Mutants, all and control
+   * - the partition's bench as it was (four lane runs)
+     - 60.5% and 41.4% (FAIL): the sine table, coefficient writes and both saturations never reached
+     - 24 of 30 (FAIL) and 18 of 20; survivors 1, 9, 18, 23, 30, 33 and control 105, 106
+   * - the extended bench, first run
+     - passed
+     - 27 of 30; survivors 9, 18 and 30
+   * - the extended bench, outer taps of its random sets within 0.5
+     - 99.0% and 98.9%
+     - 28 of 30 (93.3%) and 20 of 20; survivors 9 and 18
+
+Mutant 30 inverts bit 5 of the gain combiner's second operand in one tap's path: it adds 32 to a sum that is shifted
+right by 14, so it shows only where the rounding crosses, about one product in 500, and then only through that tap's
+weight. With outer taps within 0.25 no run showed it. With outer taps within 0.5 and the centre tap from 0.75 to 1,
+the same change written by hand into a copy of rtl/tic_correct.sv fails every lane run (20, 8, 20 and 20 errors
+reported; the bench prints 20 at most), and the draw catches it.
+
+Survivors with the design's bench, replacing the partition's rows of the table in section Release run (5, 12 and 21
+are now caught):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no bench of the partition reaches it
+   * - partition 9
+     - the correlator clock gate's test enable held high (``test_mode`` stuck at 1)
+     - the gate then passes every edge; the registers behind it that run without an enable are reloaded in each sweep
+       before they count, so no output changes in function. Scan shift needs the test enable, and the top's extra
+       bench checks the gated clock against its enables
+   * - partition 18
+     - ``track`` without reset
+     - after a reset the register can hold buckets in flight, and at the next sweep's start it adds one partial
+       product, which is 0, since the reset clears the record word that it multiplies
+
+The whole partition run on the release run's databases (the layout does not depend on the bench), ``signoff run
+signoff/tic_channel.toml -j 6`` with the new bench, in a checkout of its own, passed 28 checks and failed on the
+record alone, on the figures that the bench moves::
+
+   fail bench_latency_cycles: 9, recorded as 11
+   fail bench_msps_h: 118.99, recorded as 476.02 (within 9.52)
+   fail power_mw: 32.446, recorded as 22.212 (within 0.444)
+   fail measured: 1 recorded figures were not measured: bench_msps_l
+
+The partition's bench figures are now its own: one lane's throughput and its pin-to-pin latency, where the top's bench
+gave the whole core's 476.02 MS/s and 11 cycles from the ADC pins. Its power now comes from the run
+``test=workload,lane=0``, which drives full-scale random samples on all four lanes in every cycle through
+accumulations and sweeps, and toggles the datapath more than the top's workload signal: 32.45 mW, against 22.21 mW
+under the top's workload. Gate-level simulation passed all five runs on both netlists (10 of 10 items), and IR drop
+stayed within 0.073% against 2%. The same run with ``--release`` also passed 28 checks and failed on the record alone,
+so the partition meets the release bars once the record holds the new figures.

@@ -1,7 +1,6 @@
 name,figure,value
-tic_channel,bench_latency_cycles,11
-tic_channel,bench_msps_h,476.02
-tic_channel,bench_msps_l,352.21
+tic_channel,bench_latency_cycles,9
+tic_channel,bench_msps_h,118.99
 tic_channel,cell_area_um2,369889
 tic_channel,core_area_um2,1.28786e+06
 tic_channel,die_area_um2,1.33858e+06
@@ -9,7 +8,7 @@ tic_channel,excepted_endpoints,0
 tic_channel,exceptions,5
 tic_channel,hold_slack_ns,0.046005
 tic_channel,period_ns,8.403
-tic_channel,power_mw,22.2119
+tic_channel,power_mw,32.4459
 tic_channel,setup_slack_ns,0.395965
 tic_channel,synth_cells,24234
 tic_channel,timed_endpoints,19383
@@ -25,7 +24,7 @@ tic_top,exceptions,27
 tic_top,hold_slack_ns,0.08699
 tic_top,max_delays_ns,8
 tic_top,period_ns,8.403
-tic_top,power_mw,126.836
+tic_top,power_mw,167.772
 tic_top,setup_slack_ns,0.128289
 tic_top,synth_cells,24332
 tic_top,timed_endpoints,35784

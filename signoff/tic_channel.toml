@@ -46,22 +46,6 @@ input_pct = [0.0, 60.0]
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# The top's memories, which the top's bench simulates around this partition
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-# Partition bench, which sees the ports that the top's bench cannot
-[[extra_bench]]
-top = "tic_channel_tb"
-files = ["tests/tic_channel_tb.sv"]
-plusargs = ["+lane=0", "+lane=1", "+lane=2", "+lane=3"]
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
