@@ -4,10 +4,11 @@ Thuban-TIC integration
 ``tic_top`` is delivered as a hard block with one supply (VDD, VSS). The four partitions sit in a row along its south edge
 and the three top SRAMs in the north strip, and every signal pin is on the west, east or north edge. The outline derived in
 the Thuban-TIC specification (section Floorplan) is 4,745 x 1,718 um, and the delivered block measures that. Measured figures in
-this document come from the release run, one ``make signoff`` in a clean checkout at commit a42bef5 that built the
-partition and the top from an empty build folder and signed both off, unless another run is named (Closure round,
-section Release run). It built the fifth final top and the resized partition again, with the same figures, and this
-document calls its top the release top.
+this document come from the release run, one ``make signoff`` with the release bars in a clean checkout at commit
+60312c6 that built the partition and the top from an empty build folder and signed both off, unless another run is
+named (Closure round, section Partition bench at a release). It built the fifth final top and the resized partition
+again, with the same figures as the first release run at commit a42bef5, and this document calls its top the release
+top.
 
 Ports and registers are described in the Thuban-TIC interface, and the reasons behind the rules below are in the
 specification.
@@ -62,7 +63,10 @@ The specification gives the block 3% of the supply as static drop per rail, meas
 falls inside a partition and 1% in the top's own grid. The top passed sign-off's IR drop check (limit 1%) in the release
 run, and the partition passed its own (limit 2%) in the same run. The drop in your grid up to the
 TopMetal2 pins is not part of that 3%, and the block sets no figure for it, so it must fit whatever your chip's budget
-leaves above 3%. Sign-off's power check passed on its simulated workload at 8.403 ns, each partition counting 22.21 mW.
+leaves above 3%. Sign-off's power check passed on its simulated workload at 8.403 ns: 167.8 mW, each partition
+counting 32.45 mW from its own bench's workload. That workload drives full-scale random samples on all four lanes in
+every cycle through accumulations and sweeps, so the figure is an upper one. Under the top's workload signal each
+partition drew 22.21 mW and the block 126.8 mW (first release run).
 
 Clocks
 ------
@@ -350,7 +354,7 @@ clocks, case analysis and timing exceptions for that.
 Sign-off status
 ---------------
 
-Both levels end SIGNOFF PASS. The band-switch simulation's phase bound stays open (see below).
+Both levels end SIGNOFF PASS at the release bars. The band-switch simulation's phase bound stays open (see below).
 
 .. list-table::
    :header-rows: 1
@@ -359,16 +363,16 @@ Both levels end SIGNOFF PASS. The band-switch simulation's phase bound stays ope
      - Verdict
      - Run
    * - ``tic_channel``
-     - SIGNOFF PASS, 28 checks
-     - ``signoff run signoff/tic_channel.toml -j 8 --record`` in the release run, on the resized partition of
+     - SIGNOFF PASS, 29 checks
+     - ``signoff run signoff/tic_channel.toml -j 8 --release`` in the release run, on the resized partition of
        1,156.16 x 1,157.78 um
    * - ``tic_top``
-     - SIGNOFF PASS, 29 checks
-     - ``signoff run signoff/tic_top.toml -j 8 --record`` in the release run, on the release top
+     - SIGNOFF PASS, 30 checks
+     - ``signoff run signoff/tic_top.toml -j 8 --release`` in the release run, on the release top
 
 The top's passing checks include the bench, coverage, mutants, equivalence, gate-level simulation, crossings,
 constraints, every timing check in func_h, func_l and scan_shift at slow, typical and fast, clocks, DRC, routing,
-antenna, LVS, grid, IR drop, power, macros and electrical. Flat timing of the hierarchy has no negative slack in
+antenna, LVS, grid, IR drop, power, macros, electrical, levels and the record. Flat timing of the hierarchy has no negative slack in
 func_h, func_l or scan_shift at either corner, the worst being 0.128 ns of setup (func_h slow) and 0.059 ns of hold
 (fast), in ``make flat-timing``. This item stays open in the pending list:
 
@@ -384,7 +388,5 @@ func_h, func_l or scan_shift at either corner, the worst being 0.128 ns of setup
 
 The hand-off views of the release top read back with 105 checks passed and none failed (``make check-views`` in
 the release run). At a release the mutants' bar binds to the design's own bench. At the top it catches 26 of 30 and
-meets the bar (26). The partition's design bench is the top's bench, which catches 25 of 30 of the partition's mutants,
-so ``signoff run signoff/tic_channel.toml --release`` on the release run's partition ends SIGNOFF FAIL on mutants
-alone, with its other 28 checks passed. The top's release run passes its own 29 checks and fails on ``levels`` alone,
-which reads that verdict (Closure round, section Release run).
+meets the bar (26). The partition's design bench is its own, which catches 28 of 30 of its mutants (Closure round,
+section Partition bench at a release).

@@ -57,7 +57,8 @@ those (``bin_busy`` and the window marker without reset, the sweep state folded 
 reset or written without ``cfg_write``). tests/tic_channel_tb.sv drives the partition alone, as the top does, and
 checks its stream, the reset values before any clock edge, ``bin_busy``, ``bin_ready`` and ``bin_error`` through
 accumulations, sweeps, aborts and marker faults, and that configuration takes ``cfg_write``. It is listed under
-``[[extra_bench]]``, which counts for mutants and coverage but not at a release.
+``[[extra_bench]]``, which counts for mutants and coverage but not at a release. It later became the partition's
+design bench (Closure round, section Partition bench at a release).
 
 The whole run, ``signoff run signoff/tic_channel.toml -j 4`` at commit bd122ad, ended SIGNOFF PASS (29 checks passed).
 

@@ -4,11 +4,11 @@ Clock report across the hierarchy
 ``make clock-report`` (scripts/clock_report.tcl) times the final top and the four routed partitions flat in OpenSTA,
 each level's final netlist with its extracted parasitics, and reports the sample clock's insertion delay from the ADC
 clock pin to every clk_smp register and SRAM clock pin, in func_h and func_l at both corners. The tables below come
-from the release run, ``make signoff`` in a clean checkout at commit a42bef5, on the top and the partition that the same
-run built (Closure round, section Release run); the first run on the fifth final top, at commit aa75df6, printed the
-same tables. Each corner reads the parasitics with the extraction rules' capacitance scaled as sign-off scales it (slow
-1.12, fast 0.88). Times are in ns; the capture registers count from the falling edge, on which they capture outside test
-mode.
+from the release run, ``make signoff`` with the release bars in a clean checkout at commit 60312c6, on the top and
+the partition that the same run built (Closure round, section Partition bench at a release); the first release run at
+commit a42bef5 and the first run on the fifth final top, at commit aa75df6, printed the same tables. Each corner
+reads the parasitics with the extraction rules' capacitance scaled as sign-off scales it (slow 1.12, fast 0.88). Times
+are in ns; the capture registers count from the falling edge, on which they capture outside test mode.
 
 The clock muxes' own registers take the clock ahead of the tree, since they switch it, and are listed but not judged.
 The session counts 1,156 drivers without parasitics (build/flat/annotation_*.rpt), none of them partly annotated. The

@@ -553,3 +553,41 @@ accumulations and sweeps, and toggles the datapath more than the top's workload 
 under the top's workload. Gate-level simulation passed all five runs on both netlists (10 of 10 items), and IR drop
 stayed within 0.073% against 2%. The same run with ``--release`` also passed 28 checks and failed on the record alone,
 so the partition meets the release bars once the record holds the new figures.
+
+With the record renewed (``signoff run signoff/tic_channel.toml --record`` on the same databases, then ``signoff run
+signoff/tic_top.toml --only power,levels --record``, where each partition now counts with the 32.45 mW of its own
+run, 167.77 mW for the top), the release run was ``make signoff SIGNOFF_JOBS=8 CHECK_JOBS=2 SIGNOFF_FLAGS=--release``
+in a clean checkout at commit 60312c6, from an empty build folder, without a stop (3 h 16 min):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the run
+     - Result (the tool's own lines)
+   * - partition, routing and GDS
+     - 0 router markers; placed at 52.12% of the final placement
+   * - partition sign-off, ``signoff run signoff/tic_channel.toml -j 8 --release``
+     - ``SIGNOFF PASS tic_channel: 29 passed``, mutants and record among them; setup +0.396 ns (func_h slow), hold
+       +0.046 ns (fast), 24,234 cells at synthesis, die 1,338,600 um2, 32.45 mW
+   * - top, first and second ECO rounds
+     - ``After the ECO: setup 0.022 ns, hold 0.114 ns between registers``, then 0.128 ns and 0.111 ns
+   * - top sign-off, ``signoff run signoff/tic_top.toml -j 8 --release``
+     - ``SIGNOFF PASS tic_top: 30 passed``, levels and record among them; setup +0.128 ns (func_h slow), hold +0.087 ns
+       (fast), 24,332 cells at synthesis, die 8,151,910 um2, 656,662 um2 of cells, 5.43 m of wire, 167.8 mW
+   * - flat timing and clock report
+     - the same reports as the first release run, line for line: no negative slack in any mode at slow and fast,
+       worst setup +0.128 ns; func_h 4.783 ns and 0.461 ns (slow), 2.082 ns and 0.252 ns (fast), func_l 4.773 ns and
+       0.461 ns (slow), 2.079 ns and 0.252 ns (fast)
+   * - scan shift, four-state reset, SRAM inputs, floorplan and scan check, views
+     - ``PASS tic_channel: 6 chains flushed``, ``PASS tic_top: 30 chains flushed``; ``PASS: no unknown control
+       output``; 104 and 129 registers, none with an asynchronous reset; both levels passed on the placed and final
+       databases; ``check_views: 105 passed, 0 failed``
+   * - band-switch netlist simulation
+     - FAIL on the phase bound alone, with the first release run's figures: 4.1635 ns at the band mux output and
+       4.1411 ns at a partition's clock pin (slow), 4.1859 and 4.1878 ns (fast); last mismatch 41 (slow) and 42 (fast)
+       cycles after the new clock's first edge, limit 64
+
+``make signoff`` ended with an error from the band-switch simulation alone, whose row stays in signoff/pending. The
+top's mutants at the release bar were those of the first release run (26 of 30, survivors 16, 25, 28 and 30), and
+``levels`` read the partition's release verdict, PASS. ``make images-routed`` in the same checkout drew routed pictures
+that match the committed ones pixel for pixel.

@@ -308,3 +308,33 @@ stage did not produce the figure.
      - 0
      - 656,662 of cells
      - Closure round
+   * - tic_channel
+     - own bench as the design bench, whole sign-off on the first release run's databases
+     - GDS, SIGNOFF FAIL on the record alone (bench figures, power)
+     - +0.396, sign-off
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 1,338,600 outline
+     - Closure round
+   * - tic_channel
+     - release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout at commit 60312c6, whole sign-off
+     - GDS, SIGNOFF PASS at the release bars
+     - +0.396, sign-off
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 1,338,600 outline
+     - Closure round
+   * - tic_top
+     - release run, same ``make signoff``, whole sign-off
+     - GDS, SIGNOFF PASS at the release bars
+     - +0.128, sign-off
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 656,662 of cells
+     - Closure round
