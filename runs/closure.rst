@@ -590,4 +590,5 @@ in a clean checkout at commit 60312c6, from an empty build folder, without a sto
 ``make signoff`` ended with an error from the band-switch simulation alone, whose row stays in signoff/pending. The
 top's mutants at the release bar were those of the first release run (26 of 30, survivors 16, 25, 28 and 30), and
 ``levels`` read the partition's release verdict, PASS. ``make images-routed`` in the same checkout drew routed pictures
-that match the committed ones pixel for pixel.
+that match the committed ones pixel for pixel, and KLayout's ``strmcmp`` finds no difference between the GDS of the
+two release runs at either level, so the antenna probe of section Release run holds for this top as well.
