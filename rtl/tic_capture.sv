@@ -16,8 +16,8 @@ module tic_capture (
 
   // Capture on the falling edge, and on the rising edge in test mode
   // In shift, scan_en reached a falling-edge register only 2 ns before its edge and missed its setup by 0.543 ns
-  // (runs/top_backend.rst), so test_mode turns the capture registers to the rising edge. Each register has a clock
-  // cell of its own, which the tree stage places beside it.
+  // (Top back end, section Third final top), so test_mode turns the capture registers to the rising edge. Each
+  // register has a clock cell of its own, which the tree stage places beside it.
   for (genvar index = 0; index < 49; index++) begin : g_clock
     tic_capture_clock u_clock (
       .clk(clk_smp),
