@@ -262,8 +262,8 @@ Band switch
 1. Keep both ADC clocks running, and set the new band's turn length and harmonic list beforehand.
 2. Write ``CTRL.band`` with the new band, keeping ``cal_enable`` and ``fill_balanced`` as they were.
 3. The band mux stops the old clock on one of its falling edges, and only then starts the new one on a falling edge of
-   the new clock, so no clk_smp phase is shorter than 4.2015 ns. Any measurement in progress is aborted, and the new
-   band's coefficients are applied at once.
+   the new clock, so a switch makes no clk_smp phase shorter than those of steady band H (half a period of clk_adc_h
+   in the RTL). Any measurement in progress is aborted, and the new band's coefficients are applied at once.
 4. Deliver ADC data on the new clock within 64 cycles of its first edge. The output is correct from 64 cycles after that
    edge on, and you discard what comes before.
 5. Read ``STATUS.band`` or ``stat_band`` to confirm the band in use. ``stat_band`` may lag by up to three clk_apb cycles.
@@ -273,6 +273,13 @@ after the new clock's first edge, and its shortest clk_smp phases were 4.201 ns 
 the routed delays of the final database at the slow and fast corners, and ``make sim-band-switch`` runs the same switch on
 the final netlist with them. Its result on the release top, from the release run, is listed under Sign-off
 status.
+
+The simulation carries the default arc of every cell, every interconnect delay between cells and into the partition
+pins, the SRAMs' clock-to-output delays and the partitions' internal delays from their own SDF. The partition's SDF
+sees the boundary that its constraints give (an sg13g2_buf_4 on each input and 20 fF on each output), and each SRAM
+output bus takes one delay for all its bits. Conditional arcs, timing checks (Icarus evaluates none), interconnect delays
+to the output ports and the arcs of the partition's timing model in the top's SDF are not carried. The simulation prints
+the same three lists as it runs.
 
 Test mode and scan
 ------------------
