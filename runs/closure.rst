@@ -469,9 +469,10 @@ the kit's own deck pass the same GDS. The net stays as it is, and the figure is 
 
 Modes in the repairs. The repairs of the tree stage, the routing stage and the ECO run on func_h's constraints at both
 corners, with the port paths kept out, and the tree stage repairs hold again on scan_shift's constraints in a session of
-its own. func_l gets no repair session, because its budgets are looser than func_h's: an 11.36 ns period, ADC data valid
-by 4.5 ns of a 5.68 ns half period against 3.4 of 4.20, and an output delay of 5.7 ns. Sign-off on the release top met
-func_l with +2.263 ns of setup (slow) and +0.111 ns of hold (fast). The ECO reports func_h only, and flat timing of the
+its own. func_l gets no repair session, because its setup budgets are looser than func_h's: an 11.36 ns period, ADC data
+valid by 4.5 ns of a 5.68 ns half period against 3.4 of 4.20, and an output delay of 5.7 ns. Its hold was not repaired on
+its own constraints either. Sign-off on the release top met func_l with +2.263 ns of setup (slow) and +0.111 ns of hold
+(fast). The ECO reports func_h only, and flat timing of the
 final hierarchy (``make flat-timing``) reports all three modes at both corners in every ``make signoff``.
 
 Partition bench at a release
