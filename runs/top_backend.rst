@@ -583,9 +583,9 @@ drove 0.610 and 0.630 pF once routed::
    8    0.630    1.003    0.862   10.573 ^ u_estimator/fanout23886/X (sg13g2_buf_4)
                                    -0.815   slack (VIOLATED)
 
-The placement estimate of those new nets fell far short of the routed wire, as the global-route estimate did before
-its calibration. A second round would repair them on their extraction, but it was not run. Every other mode and corner
-is met after the first round, shift's hold included.
+A second round would repair them on their extraction, but it was not run. Every other mode and corner is met after
+the first round, shift's hold included. The cause was not the placement estimate of those nets but the order in which
+the sessions read the parasitics (next section).
 
 The setup sessions of func_l and scan_shift and the hold sessions of func_h and func_l found nothing to repair, and the
 scan clock trim of the fixed edits brought shift's hold from -0.111 to +0.070 ns at the slow corner and from -0.112 to
@@ -610,3 +610,51 @@ Not run, or not met:
   nets on that estimate until the reports after routing.
 * A hold session at the fast corner cannot see setup at the slow corner. In this round the hold sessions added 3
   delay cells, all in shift.
+
+Estimates of the nets without wires
+-----------------------------------
+
+The first round's figures above were measured again on the databases of that build (520 um strip), 4 threads, with
+two short openroad scripts that are no part of the flow: one loads the last repair session's database
+(``5_3_eco_scan_shift_slow_hold``, the 210 changed nets without wires) at the slow corner and estimates those nets as
+a session does; the other times them in the order that ``eco_mode.tcl`` read its parasitics.
+
+The placement estimate was close to the extraction. Against the extraction of the same nets once the round had routed
+them (``5_3_eco``, slow copy, capacitance times 1.12), the wire capacitance of the 205 nets found in both read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Estimate (fF)
+     - Extracted (fF)
+   * - all 205
+     - 21,486
+     - 21,778
+   * - the 104 with a bounding box over 200 um
+     - 20,010
+     - 20,120
+   * - ``net23886``, driven by ``fanout23895``, 8 loads over 2.0 mm
+     - 532
+     - 585
+   * - ``u_estimator/net23877``, driven by ``u_estimator/fanout23886``
+     - 502
+     - 602
+
+The sessions lost that estimate. Each one estimated the nets without wires and then read the SPEF of its input
+database, and reading a SPEF file deletes every estimate before it; the extraction of a database holds no net without
+a wire, so those nets then read no wire at all::
+
+   estimated net23886 wire 5.317123152361047e-13
+   after_spef net23886 wire 0.0
+
+In the setup session ``fanout23895/X`` drove 0.024 pF, its loads' pins alone, and the path through it read +0.994 ns;
+routed, it drove 0.610 pF. That is why the setup session read +0.034 ns where the round's edits, whose own repair
+estimates the nets that it makes, had read -0.652 ns. The sessions now estimate each net without a wire again, alone
+(``est::estimate_parasitic_net``), after the extraction is read (``read_session_parasitics`` in
+``flow/tic_top/eco_common.tcl``), and log how many they estimated. The extracted nets keep their extraction: a routed
+net on the same path read 0.422 pF before and after the nets without wires were estimated again.
+
+A routing session whose round changed no net now saves its input and routes nothing, since the round before checked
+that routing. Otherwise a second round took the wires off the 1,532 nets with extended wire points and routed them
+again, however little it had changed.

@@ -213,10 +213,27 @@ proc extract_database { database spef } {
   }
 }
 
-# Read the parasitics: estimates first, then each corner's copy of the extraction
+# Read the parasitics: each corner's copy of the extraction, with the nets that have no wire estimated
+# Reading a SPEF file deletes every estimate before it, and the extraction of a database holds no net without a wire,
+# so until this was found those nets read no wire at all. In the first round on the 520 um strip the setup session
+# then read +0.034 ns where the round's edits had read -0.652 ns, and once routed the round read -0.815 ns, through two
+# fanout buffers that drove 531 and 502 fF by the estimate and 0 fF in the session (Top back end, section ECO by mode and
+# corner). So the estimate comes first, which sets the placement as the source of the nets that a repair changes, and
+# after the extraction each net without a wire is estimated again, alone.
 proc read_session_parasitics { spef estimated } {
   if { $estimated } {
     estimate_unrouted_nets
   }
   read_corner_parasitics $spef
+  if { $estimated } {
+    set names [unrouted_nets]
+    foreach name $names {
+      set net [sta::find_net $name]
+      if { $net == "NULL" || $net == "" } {
+        error "The timer has no net $name to estimate"
+      }
+      est::estimate_parasitic_net $net
+    }
+    puts "Nets without wires estimated after the extraction: [llength $names]"
+  }
 }

@@ -121,7 +121,13 @@ proc extended_wire_nets { } {
   }
   return $names
 }
+# A round whose sessions changed no net has nothing to route, and its input's routing was checked by the round before
 set changed [llength [unrouted_nets]]
+if { $changed == 0 } {
+  puts "Nets changed by the round: 0, no routing"
+  save_stage $eco_output
+  exit
+}
 set extended [extended_wire_nets]
 puts "Nets changed by the round: $changed, nets with extended wire points: [llength $extended]"
 destroy_wires $extended
