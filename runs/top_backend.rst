@@ -658,3 +658,112 @@ net on the same path read 0.422 pF before and after the nets without wires were 
 A routing session whose round changed no net now saves its input and routes nothing, since the round before checked
 that routing. Otherwise a second round took the wires off the 1,532 nets with extended wire points and routed them
 again, however little it had changed.
+
+ECO on the 490 um strip
+-----------------------
+
+``make tic_top-eco`` ran from end to end on the 490 um top of the Top outline record (this build's routing stage at
+commit 5d45690, whose routed timing the Top outline record gives), with the ECO scripts of commit 0a24ccb, 4 threads.
+Each session's figures below are the flow's own lines; the reports are on the flow's extraction with each corner's
+capacitance scale.
+
+First round (``5_route`` to ``5_3_eco``)::
+
+   Routed, before the ECO: setup -0.619 ns, hold 0.113 ns between registers
+   Scan clock trim 6: sample registers 4.460 ns, APB registers 4.329 ns (means at the slow corner)
+   Repair buffers on the failing paths: 50
+   ECO edits: 49 cells added, 0 resized, 94 nets changed, 45 wires taken off
+   After the edits, changed nets estimated: setup -1.092 ns, hold 0.113 ns between registers
+   Nets without wires estimated after the extraction: 94
+   func_h slow, before the setup repair: setup -1.064 ns (-1.064 between registers), hold 0.371 ns (0.414 between registers)
+   ECO func_h slow setup: 20 cells added, 9 resized, 99 nets changed, 65 wires taken off
+   func_h slow, after the setup repair, changed nets estimated: setup 0.280 ns (0.280 between registers), ...
+   scan_shift slow, before the setup repair: setup 1.247 ns (4.654 between registers), hold 0.414 ns (0.414 between registers)
+   scan_shift fast, before the hold repair: setup 5.195 ns (6.583 between registers), hold 0.113 ns (0.113 between registers)
+   Kept cells and nets: 718, changed: 0; spare and tie cells: 351 of 351
+   Nets changed by the round: 178, nets with extended wire points: 1531
+   Router markers: 0, antenna violations: 0
+   ECO routing: 1709 nets routed again, 0 retries, 1 antenna rounds, 33.9 min
+
+The session of the fixed edits now reads what the setup session reads (-1.092 and -1.064 ns), where on the 520 um strip
+they had read -0.652 and +0.034 ns. The chain buffers' removal and repair_design took setup from -0.619 to -1.092 ns by
+the estimate, and the setup session brought it to +0.280 ns. The scan clock trim took out six of the scan delay
+buffers, which brought shift's hold from -0.548 to +0.414 ns at the slow corner before any hold session; the hold
+sessions found nothing to repair. Func_l's setup and every hold session found nothing to repair either.
+
+Each mode at each corner after the first round, worst slack over all paths (between registers in brackets), and the
+worst setup and hold path of each::
+
+   func_h slow, extracted: setup 0.088 ns (0.088 between registers), hold 0.370 ns (0.399 between registers)
+     max: u_estimator/state[5]$_DFFE_PN0P_ -> u_estimator/measure_count[14]$_DFFE_PN0P_ (clk_smp) slack 0.088 MET
+     min: u_output/out_data[50]$_DFF_PN0_ -> out_data[50] (out_clk) slack 0.370 MET
+   func_h fast, extracted: setup 2.131 ns (2.648 between registers), hold 0.088 ns (0.101 between registers)
+     max: adc_data[42] -> u_capture/captured_data[42]$_DFF_PN0_ (clk_smp) slack 2.131 MET
+     min: u_output/out_data[50]$_DFF_PN0_ -> out_data[50] (out_clk) slack 0.088 MET
+   func_l slow, extracted: setup 2.017 ns (2.204 between registers), hold 0.370 ns (0.399 between registers)
+     max: u_output/out_data[11]$_DFF_PN0_ -> out_data[11] (out_clk) slack 2.017 MET
+     min: u_output/out_data[50]$_DFF_PN0_ -> out_data[50] (out_clk) slack 0.370 MET
+   func_l fast, extracted: setup 2.412 ns (3.559 between registers), hold 0.088 ns (0.101 between registers)
+     max: adc_data[42] -> u_capture/captured_data[42]$_DFF_PN0_ (clk_smp) slack 2.412 MET
+     min: u_output/out_data[50]$_DFF_PN0_ -> out_data[50] (out_clk) slack 0.088 MET
+   scan_shift slow, extracted: setup 1.264 ns (4.637 between registers), hold 0.382 ns (0.382 between registers)
+     max: rst_smp_n -> ANTENNA_201/A (path) slack 1.264 MET
+     min: u_registers/status_marker_error$_DFFE_PN0P_ -> u_apb_slave/u_sync_marker_error/stage_first$_DFF_PN0_ (clk_scan) slack 0.382 MET
+   scan_shift fast, extracted: setup 5.191 ns (6.575 between registers), hold 0.076 ns (0.076 between registers)
+     max: rst_smp_n -> ANTENNA_201/A (path) slack 5.191 MET
+     min: u_registers/status_marker_error$_DFFE_PN0P_ -> u_apb_slave/u_sync_marker_error/stage_first$_DFF_PN0_ (clk_scan) slack 0.076 MET
+
+Every mode is met at both corners after the first round. The setup session's +0.280 ns by the estimate read +0.088 ns
+routed, 0.19 ns less; on the 520 um strip the same step had lost 1.1 ns.
+
+Second round (``5_3_eco`` to ``5_4_eco``)::
+
+   Routed, before the ECO: setup 0.088 ns, hold 0.101 ns between registers
+   Scan clock reset synchronizer registers behind their own buffer: 2
+   Repair buffers on the failing paths: 0
+   [INFO RSZ-0038] Inserted 2 buffers in 5 nets.
+   ECO edits: 3 cells added, 0 resized, 6 nets changed, 3 wires taken off
+   After the edits, changed nets estimated: setup -0.250 ns, hold 0.101 ns between registers
+   func_h slow, before the setup repair: setup -0.249 ns (-0.249 between registers), hold 0.370 ns (0.399 between registers)
+   ECO func_h slow setup: 2 cells added, 5 resized, 44 nets changed, 40 wires taken off
+   func_h slow, after the setup repair, changed nets estimated: setup 0.301 ns (0.301 between registers), ...
+   Kept cells and nets: 718, changed: 0; spare and tie cells: 351 of 351
+   Nets changed by the round: 48, nets with extended wire points: 1538
+   Router markers: 0, antenna violations: 0
+   ECO routing: 1586 nets routed again, 0 retries, 1 antenna rounds, 26.8 min
+
+Each mode at each corner after the second round::
+
+   func_h slow, extracted: setup 0.268 ns (0.268 between registers), hold 0.371 ns (0.408 between registers)
+     max: u_estimator/access_addr[5]$_DFFE_PN0P_ -> u_estimator/bank_offset[61]$_DFFE_PN0P_ (clk_smp) slack 0.268 MET
+     min: u_output/out_data[50]$_DFF_PN0_ -> out_data[50] (out_clk) slack 0.371 MET
+   func_h fast, extracted: setup 2.135 ns (2.659 between registers), hold 0.088 ns (0.101 between registers)
+     max: adc_data[42] -> u_capture/captured_data[42]$_DFF_PN0_ (clk_smp) slack 2.135 MET
+     min: u_output/out_data[50]$_DFF_PN0_ -> out_data[50] (out_clk) slack 0.088 MET
+   func_l slow, extracted: setup 2.002 ns (2.234 between registers), hold 0.371 ns (0.408 between registers)
+     max: u_output/out_data[11]$_DFF_PN0_ -> out_data[11] (out_clk) slack 2.002 MET
+     min: u_output/out_data[50]$_DFF_PN0_ -> out_data[50] (out_clk) slack 0.371 MET
+   func_l fast, extracted: setup 2.416 ns (3.559 between registers), hold 0.088 ns (0.101 between registers)
+     max: adc_data[42] -> u_capture/captured_data[42]$_DFF_PN0_ (clk_smp) slack 2.416 MET
+     min: u_output/out_data[50]$_DFF_PN0_ -> out_data[50] (out_clk) slack 0.088 MET
+   scan_shift slow, extracted: setup 1.407 ns (4.641 between registers), hold 0.359 ns (0.359 between registers)
+     max: rst_smp_n -> ANTENNA_201/A (path) slack 1.407 MET
+     min: u_registers/status_marker_error$_DFFE_PN0P_ -> u_apb_slave/u_sync_marker_error/stage_first$_DFF_PN0_ (clk_scan) slack 0.359 MET
+   scan_shift fast, extracted: setup 5.271 ns (6.577 between registers), hold 0.067 ns (0.067 between registers)
+     max: rst_smp_n -> ANTENNA_201/A (path) slack 5.271 MET
+     min: u_registers/status_marker_error$_DFFE_PN0P_ -> u_apb_slave/u_sync_marker_error/stage_first$_DFF_PN0_ (clk_scan) slack 0.067 MET
+
+The second round's setup session took func_h from +0.088 ns to +0.268 ns at the slow corner, routed, against +0.301 ns
+by the estimate. Its fixed edits' repair_design found 2 slew, 1 fanout and 2 capacitance misses at its 20% margins on
+the first round's routes; the 2 buffers that it put in read -0.250 ns by the estimate, and the setup session mended
+that.
+
+The second round also put a second clock buffer in series ahead of the scan clock's reset synchronizer: the first
+round's buffer is named ``u_reset_both_scan/clkbuf_scan_registers22571``, and the edits' check for an earlier buffer
+matched only a name beginning ``clkbuf_scan_registers``. The check now reads the last part of the name. Run again with
+it on the first round's database, in a scratch folder, the fixed edits added no buffer there (``Scan clock reset
+synchronizer registers behind their own buffer: 0``, ``ECO edits: 2 cells added``). The build above keeps the two
+buffers in series; its timing in shift is met at both corners with them.
+
+Run times, 4 threads, from the files' times: the reports on ``5_route`` with its extraction 6 minutes, the first round
+50 minutes and the second 42, of which the routing sessions took 33.9 and 26.8 minutes, each with one antenna round.

@@ -186,7 +186,9 @@ for { set round 1 } { $round <= 3 } { incr round } {
 
 # Give the scan clock's reset synchronizer a clock buffer of its own beside it
 # Its clock pins shared the long net from the scan clock's repeater to the test mux and read 180 ps of slew at the
-# typical corner, against 150 (Closure round, section Fourth final top).
+# typical corner, against 150 (Closure round, section Fourth final top). The buffer takes the registers' hierarchical
+# name, so the check for an earlier round's buffer reads the last part of the name: until it did, each round put
+# another buffer in series (Top back end, section ECO on the 490 um strip).
 set scan_registers {}
 set xs {}
 set ys {}
@@ -196,7 +198,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set driver [[$clock_pin getNet] getFirstOutput]
-  if { $driver != "NULL" && [string match clkbuf_scan_registers* [[$driver getInst] getName]] } {
+  if { $driver != "NULL" && [string match clkbuf_scan_registers* [lindex [split [[$driver getInst] getName] /] end]] } {
     continue
   }
   lappend scan_registers [$inst getName]/CLK
