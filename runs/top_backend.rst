@@ -766,4 +766,4 @@ synchronizer registers behind their own buffer: 0``, ``ECO edits: 2 cells added`
 buffers in series; its timing in shift is met at both corners with them.
 
 Run times, 4 threads, from the files' times: the reports on ``5_route`` with its extraction 6 minutes, the first round
-50 minutes and the second 42, of which the routing sessions took 33.9 and 26.8 minutes, each with one antenna round.
+54 minutes and the second 42, of which the routing sessions took 33.9 and 26.8 minutes, each with one antenna round.
