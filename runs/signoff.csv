@@ -16,16 +16,16 @@ tic_channel,wire_length_um,1.17009e+06
 tic_top,bench_latency_cycles,11
 tic_top,bench_msps_h,476.02
 tic_top,bench_msps_l,352.21
-tic_top,cell_area_um2,656662
-tic_top,core_area_um2,8.00089e+06
-tic_top,die_area_um2,8.15191e+06
-tic_top,excepted_endpoints,7575
-tic_top,exceptions,27
-tic_top,hold_slack_ns,0.08699
+tic_top,cell_area_um2,657515
+tic_top,core_area_um2,7.85802e+06
+tic_top,die_area_um2,8.00956e+06
+tic_top,excepted_endpoints,7463
+tic_top,exceptions,29
+tic_top,hold_slack_ns,0.066707
 tic_top,max_delays_ns,8
 tic_top,period_ns,8.403
-tic_top,power_mw,167.772
-tic_top,setup_slack_ns,0.128289
+tic_top,power_mw,167.715
+tic_top,setup_slack_ns,0.267746
 tic_top,synth_cells,24332
-tic_top,timed_endpoints,35784
-tic_top,wire_length_um,5.4335e+06
+tic_top,timed_endpoints,35728
+tic_top,wire_length_um,5.24019e+06
