@@ -408,3 +408,34 @@ stage did not produce the figure.
      - 0
      - 6,225,123 design
      - Top outline
+   * - tic_top
+     - 490 um strip, ``make tic_top-eco`` first round, ECO scripts of commit 0a24ccb, flow's extraction
+     - ECO round
+     - +0.088
+     - 0
+     - +0.076, scan_shift
+     - 
+     - 0
+     - 
+     - Top back end, section ECO on the 490 um strip
+   * - tic_top
+     - the same, second round
+     - ECO round
+     - +0.268
+     - 0
+     - +0.067, scan_shift
+     - 
+     - 0
+     - 
+     - Top back end, section ECO on the 490 um strip
+   * - tic_top
+     - the same build after ``make tic_top-final``, ``signoff run signoff/tic_top.toml`` (no release bars) and the
+       record run
+     - sign-off
+     - +0.268
+     - 0
+     - +0.067, scan_shift
+     - 
+     - 0
+     - 8,009,560 die, 657,515 of cells
+     - Top back end, section Release 1.1 run
