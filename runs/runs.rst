@@ -438,4 +438,14 @@ stage did not produce the figure.
      - 
      - 0
      - 8,009,560 die, 657,515 of cells
+     - Top back end, section ECO on the 490 um strip
+   * - tic_top
+     - release 1.1 run at commit 650fb59, ``make signoff SIGNOFF_FLAGS=--release``
+     - sign-off (SIGNOFF PASS)
+     - +0.263
+     - 0
+     - +0.067, scan_shift
+     - 
+     - 0
+     - 8,009,560 die, 657,490 of cells
      - Top back end, section Release 1.1 run
