@@ -3,13 +3,15 @@ Thuban-TIC integration
 
 ``tic_top`` is delivered as a hard block with one supply (VDD, VSS). The four partitions sit in a row along its south edge
 and the three top SRAMs in the north strip, and every signal pin is on the west, east or north edge. Release 1.0's block
-measures 4,745 x 1,718 um. The specification (section Floorplan) now derives 4,745 x 1,688 um, which the next
-release will measure. Measured figures in
-this document come from the release run, one ``make signoff`` with the release bars in a clean checkout at commit
-60312c6 that built the partition and the top from an empty build folder and signed both off, unless another run is
-named (Closure round, section Partition bench at a release). It built the fifth final top and the resized partition
-again, with the same figures as the first release run at commit a42bef5, and this document calls its top the release
-top.
+measured 4,745 x 1,718 um; release 1.1's measures 4,745 x 1,688 um, as the specification (section Floorplan) derives,
+with the same pins, partitions and SRAMs. Release 1.1's release run (commit 650fb59, Top back end, section Release 1.1
+run) signed both levels off at the release bars; its top setup and hold slack are +0.263 and +0.067 ns, its clock
+insertion delay and skew from the ADC clock pins 4.537 and 0.403 ns at the slow corner in func_h, and its power on
+sign-off's workload 167.7 mW. Unless a figure names release 1.1, the measured figures in this document come from
+release 1.0's release run, one ``make signoff`` with the release bars in a clean checkout at commit 60312c6 that built
+the partition and the top from an empty build folder and signed both off (Closure round, section Partition bench at a
+release). It built the fifth final top and the resized partition again, with the same figures as the first release
+run at commit a42bef5, and this document calls its top the release top.
 
 Ports and registers are described in the Thuban-TIC interface, and the reasons behind the rules below are in the
 specification.

@@ -539,7 +539,8 @@ S of at least 485 um. Global routes of trial placements overflowed at 380 um (11
 west end (76,629) and with no derating of Metal3 and Metal5 (8,428), and at 450 um (24,861), and nearly cleared at
 490 um (1,374 after three iterations), so the strip is 490 um (Top outline). That leaves about 20 tracks in hand at
 the SRAM row, against about 140 at 520 um, so the outline stands only once the flow's own global route (30 iterations,
-no overflow allowed) and detailed route of it are clean. A 380 um strip, for a die of 7,487,610 um2, is out of reach
+no overflow allowed) and detailed route of it are clean. Both were clean, and release 1.1 signed off at this outline
+(Top back end, section Release 1.1 run). A 380 um strip, for a die of 7,487,610 um2, is out of reach
 with the SRAMs and the estimator as they are. The strip was first 330 um and then 520 um in release 1.0. The
 partitions are placed on the 0.48 um grid of the vertical tracks and the 3.78 um grid of the rows.
 
