@@ -228,14 +228,16 @@ follow, with the run that covers each. Where that run has not been made yet, the
      - The specification states that the outline stands only once the flow's own global route and detailed route
        of it are clean.
      - the routing stage at 490 um with the routed partition's views (30 iterations, no overflow allowed), then
-       detailed routing and DRC; not yet run to the end
+       detailed routing and DRC: both clean in the release 1.1 run, whose sign-off passed DRC (Top back end, section
+       Release 1.1 run)
    * - O2
      - The estimate leaves about 20 tracks in hand at the SRAM row, against about 140 at 520 um, for hold buffers,
        repeaters and later metal changes.
      - high
      - Stated in the specification. The release stays at the smallest strip that routes and signs off, and the strip
        goes up if the detailed route or the ECO runs out of tracks.
-     - detailed routing and the ECO at 490 um; the release 1.1 run
+     - detailed routing and the ECO at 490 um; the release 1.1 run, where the ECO's two rounds routed to 0 markers
+       and 0 antenna violations
    * - O3
      - The track estimate counts only the SRAM grid's straps against the layers' pitch; via stacks of the supply
        straps, pin access at the SRAM and partition pins and the clock routes are left out, and at 490 um the cuts read
@@ -290,7 +292,8 @@ follow, with the run that covers each. Where that run has not been made yet, the
        equivalence or crossing checks at sign-off.
      - medium
      - On a small database, sign-off's checks passed with tied spare gates and flip-flops, and a structure [[allow]]
-       that named them failed as matching no finding. The top's own sign-off is still to show it.
+       that named them failed as matching no finding. The top's own sign-off raised none either (structure 7 of 7,
+       equivalence, crossings and constrained passed in the release 1.1 run).
      - sign-off of the top at the release 1.1 run; the floorplan and scan check leaves only tied spare flip-flops off
        the chains
    * - O12
