@@ -297,3 +297,18 @@ exception-endpoints:
 	  EXCEPTION_VIEWS=$(BUILD)/tic_channel EXCEPTION_OUTPUT=$(BUILD)/exceptions/$$mode.tsv \
 	  sta -no_splash -threads $(THREADS) -exit scripts/exception_endpoints.tcl || exit 1; \
 	done
+
+# Metal-only ECO trial on a final top, with its spare cells
+# The trial starts from METAL_ECO_BASE (a final top and its flow settings) and writes to METAL_ECO_DIR. It is no part
+# of sign-off or CI, and no stage of the flow depends on it, so its targets name no build file as a prerequisite.
+METAL_ECO_BASE ?= $(BUILD)/tic_top
+METAL_ECO_CHANNEL ?= $(BUILD)/tic_channel
+METAL_ECO_DIR ?= $(BUILD)/metal_eco
+
+.PHONY: metal-eco
+metal-eco:
+	mkdir -p $(METAL_ECO_DIR)
+	source $(METAL_ECO_BASE)/flow_env.sh && PROJECT_ROOT=$(CURDIR) FASTROUTE_TCL=$(CURDIR)/flow/tic_top/fastroute.tcl \
+	  LEVEL_DIR=$(abspath $(METAL_ECO_DIR)) FLOW_SDC=$(abspath $(tic_top_SDC)) \
+	  METAL_ECO_INPUT=$(abspath $(METAL_ECO_BASE))/6_final.odb CHANNEL_GDS=$(abspath $(METAL_ECO_CHANNEL))/6_final.gds \
+	  openroad -threads $(THREADS) -exit -no_init -log $(METAL_ECO_DIR)/eco_metal.log flow/tic_top/eco_metal.tcl
