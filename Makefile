@@ -304,11 +304,18 @@ exception-endpoints:
 METAL_ECO_BASE ?= $(BUILD)/tic_top
 METAL_ECO_CHANNEL ?= $(BUILD)/tic_channel
 METAL_ECO_DIR ?= $(BUILD)/metal_eco
+METAL_ECO_IDS = 54494301 54494302
 
-.PHONY: metal-eco
+.PHONY: metal-eco metal-eco-sim
 metal-eco:
 	mkdir -p $(METAL_ECO_DIR)
 	source $(METAL_ECO_BASE)/flow_env.sh && PROJECT_ROOT=$(CURDIR) FASTROUTE_TCL=$(CURDIR)/flow/tic_top/fastroute.tcl \
 	  LEVEL_DIR=$(abspath $(METAL_ECO_DIR)) FLOW_SDC=$(abspath $(tic_top_SDC)) \
 	  METAL_ECO_INPUT=$(abspath $(METAL_ECO_BASE))/6_final.odb CHANNEL_GDS=$(abspath $(METAL_ECO_CHANNEL))/6_final.gds \
 	  openroad -threads $(THREADS) -exit -no_init -log $(METAL_ECO_DIR)/eco_metal.log flow/tic_top/eco_metal.tcl
+
+metal-eco-sim:
+	python3 scripts/id_read_sim.py --top-netlist $(METAL_ECO_BASE)/6_final.v --channel-netlist $(METAL_ECO_CHANNEL)/6_final.v \
+	  --expect-id $(word 1,$(METAL_ECO_IDS)) --build $(METAL_ECO_DIR)/sim_before
+	python3 scripts/id_read_sim.py --top-netlist $(METAL_ECO_DIR)/6_final.v --channel-netlist $(METAL_ECO_CHANNEL)/6_final.v \
+	  --expect-id $(word 2,$(METAL_ECO_IDS)) --build $(METAL_ECO_DIR)/sim_after
