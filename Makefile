@@ -306,7 +306,7 @@ METAL_ECO_CHANNEL ?= $(BUILD)/tic_channel
 METAL_ECO_DIR ?= $(BUILD)/metal_eco
 METAL_ECO_IDS = 54494301 54494302
 
-.PHONY: metal-eco metal-eco-sim
+.PHONY: metal-eco-trial metal-eco metal-eco-xor metal-eco-sim metal-eco-leaves
 metal-eco:
 	mkdir -p $(METAL_ECO_DIR)
 	source $(METAL_ECO_BASE)/flow_env.sh && PROJECT_ROOT=$(CURDIR) FASTROUTE_TCL=$(CURDIR)/flow/tic_top/fastroute.tcl \
@@ -314,8 +314,21 @@ metal-eco:
 	  METAL_ECO_INPUT=$(abspath $(METAL_ECO_BASE))/6_final.odb CHANNEL_GDS=$(abspath $(METAL_ECO_CHANNEL))/6_final.gds \
 	  openroad -threads $(THREADS) -exit -no_init -log $(METAL_ECO_DIR)/eco_metal.log flow/tic_top/eco_metal.tcl
 
+metal-eco-xor:
+	python3 scripts/base_layer_xor.py --threads $(THREADS) $(METAL_ECO_BASE)/6_final.gds $(METAL_ECO_DIR)/6_final.gds
+
 metal-eco-sim:
 	python3 scripts/id_read_sim.py --top-netlist $(METAL_ECO_BASE)/6_final.v --channel-netlist $(METAL_ECO_CHANNEL)/6_final.v \
 	  --expect-id $(word 1,$(METAL_ECO_IDS)) --build $(METAL_ECO_DIR)/sim_before
 	python3 scripts/id_read_sim.py --top-netlist $(METAL_ECO_DIR)/6_final.v --channel-netlist $(METAL_ECO_CHANNEL)/6_final.v \
 	  --expect-id $(word 2,$(METAL_ECO_IDS)) --build $(METAL_ECO_DIR)/sim_after
+
+# Report the clock leaves with room beside each spare flip-flop of the final top
+metal-eco-leaves:
+	mkdir -p $(METAL_ECO_DIR)
+	SPARE_DB=$(abspath $(METAL_ECO_BASE))/6_final.odb openroad -threads 1 -exit -no_init \
+	  -log $(METAL_ECO_DIR)/spare_clock_leaves.log scripts/spare_clock_leaves.tcl
+
+metal-eco-trial:
+	$(MAKE) --no-print-directory metal-eco
+	$(MAKE) --no-print-directory -k metal-eco-xor metal-eco-sim metal-eco-leaves
