@@ -281,7 +281,9 @@ follow, with the run that covers each. Where that run has not been made yet, the
      - medium
      - Each cluster now holds a ``sg13g2_dlygate4sd3_1``. AND and OR come from NAND, NOR and inverters, a constant one
        from an inverter on a tie-low, and a flip-flop without reset from a spare one with its reset tied high.
-     - a metal-only ECO trial; not yet run
+     - Metal-only ECO trial: the ID revision changed from 0x01 to 0x02 in metal alone with a spare inverter on its
+       tie-low (a constant one) and a spare mux with one input on its tie-low (an AND), every cell unchanged and the
+       base layers equal by XOR. The delay cell was not used
    * - O10
      - No cluster seemed to cover the west end, which holds capture, the clock muxes and the reset synchronizers.
      - low
@@ -302,7 +304,9 @@ follow, with the run that covers each. Where that run has not been made yet, the
      - medium
      - The specification now says that an ECO lifts dont_touch from each spare it uses. Clock and reset for a spare
        flip-flop are left to that ECO.
-     - a metal-only ECO trial; not yet run
+     - Metal-only ECO trial: the ECO lifted dont_touch from the two spares that it used, and their tie net kept its
+       mark. No spare flip-flop was clocked. The nearest clock leaf with room stands 122 to 221 um from the flip-flops
+       of the APB, registers and estimator clusters, and within 100 um of 2 of the 26 (clk_smp only)
    * - O13
      - The names of the regular clusters and of the spare tie cells were not defined, so an ECO or the count could mix
        them with the flow's own tie cells.

@@ -449,3 +449,14 @@ stage did not produce the figure.
      - 0
      - 8,009,560 die, 657,490 of cells
      - Top back end, section Release 1.1 run
+   * - tic_top
+     - metal-only ECO trial on the release top, ``make metal-eco`` at commit 5476d92: ID revision 0x02 with two spare
+       cells, five nets routed again, ``signoff run signoff/tic_top.toml --only`` layout and timing checks
+     - metal ECO, GDS
+     - +0.263
+     - 0
+     - +0.067, scan_shift
+     - 0 (five nets)
+     - 0
+     - 8,009,560 die, cells unchanged
+     - Metal-only ECO trial

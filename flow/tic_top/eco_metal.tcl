@@ -66,6 +66,7 @@ proc check_cells_unchanged { places_before step } {
   }
 }
 
+# Record the cells, pins and wires before the edit
 set places_before [cell_places]
 set pins_before [pin_nets]
 set wires_before [net_wires]
