@@ -115,7 +115,7 @@ and the session checked every cell's master, place and orientation after routing
 Checks
 ------
 
-Each check of the trial's own below was seen to fail once on a bad input. The base layers are every layer of the GDS
+Each of the trial's own checks below was seen to fail once on a bad input. The base layers are every layer of the GDS
 but the metals and vias (Metal1 to Metal5, TopMetal1 and 2, Via1 to Via4, TopVia1 and 2) with all their datatypes.
 Cont counts as a base layer, because its mask lies below Metal1 and a metal revision keeps it. Both GDS files hold
 ten: Activ, GatPoly, Cont, pSD, DigiBnd, SRAM, NWell, TEXT, Recog.diode and prBoundary.
@@ -154,7 +154,7 @@ the clk_smp side in reset at first and reads ID, STATUS (0x00000001, its ``smp_r
 SCRATCH after two writes (0xA5C30F96 and 0x5A3CF069, so that bits 1 and 0 take 10 and 01), an unmapped local address
 (0) and CTRL (PSLVERR, 0). It then releases the reset and reads through the bridge: STATUS bit 0 (now 0), TURN_L
 (1024), TURN_H after a write of 1,023 (bits 1 and 0 both set, through bit 1's changed gate), and ID again. Each run
-takes about 25 seconds. ``make metal-eco-sim`` runs the first two.
+takes about half a minute. ``make metal-eco-sim`` runs the first two.
 
 Sign-off
 --------
@@ -215,11 +215,14 @@ checks that waited behind them. Each verdict as sign-off printed it:
      - FAIL, 5 of 6 items (``2 of 3475 registers' next states differ from the synthesised netlist: u_apb_slave.apb_prdata[0], u_apb_slave.apb_prdata[1]``)
    * - clocks, constrained, exceptions, sdc, macros
      - 3
-     - PASS: 21 of 21, 26 of 26, 3 of 3, 35 of 35 and 19 of 19 items
+     - PASS: 21 of 21, 26 of 26, 3 of 3, 35 of 35 and 19 of 19 items. The first run printed the same for the first
+       four once its DRC parts let them run
    * - drc
      - 1
-     - no verdict yet: the check was still running when this record was written. One of its six deck parts (rule LU.a)
-       had ended in its own log with ``Number of DRC errors for maximum rule set: 0`` after 76 minutes
+     - no verdict: the check was still running 2.5 hours after it started, when this record was written. Two of its
+       six deck parts had ended, each with ``Number of DRC errors for maximum rule set: 0`` in its own log (rule LU.a
+       after 76 minutes, rules LU.c and LU.c1 after 115). Of the other four, by their rule names, the front-end part and
+       two latch-up parts were running and the part with the metal and via rules had not started
 
 Equivalence fails, as it must: the RTL was not changed, so the ECO's netlist differs from the synthesized one, and
 sign-off names exactly the two registers of the change. That is the only difference it found in 3,475 registers. A
@@ -360,9 +363,10 @@ this trial.
 Failed, open and unchecked
 --------------------------
 
-- Sign-off's DRC had not ended when this record was written, so the ECO's GDS has no DRC verdict. Its base layers equal
-  the signed-off release GDS (XOR above), so the metal and via layers are the open part, where the router found 0
-  markers. Every other layout and timing check that was run passed.
+- Sign-off's DRC had not ended when this record was written, so the ECO's GDS has no DRC verdict, and its part with
+  the metal and via rules, the one that the ECO can break, had not started. The base layers equal the signed-off
+  release GDS (XOR above), and the router found 0 markers on the metals. Every other layout and timing check that was
+  run passed.
 - Sign-off's equivalence check fails on the ECO's netlist, as it must while the RTL holds the old ID. gatesim and rtl
   were not run. A real metal revision would change ``IDENTITY`` in the RTL first and sign off against it.
 - The router moved eight nets that the edit did not touch, among them the root nets of the APB and sample clock trees
