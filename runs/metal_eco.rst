@@ -166,10 +166,14 @@ GDS hash is that of the copied GDS::
    signoff run signoff/tic_top.toml --only drc,lvs,routing,antenna,placement,macros,grid,timing -j 3
    signoff run signoff/tic_top.toml --only lvs,equiv,structure -j 1
    signoff run signoff/tic_top.toml --only clocks,sdc,constrained,exceptions,macros -j 1
+   signoff run signoff/tic_top.toml --only drc -j 4
 
 The first run had no copy of the partition's sign-off report, and its LVS stopped at the partition, as the second
 run's did not. The first run's DRC parts ran one thread each, three at a time, so the third run took the timing
-checks that waited behind them. Each verdict as sign-off printed it:
+checks that waited behind them. Outside a release, sign-off also runs the kit's extra rules, which took the first run
+over two and a half hours, and it was stopped. The fourth run ran the main rules as a release run does (its DRC then
+leaves the extra rules out on a design of over 10,000 cells), with ``[decks] extra_rules = false`` added to the clone's
+own copy of signoff/tic_top.toml and not committed. Each verdict as sign-off printed it:
 
 .. list-table::
    :header-rows: 1
@@ -219,10 +223,12 @@ checks that waited behind them. Each verdict as sign-off printed it:
        four once its DRC parts let them run
    * - drc
      - 1
-     - no verdict: the check was still running 2.5 hours after it started, when this record was written. Two of its
-       six deck parts had ended, each with ``Number of DRC errors for maximum rule set: 0`` in its own log (rule LU.a
-       after 76 minutes, rules LU.c and LU.c1 after 115). Of the other four, by their rule names, the front-end part and
-       two latch-up parts were running and the part with the metal and via rules had not started
+     - no verdict: stopped after 2 hours 39 minutes with the kit's extra rules still running (two of six deck parts
+       had ended, each with ``Number of DRC errors for maximum rule set: 0``: rule LU.a, and rules LU.c and LU.c1)
+   * - drc
+     - 4
+     - PASS, 3 of 3 items, 841 s (``note: the kit's extra rules were not run: decks.extra_rules is false in a design of
+       over 10,000 cells``)
 
 Equivalence fails, as it must: the RTL was not changed, so the ECO's netlist differs from the synthesized one, and
 sign-off names exactly the two registers of the change. That is the only difference it found in 3,475 registers. A
@@ -363,10 +369,8 @@ this trial.
 Failed, open and unchecked
 --------------------------
 
-- Sign-off's DRC had not ended when this record was written, so the ECO's GDS has no DRC verdict, and its part with
-  the metal and via rules, the one that the ECO can break, had not started. The base layers equal the signed-off
-  release GDS (XOR above), and the router found 0 markers on the metals. Every other layout and timing check that was
-  run passed.
+- Sign-off's DRC passed with the kit's main rules, as at a release. The kit's extra rules, which a release of this size
+  leaves out, were stopped unfinished after 2 hours 39 minutes (the two parts that had ended found 0 errors).
 - Sign-off's equivalence check fails on the ECO's netlist, as it must while the RTL holds the old ID. gatesim and rtl
   were not run. A real metal revision would change ``IDENTITY`` in the RTL first and sign off against it.
 - The router moved eight nets that the edit did not touch, among them the root nets of the APB and sample clock trees
