@@ -4,7 +4,7 @@ Thuban-TIC integration
 ``tic_top`` is delivered as a hard block with one supply (VDD, VSS). The four partitions sit in a row along its south edge
 and the three top SRAMs in the north strip, and every signal pin is on the west, east or north edge. Release 1.0's block
 measured 4,745 x 1,718 um; release 1.1's measures 4,745 x 1,688 um, as the specification (section Floorplan) derives,
-with the same pins, partitions and SRAMs. Release 1.1's release run (commit 650fb59, Top back end, section Release 1.1
+with the same pins, partitions and SRAMs. Release 1.1's release run (commit 2ef05af, Top back end, section Release 1.1
 run) signed both levels off at the release bars; its top setup and hold slack are +0.263 and +0.067 ns, its clock
 insertion delay and skew from the ADC clock pins 4.537 and 0.403 ns at the slow corner in func_h, and its power on
 sign-off's workload 167.7 mW. Unless a figure names release 1.1, the measured figures in this document come from
@@ -373,12 +373,12 @@ Both levels end SIGNOFF PASS at the release bars. The band-switch simulation's p
      - Verdict
      - Run
    * - ``tic_channel``
-     - SIGNOFF PASS, 29 checks
-     - ``signoff run signoff/tic_channel.toml -j 8 --release`` in the release run, on the resized partition of
+     - SIGNOFF PASS, 30 checks
+     - ``signoff run signoff/tic_channel.toml -j 8 --release`` in release 1.1's release run, on the partition of
        1,156.16 x 1,157.78 um
    * - ``tic_top``
-     - SIGNOFF PASS, 30 checks
-     - ``signoff run signoff/tic_top.toml -j 8 --release`` in the release run, on the release top
+     - SIGNOFF PASS, 31 checks
+     - ``signoff run signoff/tic_top.toml -j 8 --release`` in release 1.1's release run, on the release top
 
 The top's passing checks include the bench, coverage, mutants, equivalence, gate-level simulation, crossings,
 constraints, every timing check in func_h, func_l and scan_shift at slow, typical and fast, clocks, DRC, routing,

@@ -440,7 +440,8 @@ stage did not produce the figure.
      - 8,009,560 die, 657,515 of cells
      - Top back end, section ECO on the 490 um strip
    * - tic_top
-     - release 1.1 run at commit 650fb59, ``make signoff SIGNOFF_FLAGS=--release``
+     - release 1.1 run at commit 2ef05af, one ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder
+       (an earlier run in steps at 650fb59 gave the same figures and GDS)
      - sign-off (SIGNOFF PASS)
      - +0.263
      - 0
