@@ -12,8 +12,9 @@ BASE_TOP = $(BASE_DIR)/build/tic_top
 BASE_DIGESTS = runs/release_1_1_gds.sha256
 BASE_REFERENCE ?=
 
+# The partition folder is made first, so that the base's link to it never dangles in an empty build folder
 $(BASE_DIR)/src.stamp: FORCE
-	@mkdir -p $(BASE_DIR)/build
+	@mkdir -p $(BASE_DIR)/build $(BUILD)/tic_channel
 	@if [ "$$(cat $@ 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
 	  echo "Extracting release 1.1 sources at $(BASE_COMMIT)"; \
 	  rm -rf $(BASE_DIR)/src && mkdir -p $(BASE_DIR)/src && \
