@@ -56,7 +56,7 @@ define refresh_stamp
 @if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "Inputs of $@ changed"; fi
 endef
 
-PHONY_CHECKS = ci-sram-inputs sim-reset-x flat-timing clock-report signoff-tic_channel signoff-tic_top own-checks
+PHONY_CHECKS = ci-sram-inputs sim-reset-x sim-reset-x-final flat-timing clock-report signoff-tic_channel signoff-tic_top own-checks
 .PHONY: $(PHONY_CHECKS) FORCE all synth floorplan place abstract ci ci-bench ci-channel ci-top ci-bench-top check-floorplan images images-routed density-map-tic_top signoff \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-scan $(level)-pdn $(level)-place)
 
@@ -226,6 +226,10 @@ sim-scan-%:
 sim-reset-x: $(BUILD)/tic_top/1_synth.v $(BUILD)/tic_channel/1_synth.v
 	python3 scripts/reset_x_sim.py
 
+sim-reset-x-final: $(BUILD)/tic_top/6_final.v $(BUILD)/tic_channel/6_final.v
+	python3 scripts/reset_x_sim.py --flat --top-netlist $(BUILD)/tic_top/6_final.v \
+	  --channel-netlist $(BUILD)/tic_channel/6_final.v --build $(BUILD)/sims/reset_x_final
+
 # Flat timing of the hierarchy and clock arrivals from the ADC clock pins, on the final netlists
 FLAT_MODES = func_h func_l scan_shift
 FLAT_CORNERS = slow fast
@@ -269,7 +273,7 @@ ci:
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 CHECK_JOBS ?= 1
-OWN_CHECKS = flat-timing clock-report sim-reset-x sim-scan-tic_channel sim-scan-tic_top check-sram-inputs-tic_channel \
+OWN_CHECKS = flat-timing clock-report sim-reset-x sim-reset-x-final sim-scan-tic_channel sim-scan-tic_top check-sram-inputs-tic_channel \
   check-sram-inputs-tic_top check-floorplan check-floorplan-final views check-views sim-band-switch metal-eco-xor \
   metal-eco-sim
 

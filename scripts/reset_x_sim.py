@@ -43,6 +43,7 @@ def main():
     parser.add_argument("--top-netlist", default=os.path.join(ROOT, "build/tic_top/1_synth.v"))
     parser.add_argument("--channel-netlist", default=os.path.join(ROOT, "build/tic_channel/1_synth.v"))
     parser.add_argument("--build", default=os.path.join(ROOT, "build/sims/reset_x"))
+    parser.add_argument("--flat", action="store_true", help="the netlists are the flat final ones")
     parser.add_argument("--timeout", type=int, default=1200)
     arguments = parser.parse_args()
     started = time.time()
@@ -60,6 +61,8 @@ def main():
     models = cell_models(build)
     executable = os.path.join(build, "reset_x.vvp")
     command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-o", executable, "-s", "reset_x_tb"]
+    if arguments.flat:
+        command.append("-DFLAT_NETLIST")
     command += [os.path.join(ROOT, "tests/reset_x_tb.sv")] + design
     command += [models, os.path.join(CELL_DIR, "sg13g2_udp.v")]
     command += [os.path.join(SRAM_DIR, name) for name in SRAM_FILES]

@@ -71,9 +71,11 @@ module reset_x_tb;
   );
 
   // Print the clock and reset nets behind an unknown output once
+  // A flat final netlist has none of these names, so there the first unknown output stands alone.
   task automatic report_sources();
     if (!reported) begin
       reported = 1'b1;
+`ifndef FLAT_NETLIST
       $display("reset_x_tb: at %0t band mux rst_a_retimed_n %b rst_b_retimed_n %b enable_a %b enable_b %b", $time,
                dut.u_band_mux.rst_a_retimed_n, dut.u_band_mux.rst_b_retimed_n, dut.u_band_mux.enable_a,
                dut.u_band_mux.enable_b);
@@ -82,6 +84,7 @@ module reset_x_tb;
                dut.u_test_mux.enable_b);
       $display("reset_x_tb: at %0t band %b band_clock %b clk_smp %b smp_reset_n %b apb_reset_n %b", $time, dut.band,
                dut.band_clock, dut.clk_smp, dut.smp_reset_n, dut.apb_reset_n);
+`endif
     end
   endtask
 
