@@ -331,9 +331,9 @@ sim-reset-x sim-scan-tic_channel check-sram-inputs-tic_channel check-sram-inputs
        chains because stitching it in would move scan nets of the release 1.1 layout``; ``ok   25 spare flip-flops on
        no chain, every input tied``; ``Floorplan check of tic_top: passed``
    * - four-state reset simulation
-     - ``RESET X PASS`` on the synthesized netlist of the new RTL. On the revised top's final netlist it does not
-       elaborate, because its testbench names hierarchical signals (``dut.u_test_mux.enable_a``) that the flat netlist
-       lacks
+     - ``RESET X PASS`` on the synthesized netlist of the new RTL. At the flow of commit 158bbdc it did not elaborate
+       on the final netlist, because its testbench named hierarchical signals that the flat netlist lacks; see
+       Checks beyond sign-off for its run there
    * - register reads over APB (``make metal-eco-sim``)
      - base: ``id_read_sim: PASS: every read as expected, ID 0x54494301``; revised top: ``PASS``, ID 0x54494302,
        STATUS 0x11 while the clk_smp side is in reset, 0x10 after it, and 0x00 after a write of 0x10
@@ -343,6 +343,34 @@ sim-reset-x sim-scan-tic_channel check-sram-inputs-tic_channel check-sram-inputs
        (fast) cycles after each switch (signoff/pending)
    * - views and their read-back
      - ``check_views: 105 passed, 0 failed``, as in release 1.1
+
+Checks beyond sign-off
+----------------------
+
+These ran on the revised GDS and netlist of the build in steps (GDS digest with the dates zeroed
+9dd4fa43654ad49d6cf8cefbb596b5ab8cb1ff4237817c949be3db40380e50d1), beside the release run.
+
+The kit's DRC with its extra rules ran to its end. A scratch configuration that includes signoff/tic_top.toml and sets
+``[decks] extra_rules = true`` was run with ``signoff run ... -j 3 --only drc``:
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 2724.31 seconds
+   PASS  drc          3 of 3 items passed, 3396 s
+
+The extra deck (sg13g2_maximal.drc) ran in six parts beside the wells, front-end and metal parts, each with no marker,
+and the whole check took 56 minutes 39 seconds. The partition is a black box in it.
+
+The stricter copy of the kit's antenna deck (Top back end, section Antenna probe beyond sign-off) took 26 minutes 41
+seconds and found the same two nets as on the release 1.1 top, at the same ratios: the bin SRAM's ``A_DIN[47]`` at a
+cumulative 205.91 from Metal3 and the divider mux input at 200.32 from Metal4. No other net is over the limit, so the
+36 touched nets add none.
+
+The four-state reset simulation now also runs on the flat final netlists (``make sim-reset-x-final``, commit 43b8222).
+Its bench leaves out its hierarchical diagnostics when ``FLAT_NETLIST`` is defined. On the revised top and the
+partition it gave ``RESET X PASS`` in 28 s. With the ``RESET_B`` pin of apb_pready's flip-flop tied high in a copy of
+the netlist it gave ``RESET X FAIL`` (11 unknown outputs, the last at 10.0 ns).
 
 Masks
 -----
@@ -369,12 +397,8 @@ Not done
 - The release run of 1.2, one ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout with an empty build
   folder, has not been made. Everything above ran in steps on one build folder, across commits whose changes to the
   stage scripts each caused the affected stages to run again.
-- The kit's DRC with its extra rules on the revised GDS (``signoff run signoff/tic_top.toml -j 2 --only drc``, without
-  ``--release``, so that the extra rules run) was started at 06:32 and had not ended at 07:14, 42 minutes in, when
-  this record was last written: the wells, front-end and metal and via parts had ended with no marker, and the extra
-  rules (sg13g2_maximal.drc, running since 06:39) were still running. The end of the session stops it. The main
-  rules, as a release runs them, passed in the sign-off run above.
-- The four-state reset simulation was not run on the revised top's final netlist (see above).
+- The first start of the kit's DRC with its extra rules on the revised GDS was stopped by the end of a session, 42
+  minutes in. Its second start ran to its end (Checks beyond sign-off).
 - The lightest-copy input with the mending pass in place was run by hand with the stage's commands, not by a target.
 - Only the first build's layout was checked by sign-off before the held shapes were mended, so the two gaps in the
   held shapes were found by sign-off, not by the stage's own gates. The stage's gates compare DEF text, and a touched
