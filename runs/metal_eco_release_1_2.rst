@@ -360,7 +360,9 @@ The kit's DRC with its extra rules ran to its end. A scratch configuration that 
    PASS  drc          3 of 3 items passed, 3396 s
 
 The extra deck (sg13g2_maximal.drc) ran in six parts beside the wells, front-end and metal parts, each with no marker,
-and the whole check took 56 minutes 39 seconds. The partition is a black box in it.
+and the whole check took 56 minutes 39 seconds. The partition is a black box in it, so its GDS (equal to release
+1.1's by digest) was given the same check with the extra rules through signoff/tic_channel.toml: ``PASS  drc  3 of 3
+items passed, 810 s``, each of the six extra parts with 0 errors.
 
 The stricter copy of the kit's antenna deck (Top back end, section Antenna probe beyond sign-off) took 26 minutes 41
 seconds and found the same two nets as on the release 1.1 top, at the same ratios: the bin SRAM's ``A_DIN[47]`` at a
