@@ -325,14 +325,14 @@ Solver
 
 For harmonic h with lane bins B_i:
 
-1. mag_i = max(|re|, |im|) + (min(|re|, |im|) >> 1), and maxmag is the largest mag_i.
+1. mag_i = max(abs(re), abs(im)) + (min(abs(re), abs(im)) >> 1), and maxmag is the largest mag_i.
 2. Lane i qualifies if mag_i > 0 and 256 mag_i >= threshold maxmag, with threshold = MEASURE.threshold. If fewer than two
    lanes qualify, harmonic h is skipped.
-3. M is the largest |re| or |im| over the qualifying lanes, and sft is the least s >= 0 with (M >> s) <= 32767. Each
+3. M is the largest abs(re) or abs(im) over the qualifying lanes, and sft is the least s >= 0 with (M >> s) <= 32767. Each
    qualifying bin is scaled, B'_i = B_i >>> sft.
 4. R is the sum of B'_i over the c qualifying lanes, and D = R.re^2 + R.im^2. If D = 0, harmonic h is skipped.
 5. For each qualifying lane, U = c B'_i - R, Nre = U.re R.re + U.im R.im and Nim = U.im R.re - U.re R.im.
-6. g_i = sgn(Nre) min(floor(|Nre| 2^16 / D), 32767) and p_i = sgn(Nim) min(floor(|Nim| 2^16 / D), 32767).
+6. g_i = sgn(Nre) min(floor(abs(Nre) 2^16 / D), 32767) and p_i = sgn(Nim) min(floor(abs(Nim) 2^16 / D), 32767).
 7. t_i = clamp((p_i G) >>> 12, -32767, 32767).
 8. The lane's sums grow, SG_i += g_i, ST_i += t_i, and its count K_i += 1.
 
