@@ -442,9 +442,10 @@ itself, and the specification's RTL freeze section cites it as the report that c
      - The Scan section names the flag's flip-flop as a spare on no chain, which the floorplan and scan check names
        with its reason, and says that its stuck-at faults and those of the spare cells that feed only its D input
        cannot be tested by scan. Spare cells names its clock and reset nets.
-     - the top's sign-off of release 1.2 on the revised top built in steps (run record Metal-only ECO of release
-       1.2): equivalence and the rtl check against the new RTL pass, gate-level simulation of the new bench passes
-       (24 of 24), and the floorplan and scan check names the flip-flop off the chains with its reason
+     - the top's sign-off in the release 1.2 run at commit 4fa62b4, as on the revised top built in steps before it
+       (run record Metal-only ECO of release 1.2, section Release run): equivalence and the rtl check against the new
+       RTL pass, gate-level simulation of the new bench passes (24 of 24), and the floorplan and scan check names the
+       flip-flop off the chains with its reason
    * - F11
      - A ``rst_smp_n`` pulse shorter than software's polling interval leaves no trace in STATUS, since
        ``STATUS.smp_reset`` reads 0 at both polls, and the block runs on with identity coefficients. The RTL and the

@@ -3,11 +3,127 @@ Metal-only ECO of release 1.2
 
 Release 1.2 adds ``STATUS.smp_reset_seen`` and ID revision 0x02 (specification, sections Resets and RTL freeze) to
 the release 1.1 layout in the metal layers alone, on the top's spare cells. No cell is added, removed, moved, turned or
-resized, fillers included, and every net that the change does not touch keeps its wiring as it was. The figures below
-come from a build in steps on the project's build folder, with the flow of commit 158bbdc; the release run of
-1.2, one ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, has not been made. The ECO made again with the
-flow of commit 17d41f1, whose edit script only gained a bad-input option, gave the same final DEF and netlist to the
-byte and the same GDS digest.
+resized, fillers included, and every net that the change does not touch keeps its wiring as it was. The release run
+of 1.2 at commit 4fa62b4 (section Release run) built it from an empty build folder and signed both levels off. The
+sections after it give the figures of an earlier build in steps on the project's build folder, with the flow of commit
+158bbdc. The ECO made again with the flow of commit 17d41f1, whose edit script only gained a bad-input option, gave the
+same final DEF and netlist to the byte and the same GDS digest, and so did the release run.
+
+Release run
+-----------
+
+The release run is one ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8 CHECK_JOBS=2 THREADS=4
+BASE_REFERENCE=<folder>`` at commit 4fa62b4, in a clean checkout beside the project's own with its build folder empty.
+The reference folder held the GDS files of the first rebuild of release 1.1 (section Base rebuilt from its commit). A
+first start at commit add3cae stopped at once, because the base's link to the partition folder dangled in an empty
+build folder and release 1.1's make could not create it. Commit 4fa62b4 creates the folder first, and the run then
+went through in 3 hours 39 minutes (07:40 to 11:18):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - release 1.1 rebuilt (``make base``)
+     - 25 minutes for the partition, 2 hours 40 minutes for the top
+     - ``gds_digest: PASS: 2 files equal the list``; ``strmcmp: both levels equal`` the reference folder
+   * - the metal-only ECO (``make tic_top-final``), beside the partition's sign-off
+     - about 6 minutes
+     - ``PASS: cells, pins, supply wiring and every untouched net as in the base``; 33,421 of 33,421 untouched nets
+       held, 36 touched; final DEF and netlist equal to the build in steps' to the byte, GDS digest 9dd4fa43 equal
+   * - the partition's sign-off
+     - about 5 minutes
+     - ``SIGNOFF PASS tic_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+   * - the top's sign-off, beside the project's own checks
+     - about 19 minutes
+     - ``SIGNOFF PASS tic_top: 32 passed; not applicable: rebuilt, faults``
+   * - the project's own checks
+     - about 25 minutes
+     - every one passes but the band-switch simulation's phase bound (signoff/pending), so make ends with that
+       check's error, as in release 1.1's run
+
+The top's sign-off, its slowest checks and their notes:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 201 s
+           note: clock_tree: frozen.except allows 1 changes
+   PASS  gatesim      24 of 24 items passed, 753 s
+   PASS  equiv        6 of 6 items passed, 857 s
+   PASS  drc          3 of 3 items passed, 916 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          13 of 13 items passed, 932 s
+   PASS  rtl          6 of 6 items passed, 950 s
+   PASS  mutants      2 of 2 items passed, 1120 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tic_top: 32 passed; not applicable: rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 run
+     - Release 1.2 run
+   * - setup slack, worst mode and corner
+     - +0.263 ns (func_h slow)
+     - +0.262 ns (func_h slow)
+   * - hold slack
+     - +0.067 ns (scan_shift fast)
+     - +0.068 ns (scan_shift fast)
+   * - cells added, removed, resized, moved; nets rerouted
+     - 
+     - 0, 0, 0, 0; 36
+   * - timed endpoints, of them under exceptions
+     - 35,728, 7,463
+     - 35,734, 7,466
+   * - cells at synthesis, own logic
+     - 24,332
+     - 24,233 (the new RTL's synthesis, which sign-off's equivalence reads; the layout's cells are release 1.1's)
+   * - coverage, mutants by the bench
+     - 99.0% and 98.4%; 26 of 30
+     - 99.0% and 98.4%; 26 of 30 (86.7%), 19 of 20 in control
+   * - cell area, wire, power, IR drop
+     - 657,490 um2, 5.24 m, 167.7 mW
+     - 657,490 um2, 5.24 m, 167.7 mW, 0.08%
+   * - partition: setup, hold, area, utilization
+     - +0.396 ns, +0.046 ns, 1,338,579 um2, 52.12%
+     - the same (the partition's GDS is release 1.1's)
+
+The project's own checks in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, every mode at both corners
+     - ``PASS no negative slack`` six times; worst setup +0.262 ns (clk_smp, func_h slow), worst hold +0.061 ns
+       (clk_smp and clk_scan, fast)
+   * - clock report from the ADC clock pins
+     - func_h 4.537 and 0.403 ns (slow), 1.997 and 0.230 ns (fast); func_l 4.529 and 0.403 ns (slow), 1.992 and 0.230
+       ns (fast), each ``PASS``
+   * - scan flush
+     - ``scan_shift_sim: PASS tic_top: 30 chains flushed``; ``scan_shift_sim: PASS tic_channel: 6 chains flushed``
+   * - floorplan and scan check, final top
+     - ``ok   spare_apb_sdfrbpq_1_0 on no chain: flag flip-flop smp_reset_seen of the metal-only ECO, left off the
+       chains because stitching it in would move scan nets of the release 1.1 layout``; ``Floorplan check of tic_top:
+       passed``
+   * - four-state reset simulation
+     - ``RESET X PASS`` on the new RTL's synthesis. Commit 4fa62b4 does not yet run it on the final netlists; the
+       script of commit 43b8222 gave ``RESET X PASS`` on this run's final netlists, by hand after the run
+   * - register reads over APB
+     - ``id_read_sim: PASS: every read as expected, ID 0x54494301`` on the base, ``... ID 0x54494302`` on the revised
+       top
+   * - masks
+     - ``base_layer_xor: metal and via masks that differ: 9 of 13: Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4
+       Metal5``; ``PASS: 10 base layers equal``
+   * - views and their read-back
+     - ``check_views: 105 passed, 0 failed``
+   * - band-switch simulation
+     - no phase at a switch shorter than in steady band H at any probe; steady band H at 4.1641 ns low at the band mux
+       output and 4.1648 ns high at a partition's clock pin (slow), 4.1861 and 4.1965 ns (fast), against 4.2015 ns;
+       output correct 41 (slow) and 42 (fast) cycles after each switch. The same figures as release 1.1's run
 
 Base rebuilt from its commit
 ----------------------------
@@ -396,9 +512,8 @@ differs only where the router reached a spare's or an old pin, since no touched 
 Not done
 --------
 
-- The release run of 1.2, one ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout with an empty build
-  folder, has not been made. Everything above ran in steps on one build folder, across commits whose changes to the
-  stage scripts each caused the affected stages to run again.
+- The build in steps ran on one build folder, across commits whose changes to the stage scripts each caused the
+  affected stages to run again. The release run above replaced it as the release's evidence.
 - The first start of the kit's DRC with its extra rules on the revised GDS was stopped by the end of a session, 42
   minutes in. Its second start ran to its end (Checks beyond sign-off).
 - The lightest-copy input with the mending pass in place was run by hand with the stage's commands, not by a target.

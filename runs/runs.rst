@@ -482,3 +482,25 @@ stage did not produce the figure.
      - 0
      - 8,009,560 die, cells unchanged
      - Metal-only ECO of release 1.2
+   * - tic_channel
+     - release 1.2 run at commit 4fa62b4: the partition rebuilt with release 1.1's make, GDS equal to release 1.1's,
+       ``signoff run signoff/tic_channel.toml -j 8 --release``
+     - sign-off (SIGNOFF PASS)
+     - +0.396
+     - 0
+     - +0.046
+     - 
+     - 0
+     - 1,338,579 die
+     - Metal-only ECO of release 1.2, section Release run
+   * - tic_top
+     - release 1.2 run at commit 4fa62b4, one ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder:
+       release 1.1 rebuilt, the metal-only ECO, ``signoff run signoff/tic_top.toml -j 8 --release``
+     - sign-off (SIGNOFF PASS)
+     - +0.262
+     - 0
+     - +0.068, scan_shift
+     - 
+     - 0 (36 nets)
+     - 8,009,560 die, cells unchanged
+     - Metal-only ECO of release 1.2, section Release run
