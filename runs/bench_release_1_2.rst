@@ -432,3 +432,11 @@ flag, so the new bench fails on them until the release 1.2 netlist exists.
 
 The sign-off configuration in the working tree carried an uncommitted ``[frozen]`` table during both runs. The frozen
 check, which that table configures, was not among the five run here.
+
+Bench as released
+-----------------
+
+Release 1.2 was signed off with the bench of commit 4a32e65, which is unchanged at the release commit 4fa62b4 (git blob
+837fe8a6 for tb/tic_top_tb.sv and b71ef95f for tb/tic_tb_pkg.sv). The bench is held at these contents from release
+1.2 on, as it was at release 1.1 before this change; a later change to it needs a functional change of the design
+that calls for it, recorded as this one is.
