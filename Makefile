@@ -8,6 +8,8 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
 THREADS ?= 4
+# The top's layout stages run at a thread count of their own, pinned, since the router's result depends on it
+TOP_THREADS ?= 8
 RTL_DIR ?= rtl
 LEVELS := tic_channel tic_top
 SIGNOFF ?= signoff
@@ -44,15 +46,16 @@ orfs_reports = $(BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
 orfs_objects = $(BUILD)/$(1)/orfs/objects/ihp-sg13g2/$(1)/base
 
 # Run one of the project's OpenROAD stages
+level_threads = $(if $(filter tic_top,$(1)),$(TOP_THREADS),$(THREADS))
 stage = source $(BUILD)/$(1)/flow_env.sh && \
   LEVEL_DIR=$(CURDIR)/$(BUILD)/$(1) FLOW_SDC=$(abspath $($(1)_SDC)) $(3) \
-  openroad -threads $(THREADS) -exit -no_init -log $(BUILD)/$(1)/$(2)$(4).log flow/$(1)/$(2).tcl
+  openroad -threads $(call level_threads,$(1)) -exit -no_init -log $(BUILD)/$(1)/$(2)$(4).log flow/$(1)/$(2).tcl
 
 # Refresh a stamp only when the content of its inputs changes
 define refresh_stamp
 @mkdir -p $(@D)
 @sha256sum $(1) > $@.next
-@echo "$(DONT_USE_CELLS) $(THREADS)$(if $(STAMP_EXTRA), $(STAMP_EXTRA))" >> $@.next
+@echo "$(DONT_USE_CELLS) $(if $(findstring /tic_top/,$@),$(TOP_THREADS),$(THREADS))$(if $(STAMP_EXTRA), $(STAMP_EXTRA))" >> $@.next
 @if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "Inputs of $@ changed"; fi
 endef
 
@@ -264,18 +267,16 @@ ci:
 	$(MAKE) --no-print-directory TOP_VIEWS=placed ci-sram-inputs
 	$(MAKE) --no-print-directory TOP_VIEWS=placed ci-top
 
-# Whole sign-off: release 1.1 rebuilt and compared, the metal-only ECO, the command at each level, then the project's
-# own checks
-# The partition's sign-off runs beside the ECO, which needs only the partition's GDS, and the top's beside the
-# project's own checks. Each of the project's checks runs even when one before it fails, and make
+# Whole sign-off: both levels to GDS, the command at each level, then the project's own checks
+# The partition's sign-off runs beside the top's back end, which needs only the partition's views and GDS, and the
+# top's beside the project's own checks. Each of the project's checks runs even when one before it fails, and make
 # then ends with an error. SIGNOFF_JOBS sets how
 # many checks the command runs at once; the flow's thread count stays THREADS.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 CHECK_JOBS ?= 1
 OWN_CHECKS = flat-timing clock-report sim-reset-x sim-reset-x-final sim-scan-tic_channel sim-scan-tic_top check-sram-inputs-tic_channel \
-  check-sram-inputs-tic_top check-floorplan check-floorplan-final views check-views sim-band-switch metal-eco-xor \
-  metal-eco-sim
+  check-sram-inputs-tic_top check-floorplan check-floorplan-final views check-views sim-band-switch
 
 signoff-tic_channel signoff-tic_top: signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -284,14 +285,13 @@ own-checks:
 	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(OWN_CHECKS)
 
 signoff:
-	$(MAKE) --no-print-directory base-compare
-	$(MAKE) --no-print-directory -j 2 signoff-tic_channel tic_top-final tic_top-synth
+	$(MAKE) --no-print-directory tic_channel-final tic_channel-views
+	$(MAKE) --no-print-directory -j 2 signoff-tic_channel tic_top-final
 	$(MAKE) --no-print-directory -j 2 signoff-tic_top own-checks
 
 include flow/tic_channel/backend.mk
 include flow/tic_top/backend.mk
 include flow/tic_top/views.mk
-include flow/tic_top/metal_eco.mk
 include scripts/band_switch.mk
 
 FORCE:

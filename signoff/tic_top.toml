@@ -114,9 +114,3 @@ what = "unread_input"
 names = ["apb_pprot", "apb_penable"]
 reason = "the specification ignores PPROT, and the slave starts each transfer in the setup phase, so PENABLE adds nothing"
 
-# Release 1.2 is a metal-only revision of release 1.1, whose final top is rebuilt from its commit as the base
-[frozen]
-start = "build/base/build/tic_top/6_final.odb"
-keep = ["base_layers", "ports", "pins", "outline", "clock_tree"]
-except = ["spare_apb_sdfrbpq_1_0"]
-reason = "the spare flip-flop that holds STATUS.smp_reset_seen joins the APB clock tree as a new sink on an existing leaf, which the metal-only revision needs; no clock cell, place or other sink changes"

@@ -14,6 +14,8 @@ $(TOP_DIR)/route.stamp: $(TOP_DIR)/4_cts.odb $(TOP_DIR)/flow_env.sh FORCE
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/5_route.odb $(TOP_DIR)/flow_env.sh FORCE
 	$(call refresh_stamp,$(filter-out FORCE,$^) $(TOP_DIR)/3_place_spares.rpt $(ECO_SCRIPTS) $(COMMON_TCL) $(call sdc_files,tic_top) $(ECO_SDC))
 
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/5_4_eco.odb $(TOP_DIR)/flow_env.sh $(BUILD)/tic_channel/6_final.gds FORCE
+	$(call refresh_stamp,$(filter-out FORCE,$^) flow/tic_top/final.tcl $(FINAL_TCL) flow/tic_top/clock_report.tcl flow/common/parasitics.tcl flow/tic_top/clock_pins.tcl flow/tic_channel/clock_arrivals.tcl $(COMMON_TCL) $(call sdc_files,tic_top))
 
 # ECO rounds
 # Each round makes its fixed edits (eco.tcl), repairs in sessions of one mode at one corner (eco_mode.tcl), routes the
@@ -64,6 +66,10 @@ $(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_3_eco.odb
 	rm -f $(TOP_DIR)/5_4_eco*.spef
 	$(call eco_round,5_3_eco,5_4_eco)
 
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef \
+  $(TOP_DIR)/6_final.gds &: $(TOP_DIR)/final.stamp
+	$(call stage,tic_top,final,CHANNEL_GDS=$(CURDIR)/$(BUILD)/tic_channel/6_final.gds)
+	$(foreach mode,func_h func_l,$(foreach corner,slow fast,$(call clock_report,$(mode),$(corner))$(newline)))
 
 # Report the sample clock in a sign-off mode at one corner
 define newline
@@ -76,3 +82,4 @@ clock_report = $(call stage,tic_top,clock_report,FLOW_SDC=$(CURDIR)/constraints/
 tic_top-cts: $(TOP_DIR)/4_cts.odb
 tic_top-route: $(TOP_DIR)/5_route.odb
 tic_top-eco: $(TOP_DIR)/5_4_eco.odb
+tic_top-final: $(TOP_DIR)/6_final.gds

@@ -1,4 +1,6 @@
 # Release 1.2 top: metal-only ECO on release 1.1
+# The build no longer includes this file, since the top is laid out afresh from its RTL. It runs at commit 4fa62b4,
+# whose Makefile includes it, together with the scripts that it names.
 
 .PHONY: base base-compare base-digest tic_top-final metal-eco-xor metal-eco-sim metal-eco-gate-demos
 
