@@ -319,7 +319,7 @@ Registers
    * - 0x0208 + 0x40 b + 0x10 i
      - SKEW
      - RW
-     - 15:0 correction delay, signed, 2^-16 sample
+     - 15:0 fractional advance of the correction, signed, 2^-16 sample
      - 0
      - ``rst_smp_n``
    * - 0x020C + 0x40 b + 0x10 i

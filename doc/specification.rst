@@ -367,17 +367,19 @@ Update
      - always
 
 trunc divides toward zero, and round_sh(v, 0) is v. The steps are rounded rather than floored, because a floored step
-turns every small negative error into a whole step up, and the gains of all lanes would then creep upward together. Skew is the correction delay in units of 2^-16 sample, and the loop drives it to the negative of the
-lane's sampling skew. A bank write by software takes effect on the stream only through an apply (``COMMAND.apply``, the
-update of a measurement, or a band switch).
+turns every small negative error into a whole step up, and the gains of all lanes would then creep upward together. SKEW
+is the fractional advance of the lane's correction (see Delay table) in units of 2^-16 sample, and the loop drives it to
+minus the lane's sampling skew, which is positive when the lane samples late. A bank write by software takes effect on
+the stream only through an apply (``COMMAND.apply``, the update of a measurement, or a band switch).
 
 Delay table
 ~~~~~~~~~~~
 
-The table has 256 entries of ``TAPS`` taps. Entry k is meant to hold the taps of a fractional delay of (k - 128)/256 sample,
-so the reset index 128 should hold the identity. You load it through APB. A set of Lagrange taps serves, with
-h_t = product over s != t of (d - (s - CENTER)) / ((t - CENTER) - (s - CENTER)), quantized to floor(16384 h_t + 0.5). The
-contents survive every reset.
+The table has 256 entries of ``TAPS`` taps. Entry k holds the taps of a fractional advance d = (k - 128)/256 sample,
+y(n) = x(n + d), so the reset index 128 holds the identity. You load it through APB. Over the window w_t of section
+Correction arithmetic, the Lagrange taps h_t = product over s != t of (d - (s - CENTER)) / ((t - CENTER) - (s - CENTER)),
+quantized to floor(16384 h_t + 0.5), give that advance. Taps for a delay in the usual sense, y(n) = x(n - d), turn the
+skew correction the wrong way, and the loop runs away. The contents survive every reset.
 
 Band switch
 -----------
