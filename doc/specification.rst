@@ -336,8 +336,12 @@ For harmonic h with lane bins B_i:
 7. t_i = clamp((p_i G) >>> 12, -32767, 32767).
 8. The lane's sums grow, SG_i += g_i, ST_i += t_i, and its count K_i += 1.
 
-Only lanes above the threshold form the reference R, so an empty lane cannot pull the others (a fill of lanes 0 to 2 alone
-gives g_i = 0 for all three). U sums to zero over the qualifying lanes, so the mean gain of those lanes is kept.
+Only lanes above the threshold form the reference R, so an empty lane cannot pull the others. A fill of lanes 0 to 2
+alone gives g_i = 0 for all three while every index is 128. Once a skew correction moves an index off 128 (any negative
+SKEW selects entry 127 or below), the FIR mixes the empty lane's samples into the other lanes' outputs, and their gains
+move. By the arithmetic the move is up to about 0.3% while the index stays within one entry of 128, since at 7 taps the
+taps on the empty lane weigh that much there, and it grows with the correction. U sums to zero over the qualifying
+lanes, so the mean gain of those lanes is kept.
 
 Every product that the solver forms stays below 2^38, so its multiplier resolves 38 product bits. Each bin part stays below
 2^25 in magnitude, since a partition's result is at most 2^8 x 32767 per part and the rotation's gain is below 1.65. The
