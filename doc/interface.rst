@@ -301,7 +301,8 @@ Registers
    * - 0x011C
      - MEAS_STATUS
      - RO, bit 17 W1C
-     - 15:0 measurements completed, 16 busy, 17 marker_error, 18 loader busy, 31:24 aborted measurements
+     - 15:0 measurements completed, 16 busy, 17 marker_error, 18 loader busy, 31:24 measurements aborted by a marker
+       fault, a band switch or a clear of ``cal_enable`` (both counts wrap)
      - 0
      - ``rst_smp_n`` (counts, busy), ``rst_apb_n`` (marker_error)
    * - 0x0200 + 0x40 b + 0x10 i

@@ -267,7 +267,14 @@ H = MEASURE.count + 1 harmonics and the shifts sg, ss and so of register STEP.
    The measurement count is incremented and the next measurement begins.
 
 A marker fault reported by any partition during accumulation aborts the measurement. It is counted, the bank is not
-updated, and a new measurement starts.
+updated, and a new measurement starts. Clearing ``cal_enable``, by a write or by ``rst_apb_n``, aborts a measurement that
+has not begun its bank update (step 5) and counts it in ``MEAS_STATUS`` bits 31:24. A measurement in its update completes
+and applies its result.
+
+A measurement takes TURN_b, MEASURE.turns, MEASURE.count, EMPTY and ``fill_balanced`` when it starts. It reads
+MEASURE.threshold at each harmonic's solve and STEP at each lane's update, so a write to either during a measurement can
+give one update whose harmonics or lanes use different values, and the mean gain is then not kept. Write
+MEASURE.threshold, STEP and the active band's TURN only while ``cal_enable`` is clear and ``STATUS.busy`` reads 0.
 
 Lane bins and images
 ~~~~~~~~~~~~~~~~~~~~
