@@ -237,10 +237,13 @@ Calibration loop
 ----------------
 
 The loop is closed. Each partition accumulates its own corrected output, so the estimator sees the residual mismatch and
-integrates it. The ADC cannot tell a lane gain error from bunches that happen to carry more charge in one lane's buckets,
-because bucket b is always sampled by lane b mod 4. You must therefore tell the block whether the present fill is lane
-balanced (``CTRL.fill_balanced``). Gains and skews are updated only while it is set. Offsets come from a programmed range of
-empty buckets and are updated in every measurement.
+integrates it. The ADC cannot tell a lane gain error from bunches that happen to carry more charge in one lane's
+buckets, because bucket b is always sampled by lane b mod 4. You must therefore tell the block whether the present fill
+is lane balanced (``CTRL.fill_balanced``). A fill is lane balanced when, at every listed harmonic m, it has no line
+at m + kL/4 for k = 1 to 3. Equal charge in every lane is not enough, because a fill with a gap of empty buckets has
+such lines, and the solver reads them as mismatch, so the gains and skews settle away from the true ones. Gains and
+skews are updated only while ``fill_balanced`` is set. Offsets come from a programmed range of empty buckets and are
+updated in every measurement.
 
 A measurement runs as follows while ``CTRL.cal_enable`` is set, in the active band b with Lq = TURN_b, n = MEASURE.turns,
 H = MEASURE.count + 1 harmonics and the shifts sg, ss and so of register STEP.
