@@ -300,6 +300,10 @@ Band switch
 4. Deliver ADC data on the new clock within 64 cycles of its first edge. The output is correct from 64 cycles after that
    edge on, and you discard what comes before.
 5. Read ``STATUS.band`` or ``stat_band`` to confirm the band in use. ``stat_band`` may lag by up to three clk_apb cycles.
+6. Once one turn of the new band has passed after step 4, clear ``MEAS_STATUS.marker_error`` by writing 0x00020000 to
+   MEAS_STATUS with PSTRB[2] high. The first marker of the new band can set it (specification, section Marker faults).
+7. Write ``CTRL.band`` again only once the output of this switch is correct, and at least 2 us after the write that
+   started it.
 
 The bench's run ``band_switch`` switches H to L and back with data running, on the RTL. Its last mismatch came 42 cycles
 after the new clock's first edge, and its shortest clk_smp phases were 4.201 ns high and 4.202 ns low. ``make sdf`` writes

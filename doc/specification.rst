@@ -705,3 +705,8 @@ the last marker, from 0 to Lq-1 of the active band. A marker that arrives while 
 restarts at 0. A count of Lq-1 with no marker in the next cycle is a missing marker, and the count wraps to 0 anyway. Either
 fault sets the sticky flag ``MEAS_STATUS.marker_error`` and the ``stat_marker_error`` output, and a fault during accumulation
 aborts the measurement.
+
+After ``rst_smp_n`` every counter starts at the first marker. A band switch or a write to the active band's TURN leaves
+the top's counter running from its old count, so the first marker after it can be early, or missing, and set
+``marker_error`` although the marker stream is sound. Clear the flag one turn after the switch or the write (Thuban-TIC
+integration, section Band switch).
