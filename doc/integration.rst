@@ -114,7 +114,8 @@ register file. It is not a pin.
 
 Both ADC clocks must run at all times, because the band mux takes its select through synchronizers on each of them. Run
 ``clk_scan`` as well while both resets are asserted at power-up. The test mux settles its clk_scan side only on falling
-edges of ``clk_scan``, and it passes the band clock only once that side is off.
+edges of ``clk_scan``, and it passes the band clock only once that side is off. With ``test_mode`` low, ``clk_scan`` may
+stop once the power-up reset is released.
 
 Capture ``out_data`` and ``out_marker`` on the rising edge of ``out_clk``. The output budget counts from the ``out_clk``
 pin, so it holds whatever the block's insertion delay, and your receiver follows a band switch without being told of it.
