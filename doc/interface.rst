@@ -168,8 +168,9 @@ Top-level ports
      - clk_scan
      - bits 5:0 top chains, bits 6i+11 to 6i+6 chains of partition i
 
-The stat outputs are registered on clk_apb from synchronized flags, so each may lag its register bit by up to three clk_apb
-cycles. ``STATUS.smp_reset_seen`` has no output of its own.
+The stat outputs are registered on clk_apb from synchronized flags, and STATUS bits 0 to 3 read those same registers.
+``STATUS.band``, ``busy`` and ``marker_error`` and their stat outputs therefore follow ``CTRL.band`` and MEAS_STATUS
+within one clk_smp cycle and three clk_apb cycles. ``STATUS.smp_reset_seen`` has no output of its own.
 
 Data interface
 --------------
