@@ -389,8 +389,8 @@ the stream only through an apply (``COMMAND.apply``, the update of a measurement
 Delay table
 ~~~~~~~~~~~
 
-The table has 256 entries of ``TAPS`` taps. Entry k holds the taps of a fractional advance d = (k - 128)/256 sample,
-y(n) = x(n + d), so the reset index 128 holds the identity. You load it through APB. Over the window w_t of section
+The table has 256 entries of ``TAPS`` taps. Entry k must hold the taps of a fractional advance d = (k - 128)/256
+sample, y(n) = x(n + d), so entry 128, the reset index, holds the identity. You load it through APB. Over the window w_t of section
 Correction arithmetic, the Lagrange taps h_t = product over s != t of (d - (s - CENTER)) / ((t - CENTER) - (s - CENTER)),
 quantized to floor(16384 h_t + 0.5), give that advance. Taps for a delay in the usual sense, y(n) = x(n - d), turn the
 skew correction the wrong way, and the loop runs away. The contents survive every reset.
