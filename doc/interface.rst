@@ -168,8 +168,9 @@ Top-level ports
      - clk_scan
      - bits 5:0 top chains, bits 6i+11 to 6i+6 chains of partition i
 
-The stat outputs are registered on clk_apb from synchronized flags, so each may lag its register bit by up to three clk_apb
-cycles. ``STATUS.smp_reset_seen`` has no output of its own.
+The stat outputs are registered on clk_apb from synchronized flags, and STATUS bits 0 to 3 read those same registers.
+``STATUS.band``, ``busy`` and ``marker_error`` and their stat outputs therefore follow ``CTRL.band`` and MEAS_STATUS
+within one clk_smp cycle and three clk_apb cycles. ``STATUS.smp_reset_seen`` has no output of its own.
 
 Data interface
 --------------
@@ -301,7 +302,8 @@ Registers
    * - 0x011C
      - MEAS_STATUS
      - RO, bit 17 W1C
-     - 15:0 measurements completed, 16 busy, 17 marker_error, 18 loader busy, 31:24 aborted measurements
+     - 15:0 measurements completed, 16 busy, 17 marker_error, 18 loader busy, 31:24 measurements aborted by a marker
+       fault, a band switch or a clear of ``cal_enable`` (both counts wrap)
      - 0
      - ``rst_smp_n`` (counts, busy), ``rst_apb_n`` (marker_error)
    * - 0x0200 + 0x40 b + 0x10 i
@@ -319,7 +321,7 @@ Registers
    * - 0x0208 + 0x40 b + 0x10 i
      - SKEW
      - RW
-     - 15:0 correction delay, signed, 2^-16 sample
+     - 15:0 fractional advance of the correction, signed, 2^-16 sample
      - 0
      - ``rst_smp_n``
    * - 0x020C + 0x40 b + 0x10 i

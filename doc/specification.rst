@@ -237,10 +237,13 @@ Calibration loop
 ----------------
 
 The loop is closed. Each partition accumulates its own corrected output, so the estimator sees the residual mismatch and
-integrates it. The ADC cannot tell a lane gain error from bunches that happen to carry more charge in one lane's buckets,
-because bucket b is always sampled by lane b mod 4. You must therefore tell the block whether the present fill is lane
-balanced (``CTRL.fill_balanced``). Gains and skews are updated only while it is set. Offsets come from a programmed range of
-empty buckets and are updated in every measurement.
+integrates it. The ADC cannot tell a lane gain error from bunches that happen to carry more charge in one lane's
+buckets, because bucket b is always sampled by lane b mod 4. You must therefore tell the block whether the present fill
+is lane balanced (``CTRL.fill_balanced``). A fill is lane balanced when, at every listed harmonic m, it has no line
+at m + kL/4 for k = 1 to 3. Equal charge in every lane is not enough, because a fill with a gap of empty buckets has
+such lines, and the solver reads them as mismatch, so the gains and skews settle away from the true ones. Gains and
+skews are updated only while ``fill_balanced`` is set. Offsets come from a programmed range of empty buckets and are
+updated in every measurement.
 
 A measurement runs as follows while ``CTRL.cal_enable`` is set, in the active band b with Lq = TURN_b, n = MEASURE.turns,
 H = MEASURE.count + 1 harmonics and the shifts sg, ss and so of register STEP.
@@ -267,7 +270,14 @@ H = MEASURE.count + 1 harmonics and the shifts sg, ss and so of register STEP.
    The measurement count is incremented and the next measurement begins.
 
 A marker fault reported by any partition during accumulation aborts the measurement. It is counted, the bank is not
-updated, and a new measurement starts.
+updated, and a new measurement starts. Clearing ``cal_enable``, by a write or by ``rst_apb_n``, aborts a measurement that
+has not begun its bank update (step 5) and counts it in ``MEAS_STATUS`` bits 31:24. A measurement in its update completes
+and applies its result.
+
+A measurement takes TURN_b, MEASURE.turns, MEASURE.count, EMPTY and ``fill_balanced`` when it starts. It reads
+MEASURE.threshold at each harmonic's solve and STEP at each lane's update, so a write to either during a measurement can
+give one update whose harmonics or lanes use different values, and the mean gain is then not kept. Write
+MEASURE.threshold, STEP and the active band's TURN only while ``cal_enable`` is clear and ``STATUS.busy`` reads 0.
 
 Lane bins and images
 ~~~~~~~~~~~~~~~~~~~~
@@ -336,8 +346,12 @@ For harmonic h with lane bins B_i:
 7. t_i = clamp((p_i G) >>> 12, -32767, 32767).
 8. The lane's sums grow, SG_i += g_i, ST_i += t_i, and its count K_i += 1.
 
-Only lanes above the threshold form the reference R, so an empty lane cannot pull the others (a fill of lanes 0 to 2 alone
-gives g_i = 0 for all three). U sums to zero over the qualifying lanes, so the mean gain of those lanes is kept.
+Only lanes above the threshold form the reference R, so an empty lane cannot pull the others. A fill of lanes 0 to 2
+alone gives g_i = 0 for all three while every index is 128. Once a skew correction moves an index off 128 (any negative
+SKEW selects entry 127 or below), the FIR mixes the empty lane's samples into the other lanes' outputs, and their gains
+move. By the arithmetic the move is up to about 0.3% while the index stays within one entry of 128, since at 7 taps the
+taps on the empty lane weigh that much there, and it grows with the correction. U sums to zero over the qualifying
+lanes, so the mean gain of those lanes is kept.
 
 Every product that the solver forms stays below 2^38, so its multiplier resolves 38 product bits. Each bin part stays below
 2^25 in magnitude, since a partition's result is at most 2^8 x 32767 per part and the rotation's gain is below 1.65. The
@@ -367,17 +381,19 @@ Update
      - always
 
 trunc divides toward zero, and round_sh(v, 0) is v. The steps are rounded rather than floored, because a floored step
-turns every small negative error into a whole step up, and the gains of all lanes would then creep upward together. Skew is the correction delay in units of 2^-16 sample, and the loop drives it to the negative of the
-lane's sampling skew. A bank write by software takes effect on the stream only through an apply (``COMMAND.apply``, the
-update of a measurement, or a band switch).
+turns every small negative error into a whole step up, and the gains of all lanes would then creep upward together. SKEW
+is the fractional advance of the lane's correction (see Delay table) in units of 2^-16 sample, and the loop drives it to
+minus the lane's sampling skew, which is positive when the lane samples late. A bank write by software takes effect on
+the stream only through an apply (``COMMAND.apply``, the update of a measurement, or a band switch).
 
 Delay table
 ~~~~~~~~~~~
 
-The table has 256 entries of ``TAPS`` taps. Entry k is meant to hold the taps of a fractional delay of (k - 128)/256 sample,
-so the reset index 128 should hold the identity. You load it through APB. A set of Lagrange taps serves, with
-h_t = product over s != t of (d - (s - CENTER)) / ((t - CENTER) - (s - CENTER)), quantized to floor(16384 h_t + 0.5). The
-contents survive every reset.
+The table has 256 entries of ``TAPS`` taps. Entry k must hold the taps of a fractional advance d = (k - 128)/256
+sample, y(n) = x(n + d), so entry 128, the reset index, holds the identity. You load it through APB. Over the window w_t of section
+Correction arithmetic, the Lagrange taps h_t = product over s != t of (d - (s - CENTER)) / ((t - CENTER) - (s - CENTER)),
+quantized to floor(16384 h_t + 0.5), give that advance. Taps for a delay in the usual sense, y(n) = x(n - d), turn the
+skew correction the wrong way, and the loop runs away. The contents survive every reset.
 
 Band switch
 -----------
@@ -689,3 +705,8 @@ the last marker, from 0 to Lq-1 of the active band. A marker that arrives while 
 restarts at 0. A count of Lq-1 with no marker in the next cycle is a missing marker, and the count wraps to 0 anyway. Either
 fault sets the sticky flag ``MEAS_STATUS.marker_error`` and the ``stat_marker_error`` output, and a fault during accumulation
 aborts the measurement.
+
+After ``rst_smp_n`` every counter starts at the first marker. A band switch or a write to the active band's TURN leaves
+the top's counter running from its old count, so the first marker after it can be early, or missing, and set
+``marker_error`` although the marker stream is sound. Clear the flag one turn after the switch or the write (Thuban-TIC
+integration, section Band switch).
