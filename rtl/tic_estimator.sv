@@ -118,6 +118,7 @@ module tic_estimator
   logic [9:0]         first_q;
   logic [10:0]        empty_q;
   logic               balanced_q;
+  logic [5:0]         harmonic_last_q;
   logic [23:0]        theta;
   logic [3:0]         valid_seen;
   logic               offset_valid;
@@ -297,6 +298,7 @@ module tic_estimator
       first_q <= '0;
       empty_q <= '0;
       balanced_q <= 1'b0;
+      harmonic_last_q <= '0;
       theta <= '0;
       valid_seen <= '0;
       offset_valid <= 1'b0;
@@ -334,6 +336,7 @@ module tic_estimator
               first_q <= empty_first;
               empty_q <= empty_count;
               balanced_q <= fill_balanced;
+              harmonic_last_q <= harmonic_last;
               offset_valid <= 1'b0;
               state <= CONFIG;
             end
@@ -459,7 +462,7 @@ module tic_estimator
             end
           end
           HARMONIC_NEXT: begin
-            if (harmonic_index == harmonic_last) begin
+            if (harmonic_index == harmonic_last_q) begin
               state <= empty_fits ? OFFSET_SWEEP : AVERAGE;
             end else begin
               harmonic_index <= harmonic_index + 1'b1;
