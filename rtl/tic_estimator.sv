@@ -135,6 +135,11 @@ module tic_estimator
   logic               harmonic_skip;
   logic               empty_fits;
   logic [10:0]        turns_band;
+  logic               bank_update;
+  logic               bank_commit;
+  logic [15:0]        held_offset [3];
+  logic [15:0]        held_gain [3];
+  logic [15:0]        held_skew [3];
 
   // Loader
   loader_state_t      loader_state;
@@ -486,7 +491,7 @@ module tic_estimator
             end
           end
 
-          // Update the bank of the band, lane by lane
+          // Update the bank of the band, lane by lane, and write all lanes at once
           AVERAGE: begin
             state <= balanced_q ? AVERAGE_WAIT : ROUND_LOAD;
           end
@@ -542,8 +547,13 @@ module tic_estimator
             state <= UPDATE_WRITE;
           end
           UPDATE_WRITE: begin
-            lane <= lane + 1'b1;
-            state <= (lane == 2'd3) ? LOAD : AVERAGE;
+            if (lane != 2'd3) begin
+              lane <= lane + 1'b1;
+              state <= AVERAGE;
+            end else if (bank_commit) begin
+              lane <= '0;
+              state <= LOAD;
+            end
           end
 
           // Load the updated bank into the partitions
@@ -601,8 +611,13 @@ module tic_estimator
   assign access_bins = (access_addr[15:11] == 5'b10100);
   assign access_harmonic = (access_addr[15:9] == 7'b0001000);
 
-  // Hold software bank accesses from the read to the write of an update, so that none is lost
-  assign bank_serve = access_pending && access_bank && !(state inside {UPDATE_READ, UPDATE_SUM, UPDATE_WRITE});
+  // Hold software bank accesses from the first lane's read to the commit, so that the commit overwrites none
+  assign bank_update = (state inside {UPDATE_READ, UPDATE_SUM, UPDATE_WRITE})
+                    || ((lane != 2'd0) && (state inside {AVERAGE, AVERAGE_WAIT, ROUND_LOAD, ROUND_SHIFT, ROUND_STORE}));
+  assign bank_serve = access_pending && access_bank && !bank_update;
+
+  // Commit the bank while no load reads it and no band switch aborts the update
+  assign bank_commit = (state == UPDATE_WRITE) && (lane == 2'd3) && loader_idle && !band_switch;
 
   // Issue memory accesses while the sequence leaves the macro free
   // Keep a software bin read from moving the address between the read of a bin and its write-back.
@@ -628,6 +643,21 @@ module tic_estimator
     coefficient_index = {~skew_high[7], skew_high[6:0]};
   endfunction
 
+  // Hold the new coefficients of lanes 0 to 2 until the commit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 3; i++) begin
+        held_offset[i] <= '0;
+        held_gain[i] <= '0;
+        held_skew[i] <= '0;
+      end
+    end else if ((state == UPDATE_WRITE) && (lane != 2'd3)) begin
+      held_offset[lane] <= offset_next;
+      held_gain[lane] <= gain_next;
+      held_skew[lane] <= skew_next;
+    end
+  end
+
   // Keep the banks, cleared to identity by the sample reset only
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -638,10 +668,15 @@ module tic_estimator
           bank_skew[b][i] <= '0;
         end
       end
-    end else if (state == UPDATE_WRITE) begin
-      bank_offset[band_active][lane] <= offset_next;
-      bank_gain[band_active][lane] <= gain_next;
-      bank_skew[band_active][lane] <= skew_next;
+    end else if (bank_commit) begin
+      for (int i = 0; i < 3; i++) begin
+        bank_offset[band_active][i] <= held_offset[i];
+        bank_gain[band_active][i] <= held_gain[i];
+        bank_skew[band_active][i] <= held_skew[i];
+      end
+      bank_offset[band_active][3] <= offset_next;
+      bank_gain[band_active][3] <= gain_next;
+      bank_skew[band_active][3] <= skew_next;
     end else if (bank_serve && access_write) begin
       case (access_addr[3:2])
         2'd0: bank_offset[access_addr[6]][access_addr[5:4]] <= bank_merged;
@@ -844,8 +879,12 @@ module tic_estimator
   );
 
   // Start a load for a band switch, a measurement or a software apply
+  // Keep a software apply out of the bank update, so that it loads the bank as it stood before the update or after it.
   assign loader_start = loader_idle && band_known && !band_switch
-                     && ((state == LOAD) || (apply_pending && !(state inside {CONFIG, ACCUMULATE, SWEEP, OFFSET_SWEEP})));
+                     && ((state == LOAD) || (apply_pending && !(state inside {CONFIG, ACCUMULATE, SWEEP, OFFSET_SWEEP,
+                                                                              AVERAGE, AVERAGE_WAIT, ROUND_LOAD,
+                                                                              ROUND_SHIFT, ROUND_STORE, UPDATE_READ,
+                                                                              UPDATE_SUM, UPDATE_WRITE})));
   assign load_read = (loader_state == LOADER_READ);
   assign load_entry = coefficient_index(bank_skew[band_active][loader_lane][15:8]);
   assign loader_common = loader_count[2] ? bank_gain[band_active][loader_count[1:0]]
