@@ -328,7 +328,10 @@ module tic_estimator
       end else if (band_switch || enable_abort) begin
         band_active <= band;
         state <= IDLE;
-        if (state != IDLE) begin
+        // Count a measurement whose bank is already updated as completed
+        if (state inside {LOAD, LOAD_WAIT}) begin
+          measure_count <= measure_count + 1'b1;
+        end else if (state != IDLE) begin
           abort_count <= abort_count + 1'b1;
         end
       end else begin
