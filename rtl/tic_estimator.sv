@@ -42,7 +42,8 @@ module tic_estimator
   input  logic [127:0] bin_im,
   input  logic [3:0]   bin_busy,
   input  logic [3:0]   bin_ready,
-  input  logic [3:0]   bin_error
+  input  logic [3:0]   bin_error,
+  input  logic         cor_marker
 );
 
   typedef enum logic [5:0] {
@@ -90,6 +91,12 @@ module tic_estimator
     LOADER_TAPS,
     LOADER_COMMAND
   } loader_state_t;
+
+  // Age of an apply command at which a marker shows it taken
+  // The cfg_command flop reaches the partitions' inject register in 3 cycles, and the marker of the injecting sample
+  // reaches cor_marker here 7 cycles after the window stage. A marker seen less than 10 cycles after the command can
+  // therefore belong to a sample that passed the window before the partitions were armed. The other 3 cycles are margin.
+  localparam logic [3:0] APPLY_CYCLES = 4'd13;
 
   // Entry registers of the partition results
   logic [3:0]         bin_valid_q;
@@ -149,6 +156,10 @@ module tic_estimator
   logic               loader_idle;
   logic               loader_start;
   logic               apply_pending;
+  logic               apply_issue;
+  logic               apply_waiting;
+  logic [3:0]         apply_age;
+  logic               load_free;
   logic               load_read;
   logic [7:0]         load_entry;
   logic [TAPS*16-1:0] load_taps;
@@ -561,7 +572,7 @@ module tic_estimator
 
           // Load the updated bank into the partitions
           LOAD: begin
-            if (loader_idle) begin
+            if (load_free) begin
               state <= LOAD_WAIT;
             end
           end
@@ -883,11 +894,13 @@ module tic_estimator
 
   // Start a load for a band switch, a measurement or a software apply
   // Keep a software apply out of the bank update, so that it loads the bank as it stood before the update or after it.
-  assign loader_start = loader_idle && band_known && !band_switch
+  assign load_free = loader_idle && !apply_waiting && (apply_age == APPLY_CYCLES);
+  assign loader_start = load_free && band_known && !band_switch
                      && ((state == LOAD) || (apply_pending && !(state inside {CONFIG, ACCUMULATE, SWEEP, OFFSET_SWEEP,
                                                                               AVERAGE, AVERAGE_WAIT, ROUND_LOAD,
                                                                               ROUND_SHIFT, ROUND_STORE, UPDATE_READ,
                                                                               UPDATE_SUM, UPDATE_WRITE})));
+  assign apply_issue = (loader_state == LOADER_COMMAND) && !band_switch && !enable_abort;
   assign load_read = (loader_state == LOADER_READ);
   assign load_entry = coefficient_index(bank_skew[band_active][loader_lane][15:8]);
   assign loader_common = loader_count[2] ? bank_gain[band_active][loader_count[1:0]]
@@ -901,10 +914,29 @@ module tic_estimator
       loader_lane <= '0;
       loader_command <= CMD_NONE;
       apply_pending <= 1'b0;
+      apply_waiting <= 1'b0;
+      apply_age <= APPLY_CYCLES;
     end else begin
       if (apply_request) begin
         apply_pending <= 1'b1;
       end
+
+      // Hold the next load until the partitions have taken the armed apply, so that no load rewrites a shadow set early
+      // The age runs after APPLY_NOW as well. Its inject can be held two cycles behind a marker's inject, and a load
+      // started at once would reach the shadow sets first.
+      if (apply_issue) begin
+        apply_age <= '0;
+      end else if (apply_age != APPLY_CYCLES) begin
+        apply_age <= apply_age + 1'b1;
+      end
+      if (band_switch) begin
+        apply_waiting <= 1'b0;
+      end else if (apply_issue) begin
+        apply_waiting <= (loader_command == CMD_APPLY_MARKER);
+      end else if (cor_marker && (apply_age == APPLY_CYCLES)) begin
+        apply_waiting <= 1'b0;
+      end
+
       if (band_switch) begin
         loader_state <= LOADER_COMMON;
         loader_count <= '0;

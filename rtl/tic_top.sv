@@ -478,7 +478,8 @@ module tic_top
     .bin_im(bin_im),
     .bin_busy(bin_busy),
     .bin_ready(bin_ready),
-    .bin_error(bin_error)
+    .bin_error(bin_error),
+    .cor_marker(cor_marker)
   );
 
 endmodule
