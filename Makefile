@@ -56,7 +56,7 @@ define refresh_stamp
 @if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "Inputs of $@ changed"; fi
 endef
 
-PHONY_CHECKS = ci-sram-inputs sim-reset-x sim-reset-x-final flat-timing clock-report signoff-tic_channel signoff-tic_top own-checks
+PHONY_CHECKS = ci-sram-inputs check-reset-crossings-tic_top sim-reset-x sim-reset-x-final flat-timing clock-report signoff-tic_channel signoff-tic_top own-checks
 .PHONY: $(PHONY_CHECKS) FORCE all synth floorplan place abstract ci ci-bench ci-channel ci-top ci-bench-top check-floorplan images images-routed density-map-tic_top signoff \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-scan $(level)-pdn $(level)-place)
 
@@ -217,7 +217,15 @@ check-sram-inputs-%:
 	NETLIST=$(BUILD)/$*/1_synth.v TOP=$* LIBERTY="$(STDCELL_SLOW) $($*_SRAM_LIBS)" \
 	  sta -no_splash -exit scripts/check_sram_inputs.tcl
 
-ci-sram-inputs: check-sram-inputs-tic_channel check-sram-inputs-tic_top
+# Registers that a single reset pin keeps and that sample logic the pin clears asynchronously, on the top's netlist
+# The partitions are black boxes whose ports and reset come from the partition's synthesized netlist, so that the
+# check needs no layout.
+check-reset-crossings-tic_top: $(BUILD)/tic_top/1_synth.v $(BUILD)/tic_channel/1_synth.v
+	python3 scripts/check_reset_crossings.py --netlist $(BUILD)/tic_top/1_synth.v --top tic_top \
+	  --partition-netlist $(BUILD)/tic_channel/1_synth.v --partition tic_channel \
+	  --liberty $(STDCELL_SLOW) $(filter-out $(PLACED_VIEWS_DIR)/%,$(tic_top_SRAM_LIBS)) $(tic_channel_SRAM_LIBS)
+
+ci-sram-inputs: check-sram-inputs-tic_channel check-sram-inputs-tic_top check-reset-crossings-tic_top
 
 # Own simulations: scan shift through every chain, and four-state reset
 sim-scan-%:
@@ -274,8 +282,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 CHECK_JOBS ?= 1
 OWN_CHECKS = flat-timing clock-report sim-reset-x sim-reset-x-final sim-scan-tic_channel sim-scan-tic_top check-sram-inputs-tic_channel \
-  check-sram-inputs-tic_top check-floorplan check-floorplan-final views check-views sim-band-switch metal-eco-xor \
-  metal-eco-sim
+  check-sram-inputs-tic_top check-reset-crossings-tic_top check-floorplan check-floorplan-final views check-views \
+  sim-band-switch metal-eco-xor metal-eco-sim
 
 signoff-tic_channel signoff-tic_top: signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
