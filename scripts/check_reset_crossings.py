@@ -15,8 +15,8 @@ CONST0, CONST1, CONSTX = 0, 1, 2
 # Kept registers that may sample a cleared source, each with its reason
 ALLOWANCES = {
     "reset synchronizer stage": (
-        "A stage of a tic_reset_sync instance that samples the stage before it is the designed sampling point of "
-        "the reset. Its metastability is resolved by the stages after it."),
+        "A stage of a tic_reset_sync instance that samples the stage before it, or the reset pin, is the designed "
+        "sampling point of the reset. Its metastability is resolved by the stages after it."),
     "data synchronizer first stage": (
         "The first stage of a tic_sync instance samples a signal from another clock domain by design. A change by "
         "an asynchronous clear is resolved by the second stage like any other change of that signal."),
@@ -1067,11 +1067,11 @@ def macro_name(leaf, pin):
     return f"{leaf.name}/{pin}"
 
 
-def allowance(kept_leaf, source_leaf):
+def allowance(kept_leaf, source):
     # Match the synchronizers by the module that holds the register
-    if kept_leaf is None or source_leaf is None:
+    if kept_leaf is None or source is None:
         return None
-    if kept_leaf.parent == "tic_reset_sync" and kept_leaf.path == source_leaf.path:
+    if kept_leaf.parent == "tic_reset_sync" and (source == "pin" or kept_leaf.path == source.path):
         return "reset synchronizer stage"
     if kept_leaf.parent == "tic_sync" and kept_leaf.name.endswith("/stage_first"):
         return "data synchronizer first stage"
@@ -1120,7 +1120,7 @@ def check_event(design, pin, other):
         for bit, net in box.pins.items():
             if box.view.directions[bit] == "output":
                 add_source([net], f"{box.path}/{bit}", None)
-    add_source([design.ports[pin]], f"port {pin}", None)
+    add_source([design.ports[pin]], f"port {pin}", "pin")
     cone = Cone(design, base, sources)
 
     # Trace the sampled inputs of every kept register
