@@ -24,7 +24,7 @@ module tic_apb_slave (
   output logic        stat_smp_reset
 );
 
-  localparam logic [31:0] IDENTITY = 32'h5449_4302;
+  localparam logic [31:0] IDENTITY = 32'h5449_4303;
 
   logic        band_synced;
   logic        busy_synced;

@@ -18,7 +18,7 @@ package tic_tb_pkg;
   localparam logic [15:0] ADDR_MEAS_STATUS = 16'h011C;
 
   // Reset values
-  localparam logic [31:0] ID_VALUE = 32'h5449_4302;
+  localparam logic [31:0] ID_VALUE = 32'h5449_4303;
   localparam logic [31:0] TURN_RESET = 32'd1024;
   localparam logic [31:0] MEASURE_RESET = 32'h0040_0000;
   localparam logic [31:0] STEP_RESET = 32'h0000_0222;
