@@ -59,7 +59,7 @@ define refresh_stamp
 @if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "Inputs of $@ changed"; fi
 endef
 
-PHONY_CHECKS = ci-sram-inputs check-reset-crossings-tic_top sim-reset-x sim-reset-x-final flat-timing clock-report signoff-tic_channel signoff-tic_top own-checks
+PHONY_CHECKS = ci-sram-inputs check-reset-crossings-tic_top reset-clear-timing reset-clear-timing-demo sim-reset-x sim-reset-x-final flat-timing clock-report signoff-tic_channel signoff-tic_top own-checks
 .PHONY: $(PHONY_CHECKS) FORCE all synth floorplan place abstract ci ci-bench ci-channel ci-top ci-bench-top check-floorplan images images-routed density-map-tic_top signoff \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-scan $(level)-pdn $(level)-place)
 
@@ -250,6 +250,20 @@ flat-timing:
 	  FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl || failed=1; \
 	done; done; exit $$failed
 
+# Single-pin reset clears through the clear and preset arcs, on the final netlists, in both bands at both corners
+reset-clear-timing:
+	failed=0; for mode in func_h func_l; do for corner in $(FLAT_CORNERS); do \
+	  FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_splash -threads $(THREADS) -exit scripts/reset_clear_timing.tcl || failed=1; \
+	done; done; exit $$failed
+
+# Show that the clear paths fail with every clock's uncertainty set to a whole band H period
+reset-clear-timing-demo:
+	if FLOW_HOME=$(FLOW_HOME) FLAT_MODE=func_h FLAT_CORNER=slow RESET_CLEAR_UNCERTAINTY_NS=8.403 FLAT_OUTPUT=$(BUILD)/flat_demo \
+	  sta -no_splash -threads $(THREADS) -exit scripts/reset_clear_timing.tcl > $(BUILD)/reset_clear_demo.log 2>&1; then \
+	  echo "reset-clear-timing-demo: the check passed a clock with no room"; exit 1; fi
+	grep -q '^FAIL [0-9]* checks' $(BUILD)/reset_clear_demo.log || { tail -5 $(BUILD)/reset_clear_demo.log; exit 1; }
+	echo "reset-clear-timing-demo: failed as it must: $$(grep '^FAIL' $(BUILD)/reset_clear_demo.log)"
+
 clock-report:
 	for mode in func_h func_l; do for corner in $(FLAT_CORNERS); do \
 	  FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl || exit 1; \
@@ -283,7 +297,7 @@ ci:
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 CHECK_JOBS ?= 1
-OWN_CHECKS = flat-timing clock-report sim-reset-x sim-reset-x-final sim-scan-tic_channel sim-scan-tic_top check-sram-inputs-tic_channel \
+OWN_CHECKS = flat-timing reset-clear-timing clock-report sim-reset-x sim-reset-x-final sim-scan-tic_channel sim-scan-tic_top check-sram-inputs-tic_channel \
   check-sram-inputs-tic_top check-reset-crossings-tic_top check-floorplan check-floorplan-final views check-views \
   sim-band-switch
 
