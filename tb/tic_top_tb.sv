@@ -22,6 +22,7 @@ module tic_top_tb;
   localparam int SOURCE_PROBE = 1;
   localparam int SOURCE_VECTOR = 2;
   localparam int SOURCE_SYNTH = 3;
+  localparam int SOURCE_TURN = 4;
 
   // Expectation kinds
   localparam int EXPECT_NONE = 0;
@@ -185,6 +186,13 @@ module tic_top_tb;
   int synth_early_at = -1;
   bit synth_drop = 1'b0;
   bit synth_marker_sent = 1'b0;
+
+  // Calibration turn with a DC level per lane
+  int turn_period = 64;
+  int turn_phase = 0;
+  int turn_empty_first = 0;
+  int turn_empty_count = 0;
+  int turn_level [4] = '{0, 0, 0, 0};
 
   // Expectation ring, indexed by input cycle
   int ring_kind [RING];
@@ -593,6 +601,20 @@ module tic_top_tb;
     return word;
   endfunction
 
+  // Calibration turn data, a pattern on the lane levels outside the empty cycles
+  function automatic logic [47:0] turn_data(int phase);
+    logic [47:0] word;
+    int value;
+    for (int lane = 0; lane < 4; lane++) begin
+      value = turn_level[lane];
+      if (phase < turn_empty_first || phase >= turn_empty_first + turn_empty_count) begin
+        value += ((phase * 29 + lane * 13) % 64) - 32;
+      end
+      word[12 * lane +: 12] = 12'(value);
+    end
+    return word;
+  endfunction
+
   // Drive the next input word and record its expected output
   task automatic drive_input();
     logic [48:0] word;
@@ -636,6 +658,10 @@ module tic_top_tb;
           end
         end
         synth_phase = (synth_phase + 1) % synth_period;
+      end
+      SOURCE_TURN: begin
+        word = {turn_phase == 0, turn_data(turn_phase)};
+        turn_phase = (turn_phase + 1) % turn_period;
       end
       default: begin
         word = '0;
@@ -1439,6 +1465,9 @@ module tic_top_tb;
     end
     note($sformatf("new set from marker line %0d (writes began at line %0d), %0d lines compared", switch_line,
                    start_line, seen));
+
+    // Applies that meet
+    apply_pair();
   endtask
 
   // Datapath sample of a case input, zero outside the stream
@@ -3538,6 +3567,188 @@ module tic_top_tb;
     if (int'(status[31:24]) != target) begin
       fail($sformatf("aborted measurement count reads %0d, expected %0d (MEAS_STATUS 0x%08h)", status[31:24], target,
                      status));
+    end
+  endtask
+
+  // Requests that meet
+
+  // Start the turn source from its marker
+  task automatic start_turn(int period, int empty_first, int empty_count, int level [4]);
+    turn_period = period;
+    turn_phase = 0;
+    turn_empty_first = empty_first;
+    turn_empty_count = empty_count;
+    turn_level = level;
+    source_kind = SOURCE_TURN;
+  endtask
+
+  // Wait until the turn source is about to drive a phase
+  task automatic wait_turn_phase(int phase);
+    wait (turn_phase != phase);
+    wait (turn_phase == phase);
+  endtask
+
+  // Fail if a phase would run past the cycle logs
+  task automatic check_log_room(int cycles, string label);
+    if (cycle + cycles >= MAX_CYCLES) begin
+      fail($sformatf("%s needs %0d cycles from cycle %0d, past the %0d logged", label, cycles, cycle, MAX_CYCLES));
+      finish_run();
+    end
+  endtask
+
+  // Coefficient sets of the apply checks, numbered in the order they are written and kept by number modulo 4
+  int set_offset [4][4];
+  int set_gain [4][4];
+  int set_tap [4][4][8];
+
+  // Output of one logged input cycle with one set, from the correction arithmetic
+  function automatic logic [63:0] set_output(int set, int input_cycle);
+    logic [63:0] result;
+    longint accumulator;
+    longint product;
+    int index;
+    int lane;
+    int sample;
+    for (int partition = 0; partition < 4; partition++) begin
+      accumulator = 0;
+      for (int tap = 0; tap < TAPS; tap++) begin
+        index = 4 * input_cycle + partition + tap - CENTER;
+        lane = index % 4;
+        sample = int'($signed(input_log[index / 4][12 * lane +: 12]));
+        product = longint'(sample * 16 - set_offset[set % 4][lane]) * longint'(set_gain[set % 4][lane]);
+        accumulator += longint'(set_tap[set % 4][partition][tap]) * longint'(saturate16((product + 8192) >>> 14));
+      end
+      result[16 * partition +: 16] = 16'(saturate16((accumulator + 8192) >>> 14));
+    end
+    return result;
+  endfunction
+
+  // Two applies before one marker
+  // Trial t runs set 2t, applies set 2t+1, then writes set 2t+2 and applies it a chosen number of cycles before the
+  // next marker. Set 2t+1 may serve from that marker to the next one, and set 2t+2 must follow by then. The next
+  // trial's first set is written while the second waits for its marker, because a bank write reaches the partitions
+  // only through a load.
+  localparam int PAIR_TURN = 512;
+  localparam int PAIR_ENTRY = 96;
+  localparam int PAIR_LEADS [3] = '{10, 20, 30};
+  int pair_tap [12][8];
+
+  task automatic apply_pair();
+    int level [4];
+    int base;
+    int first;
+    int start;
+    int last;
+    int current;
+    int next;
+    int switches [3];
+    int mixed;
+    logic [63:0] got;
+    logic [63:0] expected [3];
+    note("checking two applies before one marker");
+    watchdog_limit = $realtime + 120000.0;
+    check_log_room($size(PAIR_LEADS) * 3 * PAIR_TURN + 2000, "the two-apply check");
+    check_mode = CHECK_OFF;
+
+    // Take set 0, the set in use, from the registers
+    read_coefficients(0);
+    for (int lane = 0; lane < 4; lane++) begin
+      set_offset[0][lane] = read_offset[lane];
+      set_gain[0][lane] = read_gain[lane];
+      for (int tap = 0; tap < TAPS; tap++) begin
+        set_tap[0][lane][tap] = read_tap[lane][tap];
+      end
+    end
+
+    // Load three groups of four table entries for the new sets
+    for (int entry = 0; entry < 12; entry++) begin
+      for (int tap = 0; tap < TAPS; tap++) begin
+        pair_tap[entry][tap] = tap == CENTER ? random_range(10000, 18000) : random_range(-3000, 3000);
+        apb_write(table_address(PAIR_ENTRY + entry, tap), 32'(pair_tap[entry][tap]) & 32'hFFFF);
+      end
+    end
+    apb_write(ADDR_TURN_H, PAIR_TURN);
+    level = '{0, 0, 0, 0};
+    start_turn(PAIR_TURN, 0, 0, level);
+    write_pair_set(1);
+
+    foreach (PAIR_LEADS[trial]) begin
+      base = 2 * trial;
+
+      // Apply the first set, then write the second and apply it before the marker
+      wait_turn_phase(16);
+      first = cycle;
+      apb_write(ADDR_COMMAND, 32'h1);
+      wait_loader_idle();
+      write_pair_set(base + 2);
+      if (turn_phase >= PAIR_TURN - PAIR_LEADS[trial]) begin
+        fail($sformatf("trial %0d: the second set was written only at phase %0d of the turn", trial, turn_phase));
+      end
+      wait_turn_phase(PAIR_TURN - PAIR_LEADS[trial]);
+      start = cycle;
+      apb_write(ADDR_COMMAND, 32'h1);
+      wait_loader_idle();
+      if (trial + 1 < $size(PAIR_LEADS)) begin
+        write_pair_set(base + 3);
+      end
+      wait (cycle >= start + PAIR_LEADS[trial] + PAIR_TURN + 2 * LATENCY);
+      last = cycle - LATENCY - 2;
+
+      // Follow the sets in order, each switch at a marker line
+      current = 0;
+      mixed = 0;
+      switches = '{first, -1, -1};
+      for (int input_cycle = first; input_cycle <= last; input_cycle++) begin
+        got = out_log[input_cycle + LATENCY][63:0];
+        for (int set = 0; set < 3; set++) begin
+          expected[set] = set_output(base + set, input_cycle);
+        end
+        if (got === expected[current]) begin
+          continue;
+        end
+        next = -1;
+        for (int set = 2; set > current; set--) begin
+          if (got === expected[set]) begin
+            next = set;
+          end
+        end
+        if (next >= 0 && input_log[input_cycle][48] && mixed == 0) begin
+          current = next;
+          switches[next] = input_cycle;
+          continue;
+        end
+        if (mixed == 0) begin
+          fail($sformatf("trial %0d, input cycle %0d%s: output %h, set %0d gives %h, set %0d %h, set %0d %h", trial,
+                         input_cycle, input_log[input_cycle][48] ? " (marker)" : "", got, base + current,
+                         expected[current], base + 1, expected[1], base + 2, expected[2]));
+        end
+        mixed++;
+      end
+      if (mixed > 0) begin
+        fail($sformatf("trial %0d: %0d outputs from input cycle %0d on are not corrected with one whole set", trial,
+                       mixed, first));
+      end
+      else if (current != 2) begin
+        fail($sformatf("trial %0d: set %0d never reached the output", trial, base + 2));
+      end
+      note($sformatf("trial %0d, second apply %0d cycles before the marker: set %0d from cycle %0d, set %0d from %0d",
+                     trial, PAIR_LEADS[trial], base + 1, switches[1], base + 2, switches[2]));
+    end
+  endtask
+
+  // Write a random bank to band H whose lanes select the table entries of the set's group
+  task automatic write_pair_set(int set);
+    int entry;
+    for (int lane = 0; lane < 4; lane++) begin
+      entry = PAIR_ENTRY + 4 * ((set - 1) % 3) + lane;
+      set_offset[set % 4][lane] = random_range(-1200, 1200);
+      set_gain[set % 4][lane] = random_range(12000, 20000);
+      for (int tap = 0; tap < TAPS; tap++) begin
+        set_tap[set % 4][lane][tap] = pair_tap[entry - PAIR_ENTRY][tap];
+      end
+      apb_write(bank_address(0, lane, FIELD_OFFSET), 32'(set_offset[set % 4][lane]) & 32'hFFFF);
+      apb_write(bank_address(0, lane, FIELD_GAIN), 32'(set_gain[set % 4][lane]));
+      apb_write(bank_address(0, lane, FIELD_SKEW), 32'((entry - 128) * 256) & 32'hFFFF);
     end
   endtask
 
