@@ -1468,6 +1468,7 @@ module tic_top_tb;
 
     // Applies that meet
     apply_pair();
+    apply_during_update();
   endtask
 
   // Datapath sample of a case input, zero outside the stream
@@ -3749,6 +3750,113 @@ module tic_top_tb;
       apb_write(bank_address(0, lane, FIELD_OFFSET), 32'(set_offset[set % 4][lane]) & 32'hFFFF);
       apb_write(bank_address(0, lane, FIELD_GAIN), 32'(set_gain[set % 4][lane]));
       apb_write(bank_address(0, lane, FIELD_SKEW), 32'((entry - 128) * 256) & 32'hFFFF);
+    end
+  endtask
+
+  // COMMAND.apply back to back while measurements update the bank
+  // The identity gains and taps leave y = 16 x - offset in every lane, so the stream shows the offsets that each
+  // marker switches in. Every measurement moves all four offsets, so a set that changes some lanes only is no bank.
+  localparam int UPDATE_TURN = 32;
+  localparam int UPDATE_APPLIES = 150;
+
+  task automatic apply_during_update();
+    logic [31:0] status;
+    logic [15:0] words [12];
+    int level [4];
+    int inferred [4];
+    int current [4];
+    int first;
+    int last;
+    int count_before;
+    int completed;
+    int changes;
+    int moved;
+    int faults;
+    note("checking software applies during the bank updates of measurements");
+    watchdog_limit = $realtime + 150000.0;
+    check_log_room(12000, "the apply check during bank updates");
+    check_mode = CHECK_OFF;
+
+    // Apply the identity bank, with identity taps at the entry of skew 0
+    for (int tap = 0; tap < TAPS; tap++) begin
+      apb_write(table_address(128, tap), tap == CENTER ? 32'h0000_4000 : 32'h0);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      apb_write(bank_address(0, lane, FIELD_OFFSET), 32'h0);
+      apb_write(bank_address(0, lane, FIELD_GAIN), {16'h0, GAIN_RESET});
+      apb_write(bank_address(0, lane, FIELD_SKEW), 32'h0);
+    end
+    apb_write(ADDR_COMMAND, 32'h1);
+    wait_loader_idle();
+
+    // Measure one harmonic over one turn, and offsets over eight empty cycles with a shift of 3
+    apb_write(ADDR_TURN_H, UPDATE_TURN);
+    apb_write(ADDR_MEASURE, 32'h0040_0000);
+    apb_write(harmonic_address(0, 0), 32'h1);
+    apb_write(ADDR_STEP, 32'h0000_0322);
+    apb_write(ADDR_EMPTY, 32'h0008_0004);
+    level = '{61, -58, 63, -60};
+    start_turn(UPDATE_TURN, 4, 8, level);
+    wait_cycles(3 * UPDATE_TURN);
+    apb_read(ADDR_MEAS_STATUS, status);
+    count_before = int'(status[15:0]);
+
+    // Calibrate with applies written back to back
+    first = cycle;
+    apb_write(ADDR_CTRL, 32'h2);
+    for (int apply = 0; apply < UPDATE_APPLIES; apply++) begin
+      apb_write(ADDR_COMMAND, 32'h1);
+    end
+    apb_write(ADDR_CTRL, 32'h0);
+    wait_estimator_idle(status);
+    completed = int'(status[15:0]) - count_before;
+    wait_cycles(3 * UPDATE_TURN + LATENCY);
+    last = cycle - LATENCY - 2;
+    read_banks(0, words);
+
+    // Follow the offsets on the stream
+    changes = 0;
+    faults = 0;
+    for (int input_cycle = first; input_cycle <= last; input_cycle++) begin
+      moved = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        inferred[lane] = 16 * int'($signed(input_log[input_cycle][12 * lane +: 12]))
+                         - int'($signed(out_log[input_cycle + LATENCY][16 * lane +: 16]));
+        if (input_cycle > first && inferred[lane] != current[lane]) begin
+          moved++;
+        end
+      end
+      if (moved > 0 && faults < 8) begin
+        if (!input_log[input_cycle][48]) begin
+          fail($sformatf("input cycle %0d: offsets %0d %0d %0d %0d after %0d %0d %0d %0d, away from a marker",
+                         input_cycle, inferred[0], inferred[1], inferred[2], inferred[3], current[0], current[1],
+                         current[2], current[3]));
+          faults++;
+        end
+        else if (moved != 4) begin
+          fail($sformatf("marker at input cycle %0d: offsets %0d %0d %0d %0d after %0d %0d %0d %0d, %0d of 4 lanes %s",
+                         input_cycle, inferred[0], inferred[1], inferred[2], inferred[3], current[0], current[1],
+                         current[2], current[3], moved, "moved, so the set is not a whole bank"));
+          faults++;
+        end
+      end
+      changes += moved > 0;
+      current = inferred;
+    end
+    note($sformatf("%0d applies, %0d measurements completed, %0d sets switched in, last offsets %0d %0d %0d %0d",
+                   UPDATE_APPLIES, completed, changes, current[0], current[1], current[2], current[3]));
+    if (completed < 2 || changes < 2) begin
+      fail($sformatf("%0d measurements completed and %0d sets switched in, expected 2 or more of each", completed,
+                     changes));
+    end
+    if (changes > completed) begin
+      fail($sformatf("%0d sets switched in for %0d completed measurements", changes, completed));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (current[lane] != int'($signed(words[3 * lane]))) begin
+        fail($sformatf("lane %0d: the stream ends on offset %0d, the bank reads %0d", lane, current[lane],
+                       $signed(words[3 * lane])));
+      end
     end
   endtask
 
