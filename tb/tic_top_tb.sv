@@ -2382,6 +2382,9 @@ module tic_top_tb;
     expect_banks(0, first_bank, "H bank after the aborted measurement");
     apb_write(ADDR_CTRL, 32'h1);
     follow_clock = 1'b0;
+
+    // Band switch during a bank update
+    band_switch_update();
   endtask
 
   function automatic logic [31:0] case_ctrl_measure(int slot);
@@ -3858,6 +3861,121 @@ module tic_top_tb;
                        $signed(words[3 * lane])));
       end
     end
+  endtask
+
+  // Band switch during the bank update of a measurement
+  // A first measurement from a fixed phase of the turn gives the cycles up to its count as the bench sees it. Each
+  // trial repeats it and writes CTRL.band a chosen number of cycles before that count, which puts the switch in the
+  // bank update or the load that follows it. A measurement that is still counted as completed must leave its whole
+  // update in the bank.
+  localparam int SWITCH_TURN = 48;
+  localparam int SWITCH_PHASE = 20;
+  localparam int SWITCH_LEADS [3] = '{75, 110, 145};
+
+  task automatic band_switch_update();
+    logic [31:0] status;
+    logic [15:0] written [12];
+    logic [15:0] zeroed [12];
+    logic [15:0] words [12];
+    int level [4];
+    int start;
+    int duration;
+    int count_before;
+    int abort_before;
+    int aborted;
+    note("checking band switches during the bank update of a measurement");
+    watchdog_limit = $realtime + 300000.0;
+    apb_write(ADDR_CTRL, 32'h1);
+    wait_estimator_idle(status);
+
+    // Set both bands to 48 cycles a turn with one harmonic and eight empty cycles, from an ADC with no offset
+    for (int tap = 0; tap < TAPS; tap++) begin
+      apb_write(table_address(128, tap), tap == CENTER ? 32'h0000_4000 : 32'h0);
+    end
+    apb_write(ADDR_TURN_H, SWITCH_TURN);
+    apb_write(ADDR_TURN_L, SWITCH_TURN);
+    apb_write(harmonic_address(0, 0), 32'h2);
+    apb_write(harmonic_address(1, 0), 32'h2);
+    apb_write(ADDR_MEASURE, 32'h0040_0000);
+    apb_write(ADDR_STEP, 32'h0000_0022);
+    apb_write(ADDR_EMPTY, 32'h0008_0008);
+    level = '{0, 0, 0, 0};
+    start_turn(SWITCH_TURN, 8, 8, level);
+    switch_band(0, 32'h0);
+    written = '{16'hFDCF, 16'h4000, 16'h0000, 16'hFD17, 16'h4000, 16'h0000, 16'hFD60, 16'h4000, 16'h0000,
+                16'hFD7E, 16'h4000, 16'h0000};
+    zeroed = '{16'h0000, 16'h4000, 16'h0000, 16'h0000, 16'h4000, 16'h0000, 16'h0000, 16'h4000, 16'h0000,
+               16'h0000, 16'h4000, 16'h0000};
+
+    // Time one measurement, which clears every offset
+    write_switch_bank(written);
+    apb_read(ADDR_MEAS_STATUS, status);
+    count_before = int'(status[15:0]);
+    wait_turn_phase(SWITCH_PHASE);
+    start = cycle;
+    apb_write(ADDR_CTRL, 32'h2);
+    while (int'(status[15:0]) == count_before && cycle - start < 20000) begin
+      apb_read(ADDR_MEAS_STATUS, status);
+    end
+    duration = cycle - start;
+    apb_write(ADDR_CTRL, 32'h0);
+    wait_estimator_idle(status);
+    if (int'(status[15:0]) == count_before) begin
+      fail("the measurement before the band switches did not complete within 20000 cycles");
+      finish_run();
+    end
+    note($sformatf("one measurement counted %0d cycles after the CTRL write", duration));
+    expect_banks(0, zeroed, "H bank after a measurement with no ADC offset");
+
+    // Switch to band L shortly before the count, then back
+    aborted = 0;
+    foreach (SWITCH_LEADS[trial]) begin
+      write_switch_bank(written);
+      apb_read(ADDR_MEAS_STATUS, status);
+      count_before = int'(status[15:0]);
+      abort_before = int'(status[31:24]);
+      wait_turn_phase(SWITCH_PHASE);
+      start = cycle;
+      apb_write(ADDR_CTRL, 32'h2);
+      wait_cycles(duration - SWITCH_LEADS[trial]);
+      switch_band(1, 32'h3);
+      apb_read(ADDR_MEAS_STATUS, status);
+      note($sformatf("CTRL.band = L written %0d cycles before the count: MEAS_STATUS 0x%08h", SWITCH_LEADS[trial],
+                     status));
+      if (int'(status[15:0]) == count_before && int'(status[31:24]) == abort_before + 1) begin
+        aborted++;
+        apb_write(ADDR_CTRL, 32'h1);
+        wait_estimator_idle(status);
+        expect_banks(0, written, $sformatf("H bank after a measurement aborted by a band switch %0d cycles %s",
+                                           SWITCH_LEADS[trial], "before the count"));
+      end
+      else if (int'(status[15:0]) == count_before + 1) begin
+        note("the measurement was counted as completed, so the H bank must hold its whole update");
+        apb_write(ADDR_CTRL, 32'h1);
+        wait_estimator_idle(status);
+        expect_banks(0, zeroed, "H bank after a measurement completed before a band switch");
+      end
+      else begin
+        fail($sformatf("band switch %0d cycles before the count: %0d measurements completed and %0d aborted, %s",
+                       SWITCH_LEADS[trial], int'(status[15:0]) - count_before, int'(status[31:24]) - abort_before,
+                       "expected one of them"));
+      end
+      switch_band(0, 32'h0);
+    end
+    if (aborted == 0) begin
+      fail($sformatf("none of %0d band switches met a measurement before its count", $size(SWITCH_LEADS)));
+    end
+  endtask
+
+  // Write the H bank and apply it
+  task automatic write_switch_bank(logic [15:0] words [12]);
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int field = 0; field < 3; field++) begin
+        apb_write(bank_address(0, lane, field), {16'h0, words[3 * lane + field]});
+      end
+    end
+    apb_write(ADDR_COMMAND, 32'h1);
+    wait_loader_idle();
   endtask
 
   // Run selection
