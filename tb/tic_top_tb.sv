@@ -3269,6 +3269,9 @@ module tic_top_tb;
     // Harmonic sweeps and the empty range
     note("checking harmonic sweeps with the empty range inside and past the turn");
     empty_range_sweeps();
+
+    // Harmonic count lowered in mid-measurement
+    harmonic_count_lowered();
   endtask
 
   // Harmonic bins of two measurements that differ only in the empty range
@@ -3976,6 +3979,85 @@ module tic_top_tb;
     end
     apb_write(ADDR_COMMAND, 32'h1);
     wait_loader_idle();
+  endtask
+
+  // Harmonic count lowered during a measurement
+  // The count is lowered from 3 to 0 once the bin of the first harmonic is written, while the second is swept. The
+  // cycles from the CTRL write to that bin cover the clear, the accumulation and one harmonic, so four times as many
+  // bound the rest of a measurement of four harmonics. Every list entry is loaded, so a sweep past entry 3 leaves a
+  // non-zero bin in slot 4, which the measurement cleared at its start.
+  localparam int COUNT_TURN = 64;
+
+  task automatic harmonic_count_lowered();
+    logic [31:0] status;
+    logic [31:0] bin;
+    int level [4];
+    int start;
+    int first_harmonic;
+    int written_at;
+    int count_before;
+    int reads;
+    note("checking MEASURE.count lowered during a measurement");
+    watchdog_limit = $realtime + 300000.0;
+    apb_write(ADDR_CTRL, 32'h0);
+    wait_estimator_idle(status);
+
+    // Load the whole list and ask for four harmonics over one turn
+    apb_write(ADDR_TURN_H, COUNT_TURN);
+    apb_write(ADDR_EMPTY, 32'h0);
+    apb_write(ADDR_MEASURE, 32'h0040_0300);
+    for (int entry = 0; entry < 64; entry++) begin
+      apb_write(harmonic_address(0, entry), entry == 63 ? 32'd100 : 32'(entry + 1));
+    end
+    level = '{0, 0, 0, 0};
+    start_turn(COUNT_TURN, 0, 0, level);
+    wait_cycles(2 * COUNT_TURN);
+    apb_read(ADDR_MEAS_STATUS, status);
+    count_before = int'(status[15:0]);
+
+    // Start, and wait for the clear and then the first harmonic's bin of lane 3
+    start = cycle;
+    apb_write(ADDR_CTRL, 32'h2);
+    bin = 32'hFFFF_FFFF;
+    while (bin != '0 && cycle - start < 4000) begin
+      apb_read(bin_address(0, 3, 0), bin);
+    end
+    if (bin != '0) begin
+      fail("the first harmonic's bin of lane 3 was not cleared within 4000 cycles of the CTRL write");
+      finish_run();
+    end
+    while (bin == '0 && cycle - start < 40000) begin
+      apb_read(bin_address(0, 3, 0), bin);
+    end
+    first_harmonic = cycle - start;
+    if (bin == '0) begin
+      fail("the first harmonic's bin of lane 3 was not written within 40000 cycles of the CTRL write");
+      finish_run();
+    end
+
+    // Lower the count, then watch the count and the bins of slot 4
+    apb_write(ADDR_MEASURE, 32'h0040_0000);
+    written_at = cycle;
+    note($sformatf("MEASURE.count lowered to 0, %0d cycles after the CTRL write and the first harmonic's bin",
+                   first_harmonic));
+    bin = '0;
+    reads = 0;
+    apb_read(ADDR_MEAS_STATUS, status);
+    while (int'(status[15:0]) == count_before && bin == '0 && cycle - written_at < 4 * first_harmonic) begin
+      apb_read(bin_address(4, reads % 4, reads / 4 % 2), bin);
+      apb_read(ADDR_MEAS_STATUS, status);
+      reads++;
+    end
+    note($sformatf("MEAS_STATUS 0x%08h %0d cycles after MEASURE.count was lowered", status, cycle - written_at));
+    if (bin != '0) begin
+      fail($sformatf("list entry 4 was swept after MEASURE.count was lowered from 3 to 0: bin slot 4 lane %0d %s %s",
+                     (reads - 1) % 4, (reads - 1) / 4 % 2 ? "im" : "re", $sformatf("reads 0x%08h", bin)));
+    end
+    else if (int'(status[15:0]) == count_before) begin
+      fail($sformatf("the measurement did not end within %0d cycles of MEASURE.count being lowered", 4 * first_harmonic));
+    end
+    apb_write(ADDR_CTRL, 32'h0);
+    wait_estimator_idle(status);
   endtask
 
   // Run selection
