@@ -3984,8 +3984,8 @@ module tic_top_tb;
   // Harmonic count lowered during a measurement
   // The count is lowered from 3 to 0 once the bin of the first harmonic is written, while the second is swept. The
   // cycles from the CTRL write to that bin cover the clear, the accumulation and one harmonic, so four times as many
-  // bound the rest of a measurement of four harmonics. Every list entry is loaded, so a sweep past entry 3 leaves a
-  // non-zero bin in slot 4, which the measurement cleared at its start.
+  // bound the rest of a measurement of four harmonics. Entries 0 to 4 of the list are loaded, so a sweep past entry 3
+  // leaves a non-zero bin in slot 4, which the measurement cleared at its start.
   localparam int COUNT_TURN = 64;
 
   task automatic harmonic_count_lowered();
@@ -4002,12 +4002,12 @@ module tic_top_tb;
     apb_write(ADDR_CTRL, 32'h0);
     wait_estimator_idle(status);
 
-    // Load the whole list and ask for four harmonics over one turn
+    // Ask for four harmonics over one turn
     apb_write(ADDR_TURN_H, COUNT_TURN);
     apb_write(ADDR_EMPTY, 32'h0);
     apb_write(ADDR_MEASURE, 32'h0040_0300);
-    for (int entry = 0; entry < 64; entry++) begin
-      apb_write(harmonic_address(0, entry), entry == 63 ? 32'd100 : 32'(entry + 1));
+    for (int entry = 0; entry < 5; entry++) begin
+      apb_write(harmonic_address(0, entry), 32'(entry + 1));
     end
     level = '{0, 0, 0, 0};
     start_turn(COUNT_TURN, 0, 0, level);
