@@ -42,7 +42,8 @@ module tic_estimator
   input  logic [127:0] bin_im,
   input  logic [3:0]   bin_busy,
   input  logic [3:0]   bin_ready,
-  input  logic [3:0]   bin_error
+  input  logic [3:0]   bin_error,
+  input  logic         cor_marker
 );
 
   typedef enum logic [5:0] {
@@ -91,6 +92,12 @@ module tic_estimator
     LOADER_COMMAND
   } loader_state_t;
 
+  // Age of an apply command at which a marker shows it taken
+  // The cfg_command flop reaches the partitions' inject register in 3 cycles, and the marker of the injecting sample
+  // reaches cor_marker here 7 cycles after the window stage. A marker seen less than 10 cycles after the command can
+  // therefore belong to a sample that passed the window before the partitions were armed. The other 3 cycles are margin.
+  localparam logic [3:0] APPLY_CYCLES = 4'd13;
+
   // Entry registers of the partition results
   logic [3:0]         bin_valid_q;
   logic [31:0]        bin_re_q [4];
@@ -118,6 +125,7 @@ module tic_estimator
   logic [9:0]         first_q;
   logic [10:0]        empty_q;
   logic               balanced_q;
+  logic [5:0]         harmonic_last_q;
   logic [23:0]        theta;
   logic [3:0]         valid_seen;
   logic               offset_valid;
@@ -134,6 +142,11 @@ module tic_estimator
   logic               harmonic_skip;
   logic               empty_fits;
   logic [10:0]        turns_band;
+  logic               bank_update;
+  logic               bank_commit;
+  logic [15:0]        held_offset [3];
+  logic [15:0]        held_gain [3];
+  logic [15:0]        held_skew [3];
 
   // Loader
   loader_state_t      loader_state;
@@ -143,6 +156,10 @@ module tic_estimator
   logic               loader_idle;
   logic               loader_start;
   logic               apply_pending;
+  logic               apply_issue;
+  logic               apply_waiting;
+  logic [3:0]         apply_age;
+  logic               load_free;
   logic               load_read;
   logic [7:0]         load_entry;
   logic [TAPS*16-1:0] load_taps;
@@ -297,6 +314,7 @@ module tic_estimator
       first_q <= '0;
       empty_q <= '0;
       balanced_q <= 1'b0;
+      harmonic_last_q <= '0;
       theta <= '0;
       valid_seen <= '0;
       offset_valid <= 1'b0;
@@ -321,7 +339,10 @@ module tic_estimator
       end else if (band_switch || enable_abort) begin
         band_active <= band;
         state <= IDLE;
-        if (state != IDLE) begin
+        // Count a measurement whose bank is already updated as completed
+        if (state inside {LOAD, LOAD_WAIT}) begin
+          measure_count <= measure_count + 1'b1;
+        end else if (state != IDLE) begin
           abort_count <= abort_count + 1'b1;
         end
       end else begin
@@ -334,6 +355,7 @@ module tic_estimator
               first_q <= empty_first;
               empty_q <= empty_count;
               balanced_q <= fill_balanced;
+              harmonic_last_q <= harmonic_last;
               offset_valid <= 1'b0;
               state <= CONFIG;
             end
@@ -459,7 +481,7 @@ module tic_estimator
             end
           end
           HARMONIC_NEXT: begin
-            if (harmonic_index == harmonic_last) begin
+            if (harmonic_index == harmonic_last_q) begin
               state <= empty_fits ? OFFSET_SWEEP : AVERAGE;
             end else begin
               harmonic_index <= harmonic_index + 1'b1;
@@ -483,7 +505,7 @@ module tic_estimator
             end
           end
 
-          // Update the bank of the band, lane by lane
+          // Update the bank of the band, lane by lane, and write all lanes at once
           AVERAGE: begin
             state <= balanced_q ? AVERAGE_WAIT : ROUND_LOAD;
           end
@@ -539,13 +561,18 @@ module tic_estimator
             state <= UPDATE_WRITE;
           end
           UPDATE_WRITE: begin
-            lane <= lane + 1'b1;
-            state <= (lane == 2'd3) ? LOAD : AVERAGE;
+            if (lane != 2'd3) begin
+              lane <= lane + 1'b1;
+              state <= AVERAGE;
+            end else if (bank_commit) begin
+              lane <= '0;
+              state <= LOAD;
+            end
           end
 
           // Load the updated bank into the partitions
           LOAD: begin
-            if (loader_idle) begin
+            if (load_free) begin
               state <= LOAD_WAIT;
             end
           end
@@ -598,8 +625,13 @@ module tic_estimator
   assign access_bins = (access_addr[15:11] == 5'b10100);
   assign access_harmonic = (access_addr[15:9] == 7'b0001000);
 
-  // Hold software bank accesses from the read to the write of an update, so that none is lost
-  assign bank_serve = access_pending && access_bank && !(state inside {UPDATE_READ, UPDATE_SUM, UPDATE_WRITE});
+  // Hold software bank accesses from the first lane's read to the commit, so that the commit overwrites none
+  assign bank_update = (state inside {UPDATE_READ, UPDATE_SUM, UPDATE_WRITE})
+                    || ((lane != 2'd0) && (state inside {AVERAGE, AVERAGE_WAIT, ROUND_LOAD, ROUND_SHIFT, ROUND_STORE}));
+  assign bank_serve = access_pending && access_bank && !bank_update;
+
+  // Commit the bank while no load reads it and no band switch aborts the update
+  assign bank_commit = (state == UPDATE_WRITE) && (lane == 2'd3) && loader_idle && !band_switch;
 
   // Issue memory accesses while the sequence leaves the macro free
   // Keep a software bin read from moving the address between the read of a bin and its write-back.
@@ -625,6 +657,21 @@ module tic_estimator
     coefficient_index = {~skew_high[7], skew_high[6:0]};
   endfunction
 
+  // Hold the new coefficients of lanes 0 to 2 until the commit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 3; i++) begin
+        held_offset[i] <= '0;
+        held_gain[i] <= '0;
+        held_skew[i] <= '0;
+      end
+    end else if ((state == UPDATE_WRITE) && (lane != 2'd3)) begin
+      held_offset[lane] <= offset_next;
+      held_gain[lane] <= gain_next;
+      held_skew[lane] <= skew_next;
+    end
+  end
+
   // Keep the banks, cleared to identity by the sample reset only
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -635,10 +682,15 @@ module tic_estimator
           bank_skew[b][i] <= '0;
         end
       end
-    end else if (state == UPDATE_WRITE) begin
-      bank_offset[band_active][lane] <= offset_next;
-      bank_gain[band_active][lane] <= gain_next;
-      bank_skew[band_active][lane] <= skew_next;
+    end else if (bank_commit) begin
+      for (int i = 0; i < 3; i++) begin
+        bank_offset[band_active][i] <= held_offset[i];
+        bank_gain[band_active][i] <= held_gain[i];
+        bank_skew[band_active][i] <= held_skew[i];
+      end
+      bank_offset[band_active][3] <= offset_next;
+      bank_gain[band_active][3] <= gain_next;
+      bank_skew[band_active][3] <= skew_next;
     end else if (bank_serve && access_write) begin
       case (access_addr[3:2])
         2'd0: bank_offset[access_addr[6]][access_addr[5:4]] <= bank_merged;
@@ -841,8 +893,14 @@ module tic_estimator
   );
 
   // Start a load for a band switch, a measurement or a software apply
-  assign loader_start = loader_idle && band_known && !band_switch
-                     && ((state == LOAD) || (apply_pending && !(state inside {CONFIG, ACCUMULATE, SWEEP, OFFSET_SWEEP})));
+  // Keep a software apply out of the bank update, so that it loads the bank as it stood before the update or after it.
+  assign load_free = loader_idle && !apply_waiting && (apply_age == APPLY_CYCLES);
+  assign loader_start = load_free && band_known && !band_switch
+                     && ((state == LOAD) || (apply_pending && !(state inside {CONFIG, ACCUMULATE, SWEEP, OFFSET_SWEEP,
+                                                                              AVERAGE, AVERAGE_WAIT, ROUND_LOAD,
+                                                                              ROUND_SHIFT, ROUND_STORE, UPDATE_READ,
+                                                                              UPDATE_SUM, UPDATE_WRITE})));
+  assign apply_issue = (loader_state == LOADER_COMMAND) && !band_switch && !enable_abort;
   assign load_read = (loader_state == LOADER_READ);
   assign load_entry = coefficient_index(bank_skew[band_active][loader_lane][15:8]);
   assign loader_common = loader_count[2] ? bank_gain[band_active][loader_count[1:0]]
@@ -856,10 +914,29 @@ module tic_estimator
       loader_lane <= '0;
       loader_command <= CMD_NONE;
       apply_pending <= 1'b0;
+      apply_waiting <= 1'b0;
+      apply_age <= APPLY_CYCLES;
     end else begin
       if (apply_request) begin
         apply_pending <= 1'b1;
       end
+
+      // Hold the next load until the partitions have taken the armed apply, so that no load rewrites a shadow set early
+      // The age runs after APPLY_NOW as well. Its inject can be held two cycles behind a marker's inject, and a load
+      // started at once would reach the shadow sets first.
+      if (apply_issue) begin
+        apply_age <= '0;
+      end else if (apply_age != APPLY_CYCLES) begin
+        apply_age <= apply_age + 1'b1;
+      end
+      if (band_switch) begin
+        apply_waiting <= 1'b0;
+      end else if (apply_issue) begin
+        apply_waiting <= (loader_command == CMD_APPLY_MARKER);
+      end else if (cor_marker && (apply_age == APPLY_CYCLES)) begin
+        apply_waiting <= 1'b0;
+      end
+
       if (band_switch) begin
         loader_state <= LOADER_COMMON;
         loader_count <= '0;
