@@ -22,6 +22,7 @@ module tic_top_tb;
   localparam int SOURCE_PROBE = 1;
   localparam int SOURCE_VECTOR = 2;
   localparam int SOURCE_SYNTH = 3;
+  localparam int SOURCE_TURN = 4;
 
   // Expectation kinds
   localparam int EXPECT_NONE = 0;
@@ -185,6 +186,13 @@ module tic_top_tb;
   int synth_early_at = -1;
   bit synth_drop = 1'b0;
   bit synth_marker_sent = 1'b0;
+
+  // Calibration turn with a DC level per lane
+  int turn_period = 64;
+  int turn_phase = 0;
+  int turn_empty_first = 0;
+  int turn_empty_count = 0;
+  int turn_level [4] = '{0, 0, 0, 0};
 
   // Expectation ring, indexed by input cycle
   int ring_kind [RING];
@@ -593,6 +601,20 @@ module tic_top_tb;
     return word;
   endfunction
 
+  // Calibration turn data, a pattern on the lane levels outside the empty cycles
+  function automatic logic [47:0] turn_data(int phase);
+    logic [47:0] word;
+    int value;
+    for (int lane = 0; lane < 4; lane++) begin
+      value = turn_level[lane];
+      if (phase < turn_empty_first || phase >= turn_empty_first + turn_empty_count) begin
+        value += ((phase * 29 + lane * 13) % 64) - 32;
+      end
+      word[12 * lane +: 12] = 12'(value);
+    end
+    return word;
+  endfunction
+
   // Drive the next input word and record its expected output
   task automatic drive_input();
     logic [48:0] word;
@@ -636,6 +658,10 @@ module tic_top_tb;
           end
         end
         synth_phase = (synth_phase + 1) % synth_period;
+      end
+      SOURCE_TURN: begin
+        word = {turn_phase == 0, turn_data(turn_phase)};
+        turn_phase = (turn_phase + 1) % turn_period;
       end
       default: begin
         word = '0;
@@ -1439,6 +1465,10 @@ module tic_top_tb;
     end
     note($sformatf("new set from marker line %0d (writes began at line %0d), %0d lines compared", switch_line,
                    start_line, seen));
+
+    // Applies that meet
+    apply_pair();
+    apply_during_update();
   endtask
 
   // Datapath sample of a case input, zero outside the stream
@@ -2352,6 +2382,9 @@ module tic_top_tb;
     expect_banks(0, first_bank, "H bank after the aborted measurement");
     apb_write(ADDR_CTRL, 32'h1);
     follow_clock = 1'b0;
+
+    // Band switch during a bank update
+    band_switch_update();
   endtask
 
   function automatic logic [31:0] case_ctrl_measure(int slot);
@@ -3236,6 +3269,9 @@ module tic_top_tb;
     // Harmonic sweeps and the empty range
     note("checking harmonic sweeps with the empty range inside and past the turn");
     empty_range_sweeps();
+
+    // Harmonic count lowered in mid-measurement
+    harmonic_count_lowered();
   endtask
 
   // Harmonic bins of two measurements that differ only in the empty range
@@ -3539,6 +3575,489 @@ module tic_top_tb;
       fail($sformatf("aborted measurement count reads %0d, expected %0d (MEAS_STATUS 0x%08h)", status[31:24], target,
                      status));
     end
+  endtask
+
+  // Requests that meet
+
+  // Start the turn source from its marker
+  task automatic start_turn(int period, int empty_first, int empty_count, int level [4]);
+    turn_period = period;
+    turn_phase = 0;
+    turn_empty_first = empty_first;
+    turn_empty_count = empty_count;
+    turn_level = level;
+    source_kind = SOURCE_TURN;
+  endtask
+
+  // Wait until the turn source is about to drive a phase
+  task automatic wait_turn_phase(int phase);
+    wait (turn_phase != phase);
+    wait (turn_phase == phase);
+  endtask
+
+  // Fail if a phase would run past the cycle logs
+  task automatic check_log_room(int cycles, string label);
+    if (cycle + cycles >= MAX_CYCLES) begin
+      fail($sformatf("%s needs %0d cycles from cycle %0d, past the %0d logged", label, cycles, cycle, MAX_CYCLES));
+      finish_run();
+    end
+  endtask
+
+  // Coefficient sets of the apply checks, numbered in the order they are written and kept by number modulo 4
+  int set_offset [4][4];
+  int set_gain [4][4];
+  int set_tap [4][4][8];
+
+  // Output of one logged input cycle with one set, from the correction arithmetic
+  function automatic logic [63:0] set_output(int set, int input_cycle);
+    logic [63:0] result;
+    longint accumulator;
+    longint product;
+    int index;
+    int lane;
+    int sample;
+    for (int partition = 0; partition < 4; partition++) begin
+      accumulator = 0;
+      for (int tap = 0; tap < TAPS; tap++) begin
+        index = 4 * input_cycle + partition + tap - CENTER;
+        lane = index % 4;
+        sample = int'($signed(input_log[index / 4][12 * lane +: 12]));
+        product = longint'(sample * 16 - set_offset[set % 4][lane]) * longint'(set_gain[set % 4][lane]);
+        accumulator += longint'(set_tap[set % 4][partition][tap]) * longint'(saturate16((product + 8192) >>> 14));
+      end
+      result[16 * partition +: 16] = 16'(saturate16((accumulator + 8192) >>> 14));
+    end
+    return result;
+  endfunction
+
+  // Two applies before one marker
+  // Trial t runs set 2t, applies set 2t+1, then writes set 2t+2 and applies it a chosen number of cycles before the
+  // next marker. Set 2t+1 may serve from that marker to the next one, and set 2t+2 must follow by then. The next
+  // trial's first set is written while the second waits for its marker, because a bank write reaches the partitions
+  // only through a load.
+  localparam int PAIR_TURN = 512;
+  localparam int PAIR_ENTRY = 96;
+  localparam int PAIR_LEADS [3] = '{10, 20, 30};
+  int pair_tap [12][8];
+
+  task automatic apply_pair();
+    int level [4];
+    int base;
+    int first;
+    int start;
+    int last;
+    int current;
+    int next;
+    int switches [3];
+    int mixed;
+    logic [63:0] got;
+    logic [63:0] expected [3];
+    note("checking two applies before one marker");
+    watchdog_limit = $realtime + 120000.0;
+    check_log_room($size(PAIR_LEADS) * 3 * PAIR_TURN + 2000, "the two-apply check");
+    check_mode = CHECK_OFF;
+
+    // Take set 0, the set in use, from the registers
+    read_coefficients(0);
+    for (int lane = 0; lane < 4; lane++) begin
+      set_offset[0][lane] = read_offset[lane];
+      set_gain[0][lane] = read_gain[lane];
+      for (int tap = 0; tap < TAPS; tap++) begin
+        set_tap[0][lane][tap] = read_tap[lane][tap];
+      end
+    end
+
+    // Load three groups of four table entries for the new sets
+    for (int entry = 0; entry < 12; entry++) begin
+      for (int tap = 0; tap < TAPS; tap++) begin
+        pair_tap[entry][tap] = tap == CENTER ? random_range(10000, 18000) : random_range(-3000, 3000);
+        apb_write(table_address(PAIR_ENTRY + entry, tap), 32'(pair_tap[entry][tap]) & 32'hFFFF);
+      end
+    end
+    apb_write(ADDR_TURN_H, PAIR_TURN);
+    level = '{0, 0, 0, 0};
+    start_turn(PAIR_TURN, 0, 0, level);
+    write_pair_set(1);
+
+    foreach (PAIR_LEADS[trial]) begin
+      base = 2 * trial;
+
+      // Apply the first set, then write the second and apply it before the marker
+      wait_turn_phase(16);
+      first = cycle;
+      apb_write(ADDR_COMMAND, 32'h1);
+      wait_loader_idle();
+      write_pair_set(base + 2);
+      if (turn_phase >= PAIR_TURN - PAIR_LEADS[trial]) begin
+        fail($sformatf("trial %0d: the second set was written only at phase %0d of the turn", trial, turn_phase));
+      end
+      wait_turn_phase(PAIR_TURN - PAIR_LEADS[trial]);
+      start = cycle;
+      apb_write(ADDR_COMMAND, 32'h1);
+      wait_loader_idle();
+      if (trial + 1 < $size(PAIR_LEADS)) begin
+        write_pair_set(base + 3);
+      end
+      wait (cycle >= start + PAIR_LEADS[trial] + PAIR_TURN + 2 * LATENCY);
+      last = cycle - LATENCY - 2;
+
+      // Follow the sets in order, each switch at a marker line
+      current = 0;
+      mixed = 0;
+      switches = '{first, -1, -1};
+      for (int input_cycle = first; input_cycle <= last; input_cycle++) begin
+        got = out_log[input_cycle + LATENCY][63:0];
+        for (int set = 0; set < 3; set++) begin
+          expected[set] = set_output(base + set, input_cycle);
+        end
+        if (got === expected[current]) begin
+          continue;
+        end
+        next = -1;
+        for (int set = 2; set > current; set--) begin
+          if (got === expected[set]) begin
+            next = set;
+          end
+        end
+        if (next >= 0 && input_log[input_cycle][48] && mixed == 0) begin
+          current = next;
+          switches[next] = input_cycle;
+          continue;
+        end
+        if (mixed == 0) begin
+          fail($sformatf("trial %0d, input cycle %0d%s: output %h, set %0d gives %h, set %0d %h, set %0d %h", trial,
+                         input_cycle, input_log[input_cycle][48] ? " (marker)" : "", got, base + current,
+                         expected[current], base + 1, expected[1], base + 2, expected[2]));
+        end
+        mixed++;
+      end
+      if (mixed > 0) begin
+        fail($sformatf("trial %0d: %0d outputs from input cycle %0d on are not corrected with one whole set", trial,
+                       mixed, first));
+      end
+      else if (current != 2) begin
+        fail($sformatf("trial %0d: set %0d never reached the output", trial, base + 2));
+      end
+      note($sformatf("trial %0d, second apply %0d cycles before the marker: set %0d from cycle %0d, set %0d from %0d",
+                     trial, PAIR_LEADS[trial], base + 1, switches[1], base + 2, switches[2]));
+    end
+  endtask
+
+  // Write a random bank to band H whose lanes select the table entries of the set's group
+  task automatic write_pair_set(int set);
+    int entry;
+    for (int lane = 0; lane < 4; lane++) begin
+      entry = PAIR_ENTRY + 4 * ((set - 1) % 3) + lane;
+      set_offset[set % 4][lane] = random_range(-1200, 1200);
+      set_gain[set % 4][lane] = random_range(12000, 20000);
+      for (int tap = 0; tap < TAPS; tap++) begin
+        set_tap[set % 4][lane][tap] = pair_tap[entry - PAIR_ENTRY][tap];
+      end
+      apb_write(bank_address(0, lane, FIELD_OFFSET), 32'(set_offset[set % 4][lane]) & 32'hFFFF);
+      apb_write(bank_address(0, lane, FIELD_GAIN), 32'(set_gain[set % 4][lane]));
+      apb_write(bank_address(0, lane, FIELD_SKEW), 32'((entry - 128) * 256) & 32'hFFFF);
+    end
+  endtask
+
+  // COMMAND.apply back to back while measurements update the bank
+  // The identity gains and taps leave y = 16 x - offset in every lane, so the stream shows the offsets that each
+  // marker switches in. Every measurement moves all four offsets, so a set that changes some lanes only is no bank.
+  localparam int UPDATE_TURN = 32;
+  localparam int UPDATE_APPLIES = 150;
+
+  task automatic apply_during_update();
+    logic [31:0] status;
+    logic [15:0] words [12];
+    int level [4];
+    int inferred [4];
+    int current [4];
+    int first;
+    int last;
+    int count_before;
+    int completed;
+    int changes;
+    int moved;
+    int faults;
+    note("checking software applies during the bank updates of measurements");
+    watchdog_limit = $realtime + 150000.0;
+    check_log_room(12000, "the apply check during bank updates");
+    check_mode = CHECK_OFF;
+
+    // Apply the identity bank, with identity taps at the entry of skew 0
+    for (int tap = 0; tap < TAPS; tap++) begin
+      apb_write(table_address(128, tap), tap == CENTER ? 32'h0000_4000 : 32'h0);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      apb_write(bank_address(0, lane, FIELD_OFFSET), 32'h0);
+      apb_write(bank_address(0, lane, FIELD_GAIN), {16'h0, GAIN_RESET});
+      apb_write(bank_address(0, lane, FIELD_SKEW), 32'h0);
+    end
+    apb_write(ADDR_COMMAND, 32'h1);
+    wait_loader_idle();
+
+    // Measure one harmonic over one turn, and offsets over eight empty cycles with a shift of 3
+    apb_write(ADDR_TURN_H, UPDATE_TURN);
+    apb_write(ADDR_MEASURE, 32'h0040_0000);
+    apb_write(harmonic_address(0, 0), 32'h1);
+    apb_write(ADDR_STEP, 32'h0000_0322);
+    apb_write(ADDR_EMPTY, 32'h0008_0004);
+    level = '{61, -58, 63, -60};
+    start_turn(UPDATE_TURN, 4, 8, level);
+    wait_cycles(3 * UPDATE_TURN);
+    apb_read(ADDR_MEAS_STATUS, status);
+    count_before = int'(status[15:0]);
+
+    // Calibrate with applies written back to back
+    first = cycle;
+    apb_write(ADDR_CTRL, 32'h2);
+    for (int apply = 0; apply < UPDATE_APPLIES; apply++) begin
+      apb_write(ADDR_COMMAND, 32'h1);
+    end
+    apb_write(ADDR_CTRL, 32'h0);
+    wait_estimator_idle(status);
+    completed = int'(status[15:0]) - count_before;
+    wait_cycles(3 * UPDATE_TURN + LATENCY);
+    last = cycle - LATENCY - 2;
+    read_banks(0, words);
+
+    // Follow the offsets on the stream
+    changes = 0;
+    faults = 0;
+    for (int input_cycle = first; input_cycle <= last; input_cycle++) begin
+      moved = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        inferred[lane] = 16 * int'($signed(input_log[input_cycle][12 * lane +: 12]))
+                         - int'($signed(out_log[input_cycle + LATENCY][16 * lane +: 16]));
+        if (input_cycle > first && inferred[lane] != current[lane]) begin
+          moved++;
+        end
+      end
+      if (moved > 0 && faults < 8) begin
+        if (!input_log[input_cycle][48]) begin
+          fail($sformatf("input cycle %0d: offsets %0d %0d %0d %0d after %0d %0d %0d %0d, away from a marker",
+                         input_cycle, inferred[0], inferred[1], inferred[2], inferred[3], current[0], current[1],
+                         current[2], current[3]));
+          faults++;
+        end
+        else if (moved != 4) begin
+          fail($sformatf("marker at input cycle %0d: offsets %0d %0d %0d %0d after %0d %0d %0d %0d, %0d of 4 lanes %s",
+                         input_cycle, inferred[0], inferred[1], inferred[2], inferred[3], current[0], current[1],
+                         current[2], current[3], moved, "moved, so the set is not a whole bank"));
+          faults++;
+        end
+      end
+      changes += moved > 0;
+      current = inferred;
+    end
+    note($sformatf("%0d applies, %0d measurements completed, %0d sets switched in, last offsets %0d %0d %0d %0d",
+                   UPDATE_APPLIES, completed, changes, current[0], current[1], current[2], current[3]));
+    if (completed < 2 || changes < 2) begin
+      fail($sformatf("%0d measurements completed and %0d sets switched in, expected 2 or more of each", completed,
+                     changes));
+    end
+    if (changes > completed) begin
+      fail($sformatf("%0d sets switched in for %0d completed measurements", changes, completed));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (current[lane] != int'($signed(words[3 * lane]))) begin
+        fail($sformatf("lane %0d: the stream ends on offset %0d, the bank reads %0d", lane, current[lane],
+                       $signed(words[3 * lane])));
+      end
+    end
+  endtask
+
+  // Band switch during the bank update of a measurement
+  // A first measurement from a fixed phase of the turn gives the cycles up to its count as the bench sees it. Each
+  // trial repeats it and writes CTRL.band a chosen number of cycles before that count, which puts the switch in the
+  // bank update or the load that follows it. A measurement that is still counted as completed must leave its whole
+  // update in the bank.
+  localparam int SWITCH_TURN = 48;
+  localparam int SWITCH_PHASE = 20;
+  localparam int SWITCH_LEADS [3] = '{75, 110, 145};
+
+  task automatic band_switch_update();
+    logic [31:0] status;
+    logic [15:0] written [12];
+    logic [15:0] zeroed [12];
+    logic [15:0] words [12];
+    int level [4];
+    int start;
+    int duration;
+    int count_before;
+    int abort_before;
+    int aborted;
+    note("checking band switches during the bank update of a measurement");
+    watchdog_limit = $realtime + 300000.0;
+    apb_write(ADDR_CTRL, 32'h1);
+    wait_estimator_idle(status);
+
+    // Set both bands to 48 cycles a turn with one harmonic and eight empty cycles, from an ADC with no offset
+    for (int tap = 0; tap < TAPS; tap++) begin
+      apb_write(table_address(128, tap), tap == CENTER ? 32'h0000_4000 : 32'h0);
+    end
+    apb_write(ADDR_TURN_H, SWITCH_TURN);
+    apb_write(ADDR_TURN_L, SWITCH_TURN);
+    apb_write(harmonic_address(0, 0), 32'h2);
+    apb_write(harmonic_address(1, 0), 32'h2);
+    apb_write(ADDR_MEASURE, 32'h0040_0000);
+    apb_write(ADDR_STEP, 32'h0000_0022);
+    apb_write(ADDR_EMPTY, 32'h0008_0008);
+    level = '{0, 0, 0, 0};
+    start_turn(SWITCH_TURN, 8, 8, level);
+    switch_band(0, 32'h0);
+    written = '{16'hFDCF, 16'h4000, 16'h0000, 16'hFD17, 16'h4000, 16'h0000, 16'hFD60, 16'h4000, 16'h0000,
+                16'hFD7E, 16'h4000, 16'h0000};
+    zeroed = '{16'h0000, 16'h4000, 16'h0000, 16'h0000, 16'h4000, 16'h0000, 16'h0000, 16'h4000, 16'h0000,
+               16'h0000, 16'h4000, 16'h0000};
+
+    // Time one measurement, which clears every offset
+    write_switch_bank(written);
+    apb_read(ADDR_MEAS_STATUS, status);
+    count_before = int'(status[15:0]);
+    wait_turn_phase(SWITCH_PHASE);
+    start = cycle;
+    apb_write(ADDR_CTRL, 32'h2);
+    while (int'(status[15:0]) == count_before && cycle - start < 20000) begin
+      apb_read(ADDR_MEAS_STATUS, status);
+    end
+    duration = cycle - start;
+    apb_write(ADDR_CTRL, 32'h0);
+    wait_estimator_idle(status);
+    if (int'(status[15:0]) == count_before) begin
+      fail("the measurement before the band switches did not complete within 20000 cycles");
+      finish_run();
+    end
+    note($sformatf("one measurement counted %0d cycles after the CTRL write", duration));
+    expect_banks(0, zeroed, "H bank after a measurement with no ADC offset");
+
+    // Switch to band L shortly before the count, then back
+    aborted = 0;
+    foreach (SWITCH_LEADS[trial]) begin
+      write_switch_bank(written);
+      apb_read(ADDR_MEAS_STATUS, status);
+      count_before = int'(status[15:0]);
+      abort_before = int'(status[31:24]);
+      wait_turn_phase(SWITCH_PHASE);
+      start = cycle;
+      apb_write(ADDR_CTRL, 32'h2);
+      wait_cycles(duration - SWITCH_LEADS[trial]);
+      switch_band(1, 32'h3);
+      apb_read(ADDR_MEAS_STATUS, status);
+      note($sformatf("CTRL.band = L written %0d cycles before the count: MEAS_STATUS 0x%08h", SWITCH_LEADS[trial],
+                     status));
+      if (int'(status[15:0]) == count_before && int'(status[31:24]) == abort_before + 1) begin
+        aborted++;
+        apb_write(ADDR_CTRL, 32'h1);
+        wait_estimator_idle(status);
+        expect_banks(0, written, $sformatf("H bank after a measurement aborted by a band switch %0d cycles %s",
+                                           SWITCH_LEADS[trial], "before the count"));
+      end
+      else if (int'(status[15:0]) == count_before + 1) begin
+        note("the measurement was counted as completed, so the H bank must hold its whole update");
+        apb_write(ADDR_CTRL, 32'h1);
+        wait_estimator_idle(status);
+        expect_banks(0, zeroed, "H bank after a measurement completed before a band switch");
+      end
+      else begin
+        fail($sformatf("band switch %0d cycles before the count: %0d measurements completed and %0d aborted, %s",
+                       SWITCH_LEADS[trial], int'(status[15:0]) - count_before, int'(status[31:24]) - abort_before,
+                       "expected one of them"));
+      end
+      switch_band(0, 32'h0);
+    end
+    if (aborted == 0) begin
+      fail($sformatf("none of %0d band switches met a measurement before its count", $size(SWITCH_LEADS)));
+    end
+  endtask
+
+  // Write the H bank and apply it
+  task automatic write_switch_bank(logic [15:0] words [12]);
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int field = 0; field < 3; field++) begin
+        apb_write(bank_address(0, lane, field), {16'h0, words[3 * lane + field]});
+      end
+    end
+    apb_write(ADDR_COMMAND, 32'h1);
+    wait_loader_idle();
+  endtask
+
+  // Harmonic count lowered during a measurement
+  // The count is lowered from 3 to 0 once the bin of the first harmonic is written, while the second is swept. The
+  // cycles from the CTRL write to that bin cover the clear, the accumulation and one harmonic, so four times as many
+  // bound the rest of a measurement of four harmonics. Entries 0 to 4 of the list are loaded, so a sweep past entry 3
+  // leaves a non-zero bin in slot 4, which the measurement cleared at its start.
+  localparam int COUNT_TURN = 64;
+
+  task automatic harmonic_count_lowered();
+    logic [31:0] status;
+    logic [31:0] bin;
+    int level [4];
+    int start;
+    int first_harmonic;
+    int written_at;
+    int count_before;
+    int reads;
+    note("checking MEASURE.count lowered during a measurement");
+    watchdog_limit = $realtime + 300000.0;
+    apb_write(ADDR_CTRL, 32'h0);
+    wait_estimator_idle(status);
+
+    // Ask for four harmonics over one turn
+    apb_write(ADDR_TURN_H, COUNT_TURN);
+    apb_write(ADDR_EMPTY, 32'h0);
+    apb_write(ADDR_MEASURE, 32'h0040_0300);
+    for (int entry = 0; entry < 5; entry++) begin
+      apb_write(harmonic_address(0, entry), 32'(entry + 1));
+    end
+    level = '{0, 0, 0, 0};
+    start_turn(COUNT_TURN, 0, 0, level);
+    wait_cycles(2 * COUNT_TURN);
+    apb_read(ADDR_MEAS_STATUS, status);
+    count_before = int'(status[15:0]);
+
+    // Start, and wait for the clear and then the first harmonic's bin of lane 3
+    start = cycle;
+    apb_write(ADDR_CTRL, 32'h2);
+    bin = 32'hFFFF_FFFF;
+    while (bin != '0 && cycle - start < 4000) begin
+      apb_read(bin_address(0, 3, 0), bin);
+    end
+    if (bin != '0) begin
+      fail("the first harmonic's bin of lane 3 was not cleared within 4000 cycles of the CTRL write");
+      finish_run();
+    end
+    while (bin == '0 && cycle - start < 40000) begin
+      apb_read(bin_address(0, 3, 0), bin);
+    end
+    first_harmonic = cycle - start;
+    if (bin == '0) begin
+      fail("the first harmonic's bin of lane 3 was not written within 40000 cycles of the CTRL write");
+      finish_run();
+    end
+
+    // Lower the count, then watch the count and the bins of slot 4
+    apb_write(ADDR_MEASURE, 32'h0040_0000);
+    written_at = cycle;
+    note($sformatf("MEASURE.count lowered to 0, %0d cycles after the CTRL write and the first harmonic's bin",
+                   first_harmonic));
+    bin = '0;
+    reads = 0;
+    apb_read(ADDR_MEAS_STATUS, status);
+    while (int'(status[15:0]) == count_before && bin == '0 && cycle - written_at < 4 * first_harmonic) begin
+      apb_read(bin_address(4, reads % 4, reads / 4 % 2), bin);
+      apb_read(ADDR_MEAS_STATUS, status);
+      reads++;
+    end
+    note($sformatf("MEAS_STATUS 0x%08h %0d cycles after MEASURE.count was lowered", status, cycle - written_at));
+    if (bin != '0) begin
+      fail($sformatf("list entry 4 was swept after MEASURE.count was lowered from 3 to 0: bin slot 4 lane %0d %s %s",
+                     (reads - 1) % 4, (reads - 1) / 4 % 2 ? "im" : "re", $sformatf("reads 0x%08h", bin)));
+    end
+    else if (int'(status[15:0]) == count_before) begin
+      fail($sformatf("the measurement did not end within %0d cycles of MEASURE.count being lowered", 4 * first_harmonic));
+    end
+    apb_write(ADDR_CTRL, 32'h0);
+    wait_estimator_idle(status);
   endtask
 
   // Run selection
