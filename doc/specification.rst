@@ -217,21 +217,36 @@ Coefficient sets
 Each partition keeps a shadow set, written by the estimator, and the active set that its stages use. An apply command
 copies the shadow set into a pending set and starts an apply tag that travels with the data. Offsets switch at edge 4,
 gains at edges 5 and 6, and taps at edges 7 and 8, each as the tag passes, so the new set serves every output from one cycle
-k0 on and no output mixes two sets.
+k0 on and no output mixes two sets. Writes to the shadow set after the tag has started do not disturb the set in flight.
+
+The estimator writes a set in one load: the offsets and gains of all lanes, then each lane's taps, and then the apply
+command. A load takes 33 clk_smp cycles at 3 taps and 49 at 7. ``COMMAND.apply`` and the end of a measurement each start
+a load that ends with APPLY_MARKER, and a band switch starts one that ends with APPLY_NOW.
 
 .. list-table::
    :header-rows: 1
 
-   * - Command
+   * - Apply
      - Cycle k0
    * - APPLY_MARKER
      - the first cycle after the command whose marker reaches the window stage
    * - APPLY_NOW
      - the next cycle at the window stage
-   * - second apply while one is pending
-     - replaces it, and takes the shadow set as it stands when the tag starts
+   * - a second apply requested before the first one's marker, or during its load
+     - the first set from its own k0, and the second from the first marker after its own load, which starts only once
+       the first set is in use
+   * - band switch while an APPLY_MARKER waits for its marker
+     - the new band's set from the APPLY_NOW. A marker during the switch's load can apply a set that mixes values of
+       both bands, inside the switch's transient (section Band switch).
 
-Writes to the shadow set after the tag has started do not disturb the set in flight.
+After an APPLY_MARKER the estimator starts no load until partition 0's output carries a marker 13 or more clk_smp cycles
+after the command, and after any apply command it starts none for 13 cycles. The next load can start in the cycle in
+which that marker is on ``out_marker``. A marker that reaches partition 0's output 10 to 12 cycles after the command
+already carries the new set, but the next load then waits one more turn. A band switch and ``rst_smp_n`` end the wait.
+
+While no marker arrives, an APPLY_MARKER never takes effect and holds every later load. A later ``COMMAND.apply``
+waits, and a measurement stays in its load with ``STATUS.busy`` set, until a marker, a band switch or ``rst_smp_n``.
+Clearing ``cal_enable`` does not end the wait, and ``MEAS_STATUS.loader_busy`` reads 0 during it.
 
 Calibration loop
 ----------------
@@ -265,14 +280,29 @@ H = MEASURE.count + 1 harmonics and the shifts sg, ss and so of register STEP.
 3. If ``fill_balanced`` is set, the estimator solves harmonic h (see Solver).
 4. If E > 0 and first + E <= Lq, the partitions sweep the empty range with the phase held at zero, and lane i returns o_i.
    Otherwise o_i = 0.
-5. The bank of band b is updated (see Update), each lane's skew selects a delay-table entry, offsets and gains are written to
-   every partition, each partition gets the taps of its own lane's entry, and all partitions apply them at the next marker.
-   The measurement count is incremented and the next measurement begins.
+5. The new coefficients of all four lanes are computed (see Update) and written into the bank of band b in one cycle. Each
+   lane's skew then selects a delay-table entry, offsets and gains are loaded into every partition, each partition gets
+   the taps of its own lane's entry, and all partitions apply them at the first marker after the load (section
+   Coefficient sets). The measurement count is incremented and the next measurement begins.
 
 A marker fault reported by any partition during accumulation aborts the measurement. It is counted, the bank is not
 updated, and a new measurement starts. Clearing ``cal_enable``, by a write or by ``rst_apb_n``, aborts a measurement that
 has not begun its bank update (step 5) and counts it in ``MEAS_STATUS`` bits 31:24. A measurement in its update completes
 and applies its result.
+
+The estimator can run a load for ``COMMAND.apply`` beside a measurement that has not begun its bank update. If
+``cal_enable`` is cleared during that load, the abort command to the partitions takes the place of the load's write or
+apply command in that cycle. The partitions then keep one coefficient of the set before, or the apply is lost. Write
+``COMMAND.apply`` again after you clear ``cal_enable`` if a load may have been running.
+
+Software bank accesses and applies are kept off the bank update, so that neither meets a bank that is part updated. A
+read or write of a bank register of either band that arrives between the read of lane 0's coefficients and the cycle in
+which the bank is written waits, and it is served in the next cycle. The wait lasts at most 63 + 3 (so + sg + ss)
+clk_smp cycles with ``fill_balanced`` clear. With it set, the solver's average for each of lanes 1 to 3 adds 90 cycles
+(2 for a lane without solver terms), so the longest wait is 468 cycles (STEP 0xFFF). A write that waits lands after
+the update and replaces the updated value of its word. A ``COMMAND.apply`` written during the update is served by the
+measurement's own load, which applies the updated bank. One whose load started before the update loads the bank as it
+stood before.
 
 A measurement takes TURN_b, MEASURE.turns, MEASURE.count, EMPTY and ``fill_balanced`` when it starts. It reads
 MEASURE.threshold at each harmonic's solve and STEP at each lane's update, so a write to either during a measurement can
@@ -403,7 +433,10 @@ Writing a new value to ``CTRL.band`` switches the sample clock and the coefficie
 1. The band mux takes the new select through its own synchronizers. The old source's enable falls on a falling edge of the
    old clock, and only then does the new source's enable rise on a falling edge of the new clock. No clk_smp phase is
    therefore shorter than half a period of the faster source.
-2. The estimator aborts any measurement in progress (accumulation records are dropped and no bank is updated).
+2. The estimator ends any measurement in progress. One that has not yet written its bank update is aborted and counted in
+   ``MEAS_STATUS`` bits 31:24. Its accumulation records are dropped, and its bank is left as it was. One that has written
+   its update and is loading it is counted as completed and keeps its update, which is applied when you switch back to
+   its band.
 3. It loads the new band's bank into the partitions and applies it at once (APPLY_NOW), not at a marker.
 4. The next measurement starts afresh, and its accumulation waits for a marker of the new band.
 
