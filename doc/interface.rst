@@ -190,7 +190,9 @@ The slave follows APB4 with 32-bit data. Registers at 0x0000 to 0x00FF sit on cl
 transfer to one of them takes effect at the end of its setup cycle (the first cycle with PSEL high), and a read returns
 the register as it stands in that cycle. Every other address is served through the bridge in clk_smp. The slave holds
 ``apb_pready`` low until the clk_smp side answers, which takes about four clk_apb cycles and four clk_smp cycles, more
-when the estimator holds an SRAM. Unmapped addresses read 0, ignore writes and give no error.
+when the estimator holds an SRAM or the bank registers. A measurement's bank update holds the bank registers for up to
+468 clk_smp cycles (specification, section Calibration loop). Unmapped addresses read 0, ignore writes and give no
+error.
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +244,7 @@ Registers
    * - 0x0000
      - ID
      - RO
-     - 31:0 0x54494302 (revision 0x02, release 1.2)
+     - 31:0 0x54494303 (revision 0x03, release 1.3)
      - 
      - 
    * - 0x0004
@@ -302,8 +304,10 @@ Registers
    * - 0x011C
      - MEAS_STATUS
      - RO, bit 17 W1C
-     - 15:0 measurements completed, 16 busy, 17 marker_error, 18 loader busy, 31:24 measurements aborted by a marker
-       fault, a band switch or a clear of ``cal_enable`` (both counts wrap)
+     - 15:0 measurements completed (counted when the updated bank has been loaded, or when a band switch meets the
+       measurement after its bank is written), 16 busy, 17 marker_error, 18 loader busy (1 while a load is written, 0
+       while its apply waits for a marker), 31:24 measurements aborted before their bank is written, by a marker fault,
+       a band switch or a clear of ``cal_enable`` (both counts wrap)
      - 0
      - ``rst_smp_n`` (counts, busy), ``rst_apb_n`` (marker_error)
    * - 0x0200 + 0x40 b + 0x10 i
@@ -380,14 +384,19 @@ below.
      - the estimator goes first, and the APB access waits with ``apb_pready`` low
    * - APB write to a table entry during a load that reads that entry
      - order free: the load uses either the old or the new taps, never a mix within one tap
-   * - APB write to a bank register during a measurement
-     - the update at the end of the measurement starts from the written value, so both take effect
+   * - APB write to a bank register during a measurement, before its bank update
+     - the update starts from the written value, so both take effect
+   * - APB access to a bank register during a measurement's bank update
+     - the access waits with ``apb_pready`` low until the bank is written, and a write then replaces the updated value
+       of its word
    * - ``COMMAND.apply`` during a measurement or a load
-     - served when the loader is free, with the bank as it then stands
-   * - ``COMMAND.apply`` and a measurement's own apply before one marker
-     - the later apply replaces the earlier one, so a single set is applied at that marker
+     - served by the next load, which starts once the loader is free and the set of the apply before it is in use,
+       with the bank as it then stands. During a bank update the measurement's own load serves it, with the updated bank.
+   * - two applies before one marker (``COMMAND.apply`` or a measurement's own, in either order)
+     - each set is applied whole, the first at that marker and the later one at the first marker after its own load
    * - band switch during a measurement
-     - the measurement is aborted and the new band's bank is applied at once
+     - a measurement whose bank update is not yet written is aborted and leaves its bank as it was, one that is loading
+       its update counts as completed, and the new band's bank is applied at once
    * - band switch during an APB access
      - the access completes normally, the bridge waits for the new clock
    * - APB write to a harmonic list entry during a measurement
