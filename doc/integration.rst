@@ -297,7 +297,9 @@ Band switch
 2. Write ``CTRL.band`` with the new band, keeping ``cal_enable`` and ``fill_balanced`` as they were.
 3. The band mux stops the old clock on one of its falling edges, and only then starts the new one on a falling edge of
    the new clock, so a switch makes no clk_smp phase shorter than those of steady band H (half a period of clk_adc_h
-   in the RTL). Any measurement in progress is aborted, and the new band's coefficients are applied at once.
+   in the RTL). The new band's coefficients are applied at once. A measurement in progress is aborted and counted in
+   ``MEAS_STATUS`` bits 31:24 if its bank update is not yet written, and its bank is left as it was. Otherwise it is
+   counted as completed in bits 15:0, and its band's updated bank is applied when you switch back.
 4. Deliver ADC data on the new clock within 64 cycles of its first edge. The output is correct from 64 cycles after that
    edge on, and you discard what comes before.
 5. Read ``STATUS.band`` or ``stat_band`` to confirm the band in use. ``stat_band`` may lag by up to three clk_apb cycles.
