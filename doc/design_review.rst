@@ -456,3 +456,86 @@ itself, and the specification's RTL freeze section cites it as the report that c
      - bench ``smp_reset``: a 200 ns ``rst_smp_n`` between two polls 1,000 ns apart, with ``STATUS.smp_reset`` 0 at
        both and ``smp_reset_seen`` 1 at the second, and the other flag checks of the run record Bench changes for
        release 1.2
+
+Release 1.3 estimator and resets
+--------------------------------
+
+The faults below were found in release 1.2 after its release, each with the case that fails on its RTL. The
+specification's RTL freeze section cites these findings as the report that calls for each change of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F12
+     - A ``COMMAND.apply`` whose APPLY_MARKER waits for its marker is followed by a second apply, by software or by a
+       measurement. The second load starts at once and rewrites the shadow sets, so the marker applies a set that
+       mixes the two lane by lane and tap by tap, and every output up to the next marker is wrong.
+     - high
+     - The estimator starts no load while an APPLY_MARKER waits, until partition 0's output carries a marker 13 or
+       more cycles after the command, and none within 13 cycles of any apply command. Each set is applied whole, the
+       later one at the first marker after its own load.
+     - bench ``apply_step``, its check of two applies before one marker: three trials with the second
+       ``COMMAND.apply`` 10, 20 and 30 cycles before the marker, every output from the first apply to one turn after
+       the second compared with the correction arithmetic of one whole set
+   * - F13
+     - A ``COMMAND.apply`` during a measurement's bank update starts a load while the update writes one lane per pass,
+       so for one turn the stream takes a set with lane 0's new offset beside the old offsets of lanes 1 to 3.
+     - medium
+     - The update writes the 12 words of the band's bank in one cycle, once the loader is idle. Software bank accesses
+       wait from lane 0's read to that cycle (at most 468 clk_smp cycles), and a ``COMMAND.apply`` during the update is
+       served by the measurement's own load.
+     - bench ``apply_step``, its check of software applies during the bank updates of measurements: 150 back-to-back
+       ``COMMAND.apply`` writes while every measurement moves all four offsets, the offsets on the stream changing
+       only at a marker and in all four lanes at once, and no more sets switched in than measurements completed
+   * - F14
+     - A band switch during a measurement's bank update ends the update after some lanes are written. Band H's bank
+       reads 0 -745 -672 -642 where -561 -745 -672 -642 was written, the measurement counts as aborted, and a switch
+       back applies that bank. A switch during the load leaves the whole update behind a measurement counted as
+       aborted.
+     - medium
+     - A switch before the bank is written leaves it untouched and counts an abort. One during the measurement's load
+       counts the measurement as completed and keeps its update.
+     - bench ``band_abort``, its check of band switches during the bank update of a measurement: switches 75, 110 and
+       145 cycles before the count, an aborted measurement leaving band H's bank as written and a completed one its
+       whole update
+   * - F15
+     - ``MEASURE.count`` lowered below the harmonic index during a measurement is met again only after the 6-bit index
+       wraps. A measurement of four harmonics then sweeps all 64 list entries in about 146,000 cycles, and its update
+       moves the gains by several percent.
+     - high
+     - ``MEASURE.count`` is taken when a measurement starts, with TURN_b, ``MEASURE.turns``, EMPTY and
+       ``fill_balanced``. A new count takes effect at the next measurement.
+     - bench ``resets_registers``, its check of ``MEASURE.count`` lowered during a measurement: the count lowered from
+       3 to 0 while the second harmonic is swept, the measurement counted within four times the cycles up to its first
+       harmonic's bins, and list entry 4 never swept
+   * - F16
+     - A single reset pin clears the bridge's request registers, the register file's forwarded request and the
+       sources of the SRAM input registers asynchronously, each as its branch of the reset tree arrives, while
+       registers that this reset keeps load from them. An edge
+       between the arrivals loads a mix of the request and zeros, so a TURN_H write can set ``CTRL.band``, or a write
+       can land on another delay-table entry, harmonic list entry or bank register, with no sign to software.
+     - high
+     - Only a reset of both pins clears the last stage of a reset synchronizer at once. A single pin clears the first
+       stage and, in functional mode, asserts the synchronizer's output at the next clock edge, so the logic that it
+       clears changes only at a clock edge of its domain.
+     - ``make check-reset-crossings-tic_top`` (``scripts/check_reset_crossings.py`` on the top's synthesized
+       netlist): it fails on release 1.2's netlist with 4178 paths under ``rst_smp_n`` and 1234 under ``rst_apb_n``,
+       and passes on release 1.3's with only the synchronizers' designed sampling stages allowed
+   * - F17
+     - A bridged write is set up in the clk_apb cycle at whose end ``rst_smp_n`` asserts. ``apb_pready``,
+       ``apb_pslverr`` and the slave's ``waiting`` flag each take the slave's asynchronous copy of ``rst_smp_n`` through their
+       own logic and can resolve apart. The write can then complete as OKAY although the bridge was cleared and the
+       write is lost, and a second PREADY with PSLVERR can follow.
+     - medium
+     - The slave's copy of ``rst_smp_n`` is the last stage of its synchronizer, which in functional mode changes only
+       at a clk_apb edge, so the three flip-flops decide from one registered sample. The bridge's response register is cleared by
+       ``rst_apb_n`` only, so a response that the slave takes at the edge at which its copy asserts keeps the value
+       read.
+     - ``make check-reset-crossings-tic_top``, as for F16. In release 1.2 the copy is a register that ``rst_smp_n``
+       clears asynchronously, so the paths into the slave's three flip-flops are among those under ``rst_smp_n``
