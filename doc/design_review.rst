@@ -439,9 +439,10 @@ itself, and the specification's RTL freeze section cites it as the report that c
        cells section said. Nothing had checked the revised netlist against the RTL, and gate-level simulation of
        release 1.2 had not been run.
      - medium
-     - The Scan section names the flag's flip-flop as a spare on no chain, which the floorplan and scan check names
-       with its reason, and says that its stuck-at faults and those of the spare cells that feed only its D input
-       cannot be tested by scan. Spare cells names its clock and reset nets.
+     - For release 1.2 the Scan section named the flag's flip-flop as a spare on no chain, which the floorplan and scan
+       check names with its reason, and said that its stuck-at faults and those of the spare cells that feed only its
+       D input cannot be tested by scan. Spare cells named its clock and reset nets. Release 1.3 is laid out from its
+       RTL, and the flip-flop is on a chain (specification, section Scan).
      - the top's sign-off in the release 1.2 run at commit 4fa62b4, as on the revised top built in steps before it
        (run record Metal-only ECO of release 1.2, section Release run): equivalence and the rtl check against the new
        RTL pass, gate-level simulation of the new bench passes (24 of 24), and the floorplan and scan check names the

@@ -679,13 +679,10 @@ are open, and cells and tie nets are dont_touch, so that no repair changes them;
 that it uses. The flip-flops are held in reset with their clock low and stay off the scan
 chains. The final stage fails when the count of spare and tie cells differs from placement's.
 
-A metal-only revision connects spares without moving any cell, and the final stage then counts each used spare by the
-name that the revision lists, since a database read back from DEF carries no dont_touch marks. A flip-flop that such a
-revision uses stays off the scan chains too, because stitching it in would move scan wiring of the layout below it. The
-floorplan and scan check names it with its reason. Release 1.2 uses eight spares of the APB cluster
-and five of the estimator cluster for ``STATUS.smp_reset_seen`` and the ID (run record Metal-only ECO of release 1.2). The flag's flip-flop takes clk_apb from a leaf of
-the APB clock tree with slew room, and its reset from the net, or the nearest buffered copy of it, that resets the
-register behind ``STATUS.smp_reset``.
+A metal-only revision connects spares without moving any cell. A flip-flop that it uses stays off the scan chains,
+because stitching it in would move scan wiring of the layout below it, and the floorplan and scan check passes such a
+flip-flop only where the revision lists it with its reason. Release 1.3 is laid out from its RTL and uses no spare, so
+every spare is free.
 
 Power
 ~~~~~
@@ -707,13 +704,30 @@ change is finding F11 of the Thuban-TIC design review (section Release 1.2 reset
 coefficient banks and the estimator's state, and a reset pulse shorter than software's polling interval left no trace
 in STATUS, so the block ran on with identity coefficients. The change adds ``STATUS.smp_reset_seen`` (section Resets)
 and raises the ID revision to 0x02, so that ID reads 0x54494302. The bench's changes for the flag and the ID, check by
-check, and the sign-off runs that passed with them are in the run record Bench changes for release 1.2. The flow
-builds release 1.2 as a metal-only revision of the release 1.1 layout, on its spare cells (section Spare cells).
+check, and the sign-off runs that passed with them are in the run record Bench changes for release 1.2. Release 1.2
+is a metal-only revision of the release 1.1 layout, on its spare cells, built by the flow at commit 4fa62b4.
 
 The flag is set from the register behind ``STATUS.smp_reset``, so it rises one clk_apb cycle after that bit (section
-Resets). Setting it from the synchronized reset as well would remove the lag, but the metal-only revision maps the
-flag's logic onto spare cells exactly as the RTL stands, and the lag costs software no more than one read. The lag is
-therefore settled for release 1.2 (Thuban-TIC design review, finding F7).
+Resets). Setting it from the synchronized reset as well would remove the lag. Release 1.2 kept the lag because its
+metal-only revision carried the flag's logic exactly as the RTL stood, and release 1.3 keeps it because it costs
+software no more than one read (Thuban-TIC design review, finding F7).
+
+Release 1.3 changes the RTL of release 1.2 (commit 4fa62b4) in the estimator, the reset synchronizers and the bridge,
+and raises the ID revision to 0x03, so that ID reads 0x54494303. The reports that call for the changes are findings of
+the Thuban-TIC design review (section Release 1.3 estimator and resets):
+
+- F12: the estimator starts no load while an apply waits for its marker (section Coefficient sets).
+- F13: a measurement writes its bank update in one cycle, and software bank accesses and applies are held off the
+  update (section Calibration loop).
+- F14: a band switch leaves a bank untouched unless the measurement's update is already written, and then counts the
+  measurement as completed (section Band switch).
+- F15: a measurement takes ``MEASURE.count`` when it starts (section Calibration loop).
+- F16: in functional mode each reset pin alone asserts its clears at the first clock edge after it, because only a
+  reset of both pins clears the last stage of a reset synchronizer at once (section Resets).
+- F17: the APB slave judges a bridged transfer from the last stage of its synchronizer of ``rst_smp_n``, and the
+  bridge's response register is cleared by ``rst_apb_n`` only (section Resets).
+
+The flow lays release 1.3 out afresh from its RTL at both levels for their sign-off. It is not a metal-only revision.
 
 Scan
 ----
@@ -724,11 +738,9 @@ boundary. In test mode every scan flip-flop shifts on the rising edge of clk_sca
 the chains are ordered by location alone. The band mux's synchronizers run on the raw ADC clocks and stay out of the
 chains.
 
-Release 1.2 adds one flip-flop that is on no chain: the spare ``sg13g2_sdfrbpq_1`` that holds ``STATUS.smp_reset_seen``
-(section Spare cells), which the floorplan and scan check names with its reason. Its scan inputs stay on their tie-low,
-so the chains can neither load nor unload it. The stuck-at faults of this flip-flop, and those of the six spare cells
-that feed only its D input, cannot be tested by scan. The revision's edit record counts them against the pins of the
-top's own cells.
+Apart from the spare flip-flops, which stay off the chains while they are spares (section Spare cells), every scan
+flip-flop is on a chain, the one behind ``STATUS.smp_reset_seen`` included. The floorplan and scan check fails on any
+other scan flip-flop that is on no chain.
 
 Marker faults
 -------------
