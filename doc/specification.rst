@@ -713,19 +713,19 @@ metal-only revision carried the flag's logic exactly as the RTL stood, and relea
 software no more than one read (Thuban-TIC design review, finding F7).
 
 Release 1.3 changes the RTL of release 1.2 (commit 4fa62b4) in the estimator, the reset synchronizers and the bridge,
-and raises the ID revision to 0x03, so that ID reads 0x54494303. The reports that call for the changes are findings of
+and raises the ID revision in the APB slave to 0x03, so that ID reads 0x54494303. The reports that call for the changes are findings of
 the Thuban-TIC design review (section Release 1.3 estimator and resets):
 
-- F12: the estimator starts no load while an apply waits for its marker (section Coefficient sets).
-- F13: a measurement writes its bank update in one cycle, and software bank accesses and applies are held off the
-  update (section Calibration loop).
-- F14: a band switch leaves a bank untouched unless the measurement's update is already written, and then counts the
-  measurement as completed (section Band switch).
-- F15: a measurement takes ``MEASURE.count`` when it starts (section Calibration loop).
-- F16: in functional mode each reset pin alone asserts its clears at the first clock edge after it, because only a
-  reset of both pins clears the last stage of a reset synchronizer at once (section Resets).
-- F17: the APB slave judges a bridged transfer from the last stage of its synchronizer of ``rst_smp_n``, and the
-  bridge's response register is cleared by ``rst_apb_n`` only (section Resets).
+- The estimator starts no load while an apply waits for its marker (F12, section Coefficient sets).
+- A measurement writes its bank update in one cycle, and software bank accesses and applies are held off the update
+  (F13, section Calibration loop).
+- A band switch leaves a bank untouched unless the measurement's update is already written, and then counts the
+  measurement as completed (F14, section Band switch).
+- A measurement takes ``MEASURE.count`` when it starts (F15, section Calibration loop).
+- In functional mode each reset pin alone asserts its clears at the first clock edge after it, because only a reset of
+  both pins clears the last stage of a reset synchronizer at once (F16, section Resets).
+- The APB slave judges a bridged transfer from the last stage of its synchronizer of ``rst_smp_n``, and the bridge's
+  response register is cleared by ``rst_apb_n`` only (F17, section Resets).
 
 The flow lays release 1.3 out afresh from its RTL at both levels for their sign-off. It is not a metal-only revision.
 
