@@ -292,8 +292,8 @@ and applies its result.
 
 The estimator can run a load for ``COMMAND.apply`` beside a measurement that has not begun its bank update. If
 ``cal_enable`` is cleared during that load, the abort command to the partitions takes the place of the load's write or
-apply command in that cycle. The partitions then keep one coefficient of the set before, or the apply is lost. Write
-``COMMAND.apply`` again after you clear ``cal_enable`` if a load may have been running.
+apply command in that cycle. The partitions then keep one coefficient of the set that they held before, or the apply
+is lost. Write ``COMMAND.apply`` again after you clear ``cal_enable`` if a load may have been running.
 
 Software bank accesses and applies are kept off the bank update, so that neither meets a bank that is part updated. A
 read or write of a bank register of either band that arrives between the read of lane 0's coefficients and the cycle in
@@ -713,8 +713,8 @@ metal-only revision carried the flag's logic exactly as the RTL stood, and relea
 software no more than one read (Thuban-TIC design review, finding F7).
 
 Release 1.3 changes the RTL of release 1.2 (commit 4fa62b4) in the estimator, the reset synchronizers and the bridge,
-and raises the ID revision in the APB slave to 0x03, so that ID reads 0x54494303. The reports that call for the changes are findings of
-the Thuban-TIC design review (section Release 1.3 estimator and resets):
+and raises the ID revision in the APB slave to 0x03, so that ID reads 0x54494303. The reports that call for the
+changes are findings of the Thuban-TIC design review (section Release 1.3 estimator and resets):
 
 - The estimator starts no load while an apply waits for its marker (F12, section Coefficient sets).
 - A measurement writes its bank update in one cycle, and software bank accesses and applies are held off the update
