@@ -217,21 +217,36 @@ Coefficient sets
 Each partition keeps a shadow set, written by the estimator, and the active set that its stages use. An apply command
 copies the shadow set into a pending set and starts an apply tag that travels with the data. Offsets switch at edge 4,
 gains at edges 5 and 6, and taps at edges 7 and 8, each as the tag passes, so the new set serves every output from one cycle
-k0 on and no output mixes two sets.
+k0 on and no output mixes two sets. Writes to the shadow set after the tag has started do not disturb the set in flight.
+
+The estimator writes a set in one load: the offsets and gains of all lanes, then each lane's taps, and then the apply
+command. A load takes 33 clk_smp cycles at 3 taps and 49 at 7. ``COMMAND.apply`` and the end of a measurement each start
+a load that ends with APPLY_MARKER, and a band switch starts one that ends with APPLY_NOW.
 
 .. list-table::
    :header-rows: 1
 
-   * - Command
+   * - Apply
      - Cycle k0
    * - APPLY_MARKER
      - the first cycle after the command whose marker reaches the window stage
    * - APPLY_NOW
      - the next cycle at the window stage
-   * - second apply while one is pending
-     - replaces it, and takes the shadow set as it stands when the tag starts
+   * - a second apply requested before the first one's marker, or during its load
+     - the first set from its own k0, and the second from the first marker after its own load, which starts only once
+       the first set is in use
+   * - band switch while an APPLY_MARKER waits for its marker
+     - the new band's set from the APPLY_NOW. A marker during the switch's load can apply a set that mixes values of
+       both bands, inside the switch's transient (section Band switch).
 
-Writes to the shadow set after the tag has started do not disturb the set in flight.
+After an APPLY_MARKER the estimator starts no load until partition 0's output carries a marker 13 or more clk_smp cycles
+after the command, and after any apply command it starts none for 13 cycles. The next load can start in the cycle in
+which that marker is on ``out_marker``. A marker that reaches partition 0's output 10 to 12 cycles after the command
+already carries the new set, but the next load then waits one more turn. A band switch and ``rst_smp_n`` end the wait.
+
+While no marker arrives, an APPLY_MARKER never takes effect and holds every later load. A later ``COMMAND.apply``
+waits, and a measurement stays in its load with ``STATUS.busy`` set, until a marker, a band switch or ``rst_smp_n``.
+Clearing ``cal_enable`` does not end the wait, and ``MEAS_STATUS.loader_busy`` reads 0 during it.
 
 Calibration loop
 ----------------
@@ -265,14 +280,29 @@ H = MEASURE.count + 1 harmonics and the shifts sg, ss and so of register STEP.
 3. If ``fill_balanced`` is set, the estimator solves harmonic h (see Solver).
 4. If E > 0 and first + E <= Lq, the partitions sweep the empty range with the phase held at zero, and lane i returns o_i.
    Otherwise o_i = 0.
-5. The bank of band b is updated (see Update), each lane's skew selects a delay-table entry, offsets and gains are written to
-   every partition, each partition gets the taps of its own lane's entry, and all partitions apply them at the next marker.
-   The measurement count is incremented and the next measurement begins.
+5. The new coefficients of all four lanes are computed (see Update) and written into the bank of band b in one cycle. Each
+   lane's skew then selects a delay-table entry, offsets and gains are loaded into every partition, each partition gets
+   the taps of its own lane's entry, and all partitions apply them at the first marker after the load (section
+   Coefficient sets). The measurement count is incremented and the next measurement begins.
 
 A marker fault reported by any partition during accumulation aborts the measurement. It is counted, the bank is not
 updated, and a new measurement starts. Clearing ``cal_enable``, by a write or by ``rst_apb_n``, aborts a measurement that
 has not begun its bank update (step 5) and counts it in ``MEAS_STATUS`` bits 31:24. A measurement in its update completes
 and applies its result.
+
+The estimator can run a load for ``COMMAND.apply`` beside a measurement that has not begun its bank update. If
+``cal_enable`` is cleared during that load, the abort command to the partitions takes the place of the load's write or
+apply command in that cycle. The partitions then keep one coefficient of the set that they held before, or the apply
+is lost. Write ``COMMAND.apply`` again after you clear ``cal_enable`` if a load may have been running.
+
+Software bank accesses and applies are kept off the bank update, so that neither meets a bank that is part updated. A
+read or write of a bank register of either band that arrives between the read of lane 0's coefficients and the cycle in
+which the bank is written waits, and it is served in the next cycle. The wait lasts at most 63 + 3 (so + sg + ss)
+clk_smp cycles with ``fill_balanced`` clear. With it set, the solver's average for each of lanes 1 to 3 adds 90 cycles
+(2 for a lane without solver terms), so the longest wait is 468 cycles (STEP 0xFFF). A write that waits lands after
+the update and replaces the updated value of its word. A ``COMMAND.apply`` written during the update is served by the
+measurement's own load, which applies the updated bank. One whose load started before the update loads the bank as it
+stood before.
 
 A measurement takes TURN_b, MEASURE.turns, MEASURE.count, EMPTY and ``fill_balanced`` when it starts. It reads
 MEASURE.threshold at each harmonic's solve and STEP at each lane's update, so a write to either during a measurement can
@@ -403,7 +433,10 @@ Writing a new value to ``CTRL.band`` switches the sample clock and the coefficie
 1. The band mux takes the new select through its own synchronizers. The old source's enable falls on a falling edge of the
    old clock, and only then does the new source's enable rise on a falling edge of the new clock. No clk_smp phase is
    therefore shorter than half a period of the faster source.
-2. The estimator aborts any measurement in progress (accumulation records are dropped and no bank is updated).
+2. The estimator ends any measurement in progress. One that has not yet written its bank update is aborted and counted in
+   ``MEAS_STATUS`` bits 31:24. Its accumulation records are dropped, and its bank is left as it was. One that has written
+   its update and is loading it is counted as completed and keeps its update, which is applied when you switch back to
+   its band.
 3. It loads the new band's bank into the partitions and applies it at once (APPLY_NOW), not at a marker.
 4. The next measurement starts afresh, and its accumulation waits for a marker of the new band.
 
@@ -646,13 +679,10 @@ are open, and cells and tie nets are dont_touch, so that no repair changes them;
 that it uses. The flip-flops are held in reset with their clock low and stay off the scan
 chains. The final stage fails when the count of spare and tie cells differs from placement's.
 
-A metal-only revision connects spares without moving any cell, and the final stage then counts each used spare by the
-name that the revision lists, since a database read back from DEF carries no dont_touch marks. A flip-flop that such a
-revision uses stays off the scan chains too, because stitching it in would move scan wiring of the layout below it. The
-floorplan and scan check names it with its reason. Release 1.2 uses eight spares of the APB cluster
-and five of the estimator cluster for ``STATUS.smp_reset_seen`` and the ID (run record Metal-only ECO of release 1.2). The flag's flip-flop takes clk_apb from a leaf of
-the APB clock tree with slew room, and its reset from the net, or the nearest buffered copy of it, that resets the
-register behind ``STATUS.smp_reset``.
+A metal-only revision connects spares without moving any cell. A flip-flop that it uses stays off the scan chains,
+because stitching it in would move scan wiring of the layout below it, and the floorplan and scan check passes such a
+flip-flop only where the revision lists it with its reason. Release 1.3 is laid out from its RTL and uses no spare, so
+every spare is free.
 
 Power
 ~~~~~
@@ -674,13 +704,30 @@ change is finding F11 of the Thuban-TIC design review (section Release 1.2 reset
 coefficient banks and the estimator's state, and a reset pulse shorter than software's polling interval left no trace
 in STATUS, so the block ran on with identity coefficients. The change adds ``STATUS.smp_reset_seen`` (section Resets)
 and raises the ID revision to 0x02, so that ID reads 0x54494302. The bench's changes for the flag and the ID, check by
-check, and the sign-off runs that passed with them are in the run record Bench changes for release 1.2. The flow
-builds release 1.2 as a metal-only revision of the release 1.1 layout, on its spare cells (section Spare cells).
+check, and the sign-off runs that passed with them are in the run record Bench changes for release 1.2. Release 1.2
+is a metal-only revision of the release 1.1 layout, on its spare cells, built by the flow at commit 4fa62b4.
 
 The flag is set from the register behind ``STATUS.smp_reset``, so it rises one clk_apb cycle after that bit (section
-Resets). Setting it from the synchronized reset as well would remove the lag, but the metal-only revision maps the
-flag's logic onto spare cells exactly as the RTL stands, and the lag costs software no more than one read. The lag is
-therefore settled for release 1.2 (Thuban-TIC design review, finding F7).
+Resets). Setting it from the synchronized reset as well would remove the lag. Release 1.2 kept the lag because its
+metal-only revision carried the flag's logic exactly as the RTL stood, and release 1.3 keeps it because it costs
+software no more than one read (Thuban-TIC design review, finding F7).
+
+Release 1.3 changes the RTL of release 1.2 (commit 4fa62b4) in the estimator, the reset synchronizers and the bridge,
+and raises the ID revision in the APB slave to 0x03, so that ID reads 0x54494303. The reports that call for the
+changes are findings of the Thuban-TIC design review (section Release 1.3 estimator and resets):
+
+- The estimator starts no load while an apply waits for its marker (F12, section Coefficient sets).
+- A measurement writes its bank update in one cycle, and software bank accesses and applies are held off the update
+  (F13, section Calibration loop).
+- A band switch leaves a bank untouched unless the measurement's update is already written, and then counts the
+  measurement as completed (F14, section Band switch).
+- A measurement takes ``MEASURE.count`` when it starts (F15, section Calibration loop).
+- In functional mode each reset pin alone asserts its clears at the first clock edge after it, because only a reset of
+  both pins clears the last stage of a reset synchronizer at once (F16, section Resets).
+- The APB slave judges a bridged transfer from the last stage of its synchronizer of ``rst_smp_n``, and the bridge's
+  response register is cleared by ``rst_apb_n`` only (F17, section Resets).
+
+The flow lays release 1.3 out afresh from its RTL at both levels for their sign-off. It is not a metal-only revision.
 
 Scan
 ----
@@ -691,11 +738,9 @@ boundary. In test mode every scan flip-flop shifts on the rising edge of clk_sca
 the chains are ordered by location alone. The band mux's synchronizers run on the raw ADC clocks and stay out of the
 chains.
 
-Release 1.2 adds one flip-flop that is on no chain: the spare ``sg13g2_sdfrbpq_1`` that holds ``STATUS.smp_reset_seen``
-(section Spare cells), which the floorplan and scan check names with its reason. Its scan inputs stay on their tie-low,
-so the chains can neither load nor unload it. The stuck-at faults of this flip-flop, and those of the six spare cells
-that feed only its D input, cannot be tested by scan. The revision's edit record counts them against the pins of the
-top's own cells.
+Apart from the spare flip-flops, which stay off the chains while they are spares (section Spare cells), every scan
+flip-flop is on a chain, the one behind ``STATUS.smp_reset_seen`` included. The floorplan and scan check fails on any
+other scan flip-flop that is on no chain.
 
 Marker faults
 -------------
