@@ -114,12 +114,14 @@ module tic_top
 
   // Combine the resets for band, turn lengths and clock muxes
   // This reset is asserted only while both reset pins are low, so that neither alone changes the sample clock.
+  // It stops clk_smp, so it also clears the single-pin synchronizers at once.
   assign both_reset_n = rst_smp_n || rst_apb_n;
 
   // Synchronize the clock mux resets
   tic_reset_sync u_reset_both_adc_h (
     .clk(clk_adc_h),
     .rst_in_n(both_reset_n),
+    .rst_hold_n(both_reset_n),
     .test_mode(test_mode),
     .rst_out_n(both_reset_adc_h_n)
   );
@@ -127,6 +129,7 @@ module tic_top
   tic_reset_sync u_reset_both_adc_l (
     .clk(clk_adc_l),
     .rst_in_n(both_reset_n),
+    .rst_hold_n(both_reset_n),
     .test_mode(test_mode),
     .rst_out_n(both_reset_adc_l_n)
   );
@@ -134,6 +137,7 @@ module tic_top
   tic_reset_sync u_reset_both_band (
     .clk(band_clock),
     .rst_in_n(both_reset_n),
+    .rst_hold_n(both_reset_n),
     .test_mode(test_mode),
     .rst_out_n(both_reset_band_n)
   );
@@ -141,6 +145,7 @@ module tic_top
   tic_reset_sync u_reset_both_scan (
     .clk(clk_scan),
     .rst_in_n(both_reset_n),
+    .rst_hold_n(both_reset_n),
     .test_mode(test_mode),
     .rst_out_n(both_reset_scan_n)
   );
@@ -174,9 +179,12 @@ module tic_top
   );
 
   // Synchronize the sample clock resets
+  // A single pin takes effect on the first edge after it asserts, so a register that the other reset keeps never
+  // samples logic that is part way through its clear.
   tic_reset_sync u_reset_smp (
     .clk(clk_smp),
     .rst_in_n(rst_smp_n),
+    .rst_hold_n(both_reset_n),
     .test_mode(test_mode),
     .rst_out_n(smp_reset_n)
   );
@@ -184,6 +192,7 @@ module tic_top
   tic_reset_sync u_reset_apb_smp (
     .clk(clk_smp),
     .rst_in_n(rst_apb_n),
+    .rst_hold_n(both_reset_n),
     .test_mode(test_mode),
     .rst_out_n(apb_reset_smp_n)
   );
@@ -191,6 +200,7 @@ module tic_top
   tic_reset_sync u_reset_both_smp (
     .clk(clk_smp),
     .rst_in_n(both_reset_n),
+    .rst_hold_n(both_reset_n),
     .test_mode(test_mode),
     .rst_out_n(both_reset_smp_n)
   );
@@ -199,6 +209,7 @@ module tic_top
   tic_reset_sync u_reset_apb (
     .clk(apb_clock),
     .rst_in_n(rst_apb_n),
+    .rst_hold_n(both_reset_n),
     .test_mode(test_mode),
     .rst_out_n(apb_reset_n)
   );
@@ -206,6 +217,7 @@ module tic_top
   tic_reset_sync u_reset_smp_apb (
     .clk(apb_clock),
     .rst_in_n(rst_smp_n),
+    .rst_hold_n(both_reset_n),
     .test_mode(test_mode),
     .rst_out_n(smp_reset_apb_n)
   );

@@ -2369,9 +2369,9 @@ module tic_top_tb;
 
   // Assert the chosen resets for the minimum length or longer, then release them together or rst_apb_n later
   task automatic pulse_reset(bit smp, bit apb, real length = RESET_LENGTH, real apb_lag = 0.0);
+    real asserted_at;
     if (smp) begin
       output_watch = 1'b0;
-      check_mode = CHECK_ZERO;
       expect_mode = EXPECT_IDENTITY;
     end
 
@@ -2387,10 +2387,19 @@ module tic_top_tb;
     if (smp) begin
       rst_smp_n = 1'b0;
     end
+    asserted_at = $realtime;
     note(smp && apb ? "asserted rst_smp_n and rst_apb_n" : smp ? "asserted rst_smp_n" : "asserted rst_apb_n");
+
+    // Expect a zero output from the first clk_smp edge after rst_smp_n alone, and at once after both pins
+    if (smp && !apb) begin
+      @(posedge out_clk);
+    end
+    if (smp) begin
+      check_mode = CHECK_ZERO;
+    end
     #0.1;
     zero_watch = smp;
-    #(length - 0.1);
+    #(asserted_at + length - $realtime);
     zero_watch = 1'b0;
     rst_smp_n = 1'b1;
     if (apb_lag > 0.0) begin
@@ -2772,6 +2781,7 @@ module tic_top_tb;
     if (awaiting_fresh) begin
       fail("no fresh data on the output after the last rst_smp_n");
     end
+
   endtask
 
   // Software's polling interval in the short reset check
@@ -2958,16 +2968,21 @@ module tic_top_tb;
 
   // Write 0x10 to STATUS in each cycle around the start of a reset
   // Cycles count as in the reads above. The flag is set before each write. A write whose setup cycle still sees
-  // smp_reset 0 clears it, and the reset sets it again from the next cycle on, so every write must leave it set.
+  // smp_reset 0 clears it, and the reset sets it again at the end of the first cycle in which smp_reset reads 1, so
+  // every write must leave it set. STATUS.smp_reset reads 1 from the second cycle after the one in which rst_smp_n
+  // asserts and the flag from the third, and the read that follows the write is set up in cycle 6.
   task automatic reset_start_writes();
     logic [31:0] data;
     logic error;
     bit done;
     bit smp_in_setup;
     bit reset_in_setup;
+    bit reset_before_setup;
     int began_in_setup;
+    int began_before_setup;
     string label;
     began_in_setup = 0;
+    began_before_setup = 0;
     for (int lead = 0; lead < 5; lead++) begin
       expect_reset_flags(1'b0, 1'b1, $sformatf("STATUS before the write of 0x10 with rst_smp_n asserting in cycle %0d",
                                                lead));
@@ -2980,9 +2995,10 @@ module tic_top_tb;
         end
         begin
           #(period_apb * 3.0);
+          reset_before_setup = !rst_smp_n;
           apb_access(1'b1, ADDR_STATUS, STATUS_RESET_SEEN, 4'b0001, 1'b1, data, error, done);
-          expect_reset_flags(1'b1, 1'b1, $sformatf("%s, rst_smp_n asserted in cycle %0d",
-                                                   "STATUS right after writing 0x10 set up in cycle 3", lead));
+          expect_reset_flags(lead + 2 <= 6, lead + 3 <= 6, $sformatf("%s, rst_smp_n asserted in cycle %0d",
+                             "STATUS right after writing 0x10 set up in cycle 3", lead));
         end
         begin
           #(period_apb * 4.0 - 3.0);
@@ -2995,21 +3011,27 @@ module tic_top_tb;
       end
       wait_smp_ready();
       label = $sformatf("STATUS after the reset asserted in cycle %0d, with 0x10 written in cycle 3", lead);
-      if (reset_in_setup && !smp_in_setup) begin
+      if (reset_in_setup && !reset_before_setup) begin
         label = {label, ", whose setup cycle is the one in which the reset began"};
         began_in_setup++;
       end
+      else if (reset_before_setup && !smp_in_setup) begin
+        label = {label, ", whose setup cycle follows the one in which the reset began"};
+        began_before_setup++;
+      end
       expect_reset_flags(1'b0, 1'b1, label);
     end
-    if (began_in_setup != 1) begin
-      fail("the writes around the start of a reset missed the cycle in which it began");
+    if (began_in_setup != 1 || began_before_setup != 1) begin
+      fail("the writes around the start of a reset missed the cycle in which it began or the one after it");
     end
   endtask
 
   // Bridged reads around both ends of a reset
-  // The slave refuses bridged transfers on its synchronized copy of rst_smp_n, which STATUS.smp_reset follows one
-  // cycle later. So a read set up in the cycle in which rst_smp_n asserts is refused while smp_reset still reads 0,
-  // and one set up in the last cycle of smp_reset is served.
+  // The slave refuses bridged transfers on its synchronized copy of rst_smp_n, which asserts at the end of the cycle
+  // in which the pin asserts and which STATUS.smp_reset follows one cycle later. So a read set up in the cycle in
+  // which rst_smp_n asserts is taken by the bridge and refused one cycle late, one set up in the next cycle is
+  // refused in its access phase while smp_reset still reads 0, and one set up in the last cycle of smp_reset is
+  // served.
   task automatic bridged_reset_edges();
     logic [31:0] ctrl_value;
     logic [31:0] data;
@@ -3017,15 +3039,18 @@ module tic_top_tb;
     bit done;
     bit smp_in_setup;
     bit reset_in_setup;
+    bit reset_before_setup;
     real started;
     int cycles;
     int refused_early;
+    int refused_waiting;
     int served_late;
     int refused_late;
     apb_read(ADDR_CTRL, ctrl_value);
 
     // Start of a reset: cycles count as in the reads above, with the read set up in cycle 3
     refused_early = 0;
+    refused_waiting = 0;
     for (int lead = 2; lead < 5; lead++) begin
       @(posedge clk_apb);
       #1.0;
@@ -3036,6 +3061,7 @@ module tic_top_tb;
         end
         begin
           #(period_apb * 3.0);
+          reset_before_setup = !rst_smp_n;
           started = $realtime;
           apb_access(1'b0, ADDR_CTRL, 32'h0, 4'h0, 1'b1, data, error, done);
           cycles = $rtoi(($realtime - started) / period_apb + 0.5);
@@ -3049,12 +3075,19 @@ module tic_top_tb;
       if (!done) begin
         fail($sformatf("CTRL read with rst_smp_n asserting in cycle %0d did not complete", lead));
       end
-      else if (reset_in_setup) begin
+      else if (reset_before_setup) begin
         if (error !== 1'b1 || data !== 32'h0 || cycles != 2) begin
           fail($sformatf("CTRL read set up after rst_smp_n asserted (smp_reset %b): 0x%08h, PSLVERR %b, %0d cycles, %s",
                          smp_in_setup, data, error, cycles, "expected 0 with PSLVERR in the access phase"));
         end
         refused_early += !smp_in_setup;
+      end
+      else if (reset_in_setup) begin
+        if (error !== 1'b1 || data !== 32'h0 || cycles != 3) begin
+          fail($sformatf("CTRL read set up in the cycle in which rst_smp_n asserted: 0x%08h, PSLVERR %b, %0d %s",
+                         data, error, cycles, "cycles, expected 0 with PSLVERR after one wait state"));
+        end
+        refused_waiting++;
       end
       else begin
         check_bridged_outcome($sformatf("CTRL read in flight when rst_smp_n asserted in cycle %0d", lead), error, data,
@@ -3096,10 +3129,12 @@ module tic_top_tb;
       end
       wait_smp_ready();
     end
-    note($sformatf("bridged reads: %0d refused while smp_reset read 0 at the start, %0d refused and %0d served %s",
-                   refused_early, refused_late, served_late, "with smp_reset 1 at the end"));
-    if (refused_early != 1 || served_late != 1 || refused_late == 0) begin
-      fail("the bridged reads missed the cycle in which rst_smp_n asserted or the last cycle of smp_reset");
+    note($sformatf("bridged reads: %0d refused after a wait state and %0d refused while smp_reset read 0 %s",
+                   refused_waiting, refused_early, $sformatf("at the start, %0d refused and %0d served %s",
+                   refused_late, served_late, "with smp_reset 1 at the end")));
+    if (refused_waiting != 1 || refused_early != 1 || served_late != 1 || refused_late == 0) begin
+      fail({"the bridged reads missed the cycle in which rst_smp_n asserted, the one after it or the last cycle of ",
+            "smp_reset"});
     end
   endtask
 
