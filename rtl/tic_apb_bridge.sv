@@ -87,13 +87,22 @@ module tic_apb_bridge (
     end
   end
 
-  // Hold the response and flip the acknowledge toggle
+  // Flip the acknowledge toggle
   always_ff @(posedge clk_smp or negedge smp_half_rst_n) begin
     if (!smp_half_rst_n) begin
       acknowledge_toggle <= 1'b0;
-      response_data <= '0;
     end else if (resp_valid) begin
       acknowledge_toggle <= !acknowledge_toggle;
+    end
+  end
+
+  // Hold the response, cleared by the APB reset only
+  // The APB slave can still take a response at the clk_apb edge that launches its copy of rst_smp_n, after the
+  // clk_smp side has already cleared, so rst_smp_n leaves the response as it stands.
+  always_ff @(posedge clk_smp or negedge rst_apb_smp_n) begin
+    if (!rst_apb_smp_n) begin
+      response_data <= '0;
+    end else if (resp_valid) begin
       response_data <= resp_rdata;
     end
   end

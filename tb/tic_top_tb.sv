@@ -2623,7 +2623,7 @@ module tic_top_tb;
     logic [15:0] bank_h [12];
     logic [31:0] harmonic_before;
     int turn_l;
-    watchdog_limit = 60000.0;
+    watchdog_limit = 90000.0;
     load_case(0, "workload_l");
     turn_l = param(0, 3);
     identity_words(identity);
@@ -2782,6 +2782,62 @@ module tic_top_tb;
       fail("no fresh data on the output after the last rst_smp_n");
     end
 
+    note("checking bridged reads answered around the start of a reset");
+    bridged_reset_answers(32'(turn_l));
+  endtask
+
+  // Bridged reads with rst_smp_n asserted in each cycle up to their answer
+  // The slave's copy of rst_smp_n asserts only at the end of the cycle in which the pin asserts, so a read whose
+  // answer the slave takes at that edge completes normally with the register's value. The bridge keeps its response
+  // across rst_smp_n for this, and every earlier assertion gives PSLVERR with PRDATA 0. Each assertion comes early
+  // in its cycle, so that the clk_smp side has cleared before the slave takes the answer. The read's latency moves
+  // by a cycle with the phase of clk_smp, so the sweep is repeated until one assertion has met that cycle.
+  task automatic bridged_reset_answers(logic [31:0] good_data);
+    logic [31:0] data;
+    logic error;
+    bit done;
+    real asserted_at;
+    real answered_at;
+    int served_after;
+    int refused;
+    int sweeps;
+    served_after = 0;
+    refused = 0;
+    sweeps = 0;
+    while (served_after == 0 && sweeps < 6) begin
+      for (int offset = 3; offset < 11; offset++) begin
+        fork
+          begin
+            apb_access(1'b0, ADDR_TURN_L, 32'h0, 4'h0, 1'b0, data, error, done);
+            answered_at = $realtime - 1.0 - period_apb;
+          end
+          begin
+            @(posedge clk_apb);
+            #(period_apb * offset + 3.0 + 0.5 * sweeps);
+            asserted_at = $realtime;
+            pulse_reset(1'b1, 1'b0);
+          end
+        join
+        if (!done) begin
+          fail($sformatf("TURN_L read with rst_smp_n asserted in its cycle %0d did not complete", offset));
+        end
+        check_bridged_outcome($sformatf("TURN_L read with rst_smp_n asserted in its cycle %0d", offset), error, data,
+                              good_data, 1'b1);
+        refused += error === 1'b1;
+        served_after += error === 1'b0 && answered_at > asserted_at;
+        wait_smp_ready();
+      end
+      sweeps++;
+    end
+    note($sformatf("bridged reads against rst_smp_n in %0d sweeps: %0d refused, %0d served by an edge after the %s",
+                   sweeps, refused, served_after, "assertion"));
+    if (served_after == 0 || refused == 0) begin
+      fail("the bridged reads missed the read answered in the cycle in which rst_smp_n asserted");
+    end
+    wait_cycles(30);
+    if (awaiting_fresh) begin
+      fail("no fresh data on the output after the reads against rst_smp_n");
+    end
   endtask
 
   // Software's polling interval in the short reset check
