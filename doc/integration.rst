@@ -227,14 +227,15 @@ also passed in the release run's whole sign-off of the top.
 Reset
 -----
 
-Both resets are active low and may be asserted asynchronously. Each is released inside the block through a two-stage
-synchronizer in every clock domain that it clears, so you need not synchronize the release.
+Both resets are active low and may be asserted and released asynchronously. Inside the block each passes a synchronizer
+in every clock domain that it clears, which applies it on that domain's next clock edge and releases it on the second
+edge after the pin, so you need not synchronize either edge. A reset of both stops clk_smp and is applied at once.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
-     - Released through synchronizers on
+     - Synchronized on
      - Minimum low time
    * - ``rst_smp_n`` alone
      - clk_smp and clk_apb
@@ -261,6 +262,9 @@ What each reset clears and keeps is listed in the specification, section Resets.
 
 Before step 6 ``STATUS.smp_reset_seen`` reads 1 or 0 depending on the order in which the resets were released
 (specification, section Resets). The procedure is the same either way.
+
+To keep the harmonic lists and the delay table across a later reset of both, assert ``rst_smp_n`` first and
+``rst_apb_n`` after it, with the lead that the specification gives in section Resets.
 
 After ``rst_smp_n`` is released, ``out_data`` carries zeros for 11 output cycles while the pipeline refills. The bench's
 bring-up holds both resets for 300 ns with every clock running and releases them together, except in runs

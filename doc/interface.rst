@@ -179,8 +179,9 @@ The corrected stream leaves at the same rate, 11 clk_smp cycles after its input,
 carried ``adc_marker``. You capture it on the rising edge of ``out_clk``, which is clk_smp brought out beside the data.
 Output data is valid from the ``out_clk`` edge that launched it until the next edge, less the 4.2 ns (H) or 5.7 ns (L)
 that the receiver needs, so the budget holds whatever the insertion delay of the tree, and the receiver follows a band
-switch without knowing of it. While ``rst_smp_n`` is asserted, ``out_data`` is 0 and ``out_marker`` is low. After its release the
-pipeline refills, so the first 11 output cycles carry zeros.
+switch without knowing of it. From the first ``out_clk`` edge after ``rst_smp_n`` asserts alone, and at once when both
+resets are asserted, ``out_data`` is 0 and ``out_marker`` is low until the release. After the release the pipeline
+refills, so the first 11 output cycles carry zeros.
 
 APB transfers
 -------------
@@ -198,7 +199,7 @@ when the estimator holds an SRAM. Unmapped addresses read 0, ignore writes and g
      - ``apb_pready``
      - ``apb_pslverr``
      - Effect
-   * - ``rst_apb_n`` asserted or in its release
+   * - ``rst_apb_n`` asserted (from the end of the cycle in which it asserts) or in its release
      - 0
      - 0
      - none, the transfer waits
@@ -214,15 +215,24 @@ when the estimator holds an SRAM. Unmapped addresses read 0, ignore writes and g
      - 1 in the access phase
      - 1
      - none, reads 0
-   * - bridged transfer in flight when ``rst_smp_n`` asserts
+   * - bridged register, set up in the cycle in which ``rst_smp_n`` asserts
+     - 1 after one wait state
+     - 1
+     - none, reads 0
+   * - bridged transfer whose answer reaches the slave in the cycle in which ``rst_smp_n`` asserts
+     - 1 in the next cycle
+     - 0
+     - done
+   * - any other bridged transfer in flight when ``rst_smp_n`` asserts
      - 1 within a few clk_apb cycles
      - 1
      - may or may not have taken effect
 
-The slave judges the clk_smp side's reset by its own synchronized copy of ``rst_smp_n``, which asserts with the pin and
-is released on the second clk_apb edge after the pin's release. ``STATUS.smp_reset`` follows the copy one clk_apb
-cycle later at both ends of a reset. A bridged transfer set up in the cycle in which ``rst_smp_n`` asserts therefore
-gets PSLVERR although ``STATUS.smp_reset`` still reads 0 in that cycle, and one set up in the last cycle in which
+The slave judges the clk_smp side's reset by its own synchronized copy of ``rst_smp_n``, which asserts at the end of
+the clk_apb cycle in which the pin asserts and is released on the second clk_apb edge after the pin's release.
+``STATUS.smp_reset`` follows the copy one clk_apb cycle later at both ends of a reset. A bridged transfer set up in the
+cycle in which ``rst_smp_n`` asserts is therefore refused one cycle late, one set up in the next cycle gets PSLVERR
+although ``STATUS.smp_reset`` still reads 0 in that cycle, and one set up in the last cycle in which
 ``STATUS.smp_reset`` reads 1 completes normally. Once ``STATUS.smp_reset`` reads 0, no bridged transfer gets PSLVERR
 until the next reset.
 
@@ -394,9 +404,9 @@ below.
      - returns the word as it stands, zero after the clear at the measurement start
    * - write of 1 to ``STATUS.smp_reset_seen`` set up in the last cycle in which ``STATUS.smp_reset`` reads 1
      - the set wins and the flag stays set, while a write set up one cycle later clears it
-   * - write of 1 to ``STATUS.smp_reset_seen`` set up in the cycle in which ``rst_smp_n`` asserts
-     - the write sees ``STATUS.smp_reset`` 0 and clears the flag, and the reset sets it again at the end of the next
-       cycle, so the reset is recorded
+   * - write of 1 to ``STATUS.smp_reset_seen`` set up in the cycle in which ``rst_smp_n`` asserts or in the next one
+     - the write sees ``STATUS.smp_reset`` 0 and clears the flag, and the reset sets it again at the end of the second
+       cycle after the one in which it asserts, so the reset is recorded
    * - ``rst_smp_n`` wholly between two bank writes of a load
      - the writes before it are lost and neither write gets PSLVERR, but the flag records the reset until you clear it
    * - ``rst_smp_n``, then ``rst_apb_n`` or both together, before you read STATUS
@@ -422,7 +432,8 @@ the clock, reset and test pins is registered at the port.
    * - ``rst_smp_n``
      - in
      - 1
-     - reset, released synchronously to clk_smp by the top
+     - reset from the top, asserted and released on clk_smp edges (asserted at once by a reset of both, and the pin
+       itself in test mode)
    * - ``chan_id``
      - in
      - 2

@@ -397,9 +397,16 @@ by then.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in every domain that it clears. Each must
-be held for at least 200 ns, alone or together. That covers the two-stage release in clk_apb (20 ns) and in clk_smp in band L
-(11.357 ns), the synchronous clear of the SRAM-side registers, and the band mux's switch back to H after a reset of both.
+Both reset pins may change asynchronously, and each reaches every domain that it clears through a synchronizer of that
+domain. A single pin takes effect just after the first rising edge of the domain's clock after it asserts, and it is
+released on the second edge after it rises. Either edge moves to the next clock edge when the pin changes inside a
+flip-flop's setup and hold window. A reset of both pins stops clk_smp, so it clears every register at once and is
+released like a single pin.
+
+Each pin must be held low for at least 200 ns, alone or together. That covers the assertion and the two-stage release
+in clk_apb (20 ns) and in clk_smp in band L (11.357 ns), the synchronous clear of the SRAM-side registers on the second
+clk_smp edge after a single pin asserts, and the clock muxes, which take a reset of both on the next falling edge of
+each source clock.
 
 .. list-table::
    :header-rows: 1
@@ -423,20 +430,28 @@ After power-up the clock muxes' own flip-flops settle on the first falling edge 
 ``out_clk`` are undefined for up to one period of the slowest source (40 ns of clk_scan) after both resets first assert.
 Every output is defined from then on.
 
+A reset of both pins stops clk_smp and ``out_clk`` low within one period of the selected ADC clock, and both restart on
+clk_adc_h within 100 ns of the release. The SRAM-side registers therefore clear on the one rising edge of clk_smp that
+can come before the stop, or else on the first edge after the restart, and not within the 200 ns.
+
 While ``test_mode`` is high, each reset pin passes around its synchronizers and clears the registers of the table above
 directly, so a tester may pulse a reset with the clocks stopped. Every register with an asynchronous reset, the
 bridge's handshake flags among them, is then clear before the next clock edge (the SRAM-side registers below clear on
 the edges that follow), and an APB transfer set up while the clock is still stopped completes with the register's value
-once the clock runs (bench run ``impulse``).
+once the clock runs (bench run ``impulse``). A pulse given in test mode while clk_scan runs is asynchronous to it and
+can disturb what the reset keeps.
 
 While the clk_smp side is in reset, an APB access to any register behind the bridge completes with PSLVERR, reads zero and has
-no effect. The APB slave accepts no transfer while ``rst_apb_n`` is asserted or during its two-cycle release.
+no effect. The APB slave's own copy of ``rst_apb_n`` asserts at the end of the clk_apb cycle in which the pin asserts,
+and the slave accepts no transfer from then until the end of its two-cycle release. A transfer set up in the cycle in
+which ``rst_apb_n`` asserts is cleared with the slave, and it starts again after the release while PSEL stays high.
 
-The APB slave judges the clk_smp side's reset by its own synchronized copy of ``rst_smp_n``. The copy asserts with the
-pin and is released on the second clk_apb edge after the pin's release. ``STATUS.smp_reset`` is registered from it, so
-it follows the copy one clk_apb cycle later at both ends of a reset. A bridged access set up in the cycle in which
-``rst_smp_n`` asserts is therefore refused although ``STATUS.smp_reset`` still reads 0 in that cycle, and one set up in
-the last cycle in which ``STATUS.smp_reset`` reads 1 is served (bench run ``smp_reset``).
+The APB slave judges the clk_smp side's reset by its own synchronized copy of ``rst_smp_n``. The copy asserts at the
+end of the clk_apb cycle in which the pin asserts and is released on the second clk_apb edge after the pin's release.
+``STATUS.smp_reset`` is registered from it, so it follows the copy one clk_apb cycle later at both ends of a reset.
+After ``rst_smp_n`` asserts in clk_apb cycle c, ``STATUS.smp_reset`` reads 1 from cycle c+2 on. The outcome of a
+bridged transfer at each end of a reset is listed in the Thuban-TIC interface, section APB transfers (bench run
+``smp_reset``).
 
 Because ``rst_smp_n`` returns the banks to identity and clears the estimator's state, the APB side keeps a record of
 it in ``STATUS.smp_reset_seen`` (bit 4). A pulse shorter than software's polling interval would otherwise leave no
@@ -452,8 +467,8 @@ cycle. The flag behaves as follows:
   ``STATUS.smp_reset`` is 0 in that cycle. The other bits of the write are ignored, and a write to STATUS completes
   without error, as in release 1.1.
 * The set takes priority. A write set up in a cycle in which ``STATUS.smp_reset`` is 1 leaves the flag set, and this
-  includes the last such cycle at the end of a reset. A write set up in the cycle in which ``rst_smp_n`` asserts still
-  sees ``STATUS.smp_reset`` 0 and clears the flag, and the reset sets it again at the end of the next cycle.
+  includes the last such cycle at the end of a reset. A write set up in cycle c or c+1, after ``rst_smp_n`` asserts in
+  cycle c, still sees ``STATUS.smp_reset`` 0 and clears the flag, and the reset sets it again at the end of cycle c+2.
 * ``rst_apb_n`` clears it. A clk_smp reset that came before or with an ``rst_apb_n`` and that software has not read
   therefore leaves no record, although the banks are at identity.
 
@@ -475,8 +490,12 @@ when both are released in one clk_apb cycle outside the window, or when ``rst_ap
 Thuban-TIC integration (section Reset) holds for both.
 
 The registers that drive SRAM pins (address, data, mask and enables) have no asynchronous reset. They are cleared
-synchronously from a registered copy of the reset. An asynchronous assertion therefore never changes an SRAM input between
-clock edges, and the delay table cannot be disturbed by a reset.
+synchronously from a registered copy of the reset. A single pin clears their sources just after one clk_smp edge, so at
+that edge they take the access in progress whole, and at the next they clear. Neither pin alone can therefore disturb
+the harmonic lists or the delay table, and no register that a single pin keeps takes a partly cleared value. A reset of
+both clears the sources at once. If it asserts just before a rising edge of clk_smp in the cycle in which a list or
+table write is issued, that write can land on another entry. To keep the harmonic lists and the delay table across a
+reset of both, assert ``rst_smp_n`` at least 40 ns before ``rst_apb_n``.
 
 Clocking
 --------

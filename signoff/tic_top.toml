@@ -48,7 +48,7 @@ lib = { slow = "$views/tic_channel_slow.lib", typical = "$views/tic_channel_typ.
 scheme = "reset"
 from = ["rst_smp_n", "rst_apb_n"]
 modes = ["func_h", "func_l"]
-reason = "both reset pins are asynchronous and each is released through a reset synchronizer in every domain it clears"
+reason = "both reset pins are asynchronous and each reaches every domain that it clears through a reset synchronizer, which releases it on the second clock edge after the pin. A single pin is asserted on the first clock edge after the pin, so every register that the other reset keeps sees its sources clear just after that edge and never between edges. A reset of both stops clk_smp and clears the last stages at once. It keeps only the harmonic lists and the delay table, which the specification protects by having rst_smp_n asserted 40 ns ahead of rst_apb_n"
 
 [[crossing]]
 scheme = "other"
