@@ -405,7 +405,7 @@ released like a single pin.
 
 Each pin must be held low for at least 200 ns, alone or together. That covers the assertion and the two-stage release
 in clk_apb (20 ns) and in clk_smp in band L (11.357 ns), the synchronous clear of the SRAM-side registers on the second
-clk_smp edge after a single pin asserts, and the clock muxes, which take a reset of both on the next falling edge of
+clk_smp edge after ``rst_smp_n`` asserts, and the clock muxes, which take a reset of both on the next falling edge of
 each source clock.
 
 .. list-table::
@@ -490,9 +490,10 @@ when both are released in one clk_apb cycle outside the window, or when ``rst_ap
 Thuban-TIC integration (section Reset) holds for both.
 
 The registers that drive SRAM pins (address, data, mask and enables) have no asynchronous reset. They are cleared
-synchronously from a registered copy of the reset. A single pin clears their sources just after one clk_smp edge, so at
-that edge they take the access in progress whole, and at the next they clear. Neither pin alone can therefore disturb
-the harmonic lists or the delay table, and no register that a single pin keeps takes a partly cleared value. A reset of
+synchronously from a registered copy of the reset. ``rst_smp_n`` alone clears their sources just after one clk_smp
+edge, so at that edge they take the access in progress whole, and at the next they clear. ``rst_apb_n`` alone clears
+the request path ahead of them just after one clk_smp edge as well. Neither pin alone can therefore disturb the
+harmonic lists or the delay table, and no register that a single pin keeps takes a partly cleared value. A reset of
 both clears the sources at once. If it asserts just before a rising edge of clk_smp in the cycle in which a list or
 table write is issued, that write can land on another entry. To keep the harmonic lists and the delay table across a
 reset of both, assert ``rst_smp_n`` at least 40 ns before ``rst_apb_n``.
