@@ -1,0 +1,84 @@
+Release 1.3
+===========
+
+Release 1.3 mends six faults of the release 1.2 RTL (Thuban-TIC design review, section Release 1.3 estimator and
+resets) and lays the top out afresh from its RTL. The partition's RTL is unchanged. The figures below come from the
+build in steps on the project's build folder, with the partition at 4 threads and the top's layout stages at 8
+(``TOP_THREADS``).
+
+RTL and bench
+-------------
+
+The estimator's four mends passed the released bench's twelve runs unchanged. The reset change moves cycle-exact rows
+of the reset runs (specification, section Resets), whose checks now hold the new rows. Each new check fails on the
+release 1.2 RTL and passes on release 1.3's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Bench check
+     - Release 1.2 RTL
+   * - F12, two applies before one marker
+     - ``apply_step``, two applies before one marker
+     - ``ERROR trial 0, input cycle 4917 (marker): output 02340213fb66ffaf, set 0 gives fee2ff3eff9dfccb, set 1
+       0180012eff1efd54, set 2 fedd02b1fbc90054``, 521 outputs of each of the three trials corrected with no whole set
+   * - F13, an apply during a bank update
+     - ``apply_step``, 150 applies while measurements update the bank
+     - ``ERROR marker at input cycle 10374: offsets 122 0 0 0 after 0 0 0 0, 1 of 4 lanes moved, so the set is not a
+       whole bank``
+   * - F14, a band switch during a bank update
+     - ``band_abort``, switches 75, 110 and 145 cycles before the count
+     - ``ERROR H bank after a measurement aborted by a band switch 75 cycles before the count: bank 0 lane 0 offset
+       reads 0x0000, expected 0xfdcf``, and lanes 1 to 3 the same
+   * - F15, MEASURE.count lowered during a measurement
+     - ``resets_registers``, count lowered from 3 to 0 at the second harmonic
+     - ``ERROR list entry 4 was swept after MEASURE.count was lowered from 3 to 0: bin slot 4 lane 0 im reads
+       0x00001bda``
+   * - F16 and F17, reset rows that move
+     - ``smp_reset``, ``apb_reset``, ``resets_registers``
+     - the stream compare, the flags after a write, the wait state and the read served as ``rst_smp_n`` asserts all
+       fail; with the release 1.2 bridge, ``read 0x00000000 without error, expected 0x000000a0``
+
+On commit 002c284 the sign-off command's bench passed 18 of 18 items with all twelve runs, coverage reached 99.1% of
+lines and 98.2% of branches by the design's own bench, and the mutants 26 of 30 and 19 of 20 in control logic by the
+design's own bench (``signoff run signoff/tic_top.toml --only design,bench,coverage,mutants -j 4``). The two
+survivors in all logic are ``tic_channel_control.sv:49`` stuck at 1 and the divider's skip in the solver. The command
+noted that the runs take 77 s in all, against its guide of 40 s, which slows gate simulation and the mutants.
+
+Reset crossings
+---------------
+
+``make check-reset-crossings-tic_top`` evaluates each reset pin alone on the synthesized top, with the partitions as
+black boxes, and lists every kept register or SRAM pin whose cone holds a source that the pin clears at once. On the
+release 1.2 RTL it failed:
+
+.. code-block:: text
+
+   rst_smp_n: 4178 violations at 246 kept registers (register file 1614, SRAM input registers 2462, APB slave 102)
+   rst_apb_n: 1234 violations at 402 kept registers (band and turns 599, est_* 161, estimator 472, outstanding 2)
+   violation rst_smp_n: u_registers/band <- u_bridge/req_addr[2]
+   violation rst_apb_n: u_registers/est_addr[3] <- u_registers/forward_pending
+   violation rst_smp_n: u_apb_slave/apb_pslverr <- u_reset_smp_apb/stage_last
+
+On release 1.3's synthesized top (24,803 cells) each pin clears only the first stages of its two synchronizers, and
+the check passes in 10 s:
+
+.. code-block:: text
+
+   rst_smp_n: cleared 2 flip-flops and latches and 0 partitions, checked 3629 kept flip-flops and latches, 3 macros and 4 partitions, 0 violations at 0 kept registers or pins, 2 allowed
+   rst_apb_n: cleared 2 flip-flops and latches and 0 partitions, checked 3629 kept flip-flops and latches, 3 macros and 4 partitions, 0 violations at 0 kept registers or pins, 2 allowed
+   check_reset_crossings: PASS
+
+The check does not judge a reset of both pins. A probe with both pins low finds 2,468 paths, 2,462 of them into the
+SRAM input registers, on release 1.3 as on release 1.2, since a reset of both still clears the logic at once while
+clk_smp stops (specification, section Resets).
+
+Partition
+---------
+
+``make tic_channel-final tic_channel-views abstract`` rebuilt the partition in 58 minutes beside other work, and its
+GDS is equal to release 1.1's by digest (``gds_digest: tic_channel: ea06741530b7629d…``, the entry of
+runs/release_1_1_gds.sha256). ``signoff run signoff/tic_channel.toml -j 4 --release`` on commit 002c284 ended
+``SIGNOFF PASS tic_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults`` in 1,090 s, with setup
++0.396 ns and hold +0.046 ns, the figures of release 1.2's run.
