@@ -62,8 +62,18 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/eco.stamp
 	$(call eco_reports,5_route)
 	$(call eco_round,5_route,5_3_eco)
 
-$(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_3_eco.odb
+# Run the second round only where the first leaves a miss
+# A round routes about 1,600 nets again however little it changes, and its fixed edits cost slack, so a first round
+# that keeps 50 ps of setup and hold in every mode at both corners by its own extraction is taken as the result.
+$(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_3_eco.odb scripts/eco_round_met.py
 	rm -f $(TOP_DIR)/5_4_eco*.spef
+	status=0; python3 scripts/eco_round_met.py $(foreach report,$(ECO_REPORTS),$(TOP_DIR)/5_3_eco_$(subst :,_,$(report)).rpt) \
+	  || status=$$?; \
+	if [ $$status = 0 ]; then cp $(TOP_DIR)/5_3_eco.odb $@ && cp $(TOP_DIR)/5_3_eco.sdc $(TOP_DIR)/5_4_eco.sdc; \
+	elif [ $$status = 1 ]; then $(MAKE) --no-print-directory tic_top-eco-round-2; else exit $$status; fi
+
+.PHONY: tic_top-eco-round-2
+tic_top-eco-round-2:
 	$(call eco_round,5_3_eco,5_4_eco)
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef \
