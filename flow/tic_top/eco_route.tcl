@@ -17,13 +17,27 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 
 # Route globally the nets without wires, and those alone
 # Every session of the round took the wires off the nets whose pins it changed or moved, and the other nets keep
-# their detailed wires.
+# their detailed wires. A resized buffer can put its pin in a gcell whose Metal4 a power strap fills, which the global
+# router counts as overflow although the detailed router reaches the pin from below. A few such gcells are therefore
+# left to the detailed route, which must end without a marker, and more than a few stop the stage.
 proc route_unrouted_nets { } {
   set names [unrouted_nets]
   foreach name $names {
     grt::add_net_to_route [[ord::get_db_block] findNet $name]
   }
-  global_route -congestion_iterations 30 -congestion_report_file $::env(LEVEL_DIR)/${::eco_output}_congestion.rpt -verbose
+  set report $::env(LEVEL_DIR)/${::eco_output}_congestion.rpt
+  file delete $report
+  global_route -congestion_iterations 30 -congestion_report_file $report -allow_congestion -verbose
+  set overflow 0
+  if { [file exists $report] } {
+    set channel [open $report r]
+    set overflow [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+  }
+  puts "ECO global route: $overflow congested gcells"
+  if { $overflow > 5 } {
+    error "ECO global route left $overflow congested gcells, see $report"
+  }
   return $names
 }
 
