@@ -82,3 +82,35 @@ GDS is equal to release 1.1's by digest (``gds_digest: tic_channel: ea06741530b7
 runs/release_1_1_gds.sha256). ``signoff run signoff/tic_channel.toml -j 4 --release`` on commit 002c284 ended
 ``SIGNOFF PASS tic_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults`` in 1,090 s, with setup
 +0.396 ns and hold +0.046 ns, the figures of release 1.2's run.
+
+Top layout
+----------
+
+``make tic_top-final`` laid the top out from the release 1.3 RTL at commit d2ac539 and its descendants, whose flow and
+RTL the stages' stamps hold. Synthesis gave 24,803 cells (24,233 for release 1.2's RTL), and placement, the tree and
+the routing stage ran as in release 1.1 at 8 threads. The routing stage reached 0 router markers and 0 antenna
+violations after three antenna rounds, and its extracted reports read:
+
+.. code-block:: text
+
+   func_h slow, extracted: setup -0.171 ns (-0.171 between registers), hold -0.198 ns (0.276 between registers)
+   func_h fast, extracted: setup 2.113 ns (2.640 between registers), hold 0.112 ns (0.117 between registers)
+   func_l slow, extracted: setup 1.609 ns (2.165 between registers), hold 0.276 ns (0.276 between registers)
+   scan_shift fast, extracted: setup 5.548 ns (6.812 between registers), hold 0.024 ns (0.024 between registers)
+
+The worst setup path runs from ``u_estimator/band_active`` to ``u_estimator/cfg_data[7]``, through the loader's bank
+select. Release 1.1's routed top started its ECO at -0.619 ns.
+
+The first ECO round's sessions took func_h setup at the slow corner to +0.081 ns by estimate (4 cells added, 12
+resized). Its routing session then stopped twice:
+
+- The incremental global route ended with one congested gcell, on Metal4 at (3844.8, 1353.6) with capacity 0 and
+  usage 1, where the input pin of ``u_estimator/gain14744``, resized to sg13g2_buf_8, lies under a power strap
+  (``GRT-0116``). The session now leaves up to five such gcells to the detailed route, which must still end without a
+  marker (commit 48195e1).
+- The detailed route then reached 0 markers, but after the first antenna repair (65 diodes on 29 nets) it stopped
+  with ``DRT-0352 Input route guides are congested``, because the repair's own global routing marked its guides as
+  congested. The session now keeps the congestion allowed through each repair (commit 3478c2a).
+
+Each fix reran only the routing session and the round's reports, on the sessions' unchanged database, after the
+round's stamp took in the changed script.
