@@ -166,10 +166,6 @@ foreach net [$block getNets] {
 }
 set rounds 0
 while { [check_antennas -report_file $::env(LEVEL_DIR)/${eco_output}_antennas.rpt] > 0 && $rounds < 4 } {
-  # Keep the congested gcells that the global route left to the detailed route
-  # The antenna repair routes its nets globally again, and without this its guides come out marked as congested,
-  # which stops the detailed route (DRT-0352).
-  grt::set_allow_congestion 1
   repair_antennas
   check_placement -verbose
   route_in_detail
