@@ -3,15 +3,16 @@ Thuban-TIC integration
 
 ``tic_top`` is delivered as a hard block with one supply (VDD, VSS). The four partitions sit in a row along its south edge
 and the three top SRAMs in the north strip, and every signal pin is on the west, east or north edge. Release 1.0's block
-measured 4,745 x 1,718 um; release 1.1's measures 4,745 x 1,688 um, as the specification (section Floorplan) derives,
-with the same pins, partitions and SRAMs. Release 1.1's release run (commit 2ef05af, Top back end, section Release 1.1
-run) signed both levels off at the release bars; its top setup and hold slack are +0.263 and +0.067 ns, its clock
-insertion delay and skew from the ADC clock pins 4.537 and 0.403 ns at the slow corner in func_h, and its power on
-sign-off's workload 167.7 mW. Unless a figure names release 1.1, the measured figures in this document come from
-release 1.0's release run, one ``make signoff`` with the release bars in a clean checkout at commit 60312c6 that built
-the partition and the top from an empty build folder and signed both off (Closure round, section Partition bench at a
-release). It built the fifth final top and the resized partition again, with the same figures as the first release
-run at commit a42bef5, and this document calls its top the release top.
+measured 4,745 x 1,718 um, and release 1.1's and later ones measure 4,745 x 1,688 um, as the specification (section
+Floorplan) derives, with the same pins, partitions and SRAMs. Release 1.3, the current release candidate, is laid out
+afresh from its RTL, and its sign-off is given under Sign-off status. Release 1.1's release run (commit 2ef05af, Top
+back end, section Release 1.1 run) signed both levels off at the release bars. Its top setup and hold slack are +0.263
+and +0.067 ns, its clock insertion delay and skew from the ADC clock pins 4.537 and 0.403 ns at the slow corner in
+func_h, and its power on sign-off's workload 167.7 mW. Unless a figure names release 1.1 or 1.3, the measured figures
+in this document come from release 1.0's release run, one ``make signoff`` with the release bars in a clean checkout
+at commit 60312c6 that built the partition and the top from an empty build folder and signed both off (Closure round,
+section Partition bench at a release). It built the fifth final top and the resized partition again, with the same
+figures as the first release run at commit a42bef5, and this document calls its top the release top.
 
 Ports and registers are described in the Thuban-TIC interface, and the reasons behind the rules below are in the
 specification.
@@ -405,7 +406,8 @@ clocks, case analysis and timing exceptions for that.
 Sign-off status
 ---------------
 
-Both levels end SIGNOFF PASS at the release bars. The band-switch simulation's phase bound stays open (see below).
+Release 1.3's release run at commit @@FIG:commit@@ gave the verdicts below at the release bars. The band-switch
+simulation's phase bound stays open (see below).
 
 .. list-table::
    :header-rows: 1
@@ -414,18 +416,15 @@ Both levels end SIGNOFF PASS at the release bars. The band-switch simulation's p
      - Verdict
      - Run
    * - ``tic_channel``
-     - SIGNOFF PASS, 30 checks
-     - ``signoff run signoff/tic_channel.toml -j 8 --release`` in release 1.1's release run, on the partition of
-       1,156.16 x 1,157.78 um
+     - @@FIG:partition verdict and check count@@
+     - ``signoff run signoff/tic_channel.toml --release`` in release 1.3's release run, on the partition whose GDS
+       equals release 1.1's by digest
    * - ``tic_top``
-     - SIGNOFF PASS, 31 checks
-     - ``signoff run signoff/tic_top.toml -j 8 --release`` in release 1.1's release run, on the release top
+     - @@FIG:top verdict and check count@@
+     - ``signoff run signoff/tic_top.toml --release`` in release 1.3's release run, on release 1.3's top
 
-The top's passing checks include the bench, coverage, mutants, equivalence, gate-level simulation, crossings,
-constraints, every timing check in func_h, func_l and scan_shift at slow, typical and fast, clocks, DRC, routing,
-antenna, LVS, grid, IR drop, power, macros, electrical, levels and the record. Flat timing of the hierarchy has no negative slack in
-func_h, func_l or scan_shift at either corner, the worst being 0.128 ns of setup (func_h slow) and 0.059 ns of hold
-(fast), in ``make flat-timing``. This item stays open in the pending list:
+@@FIG:top checks passed and any that failed@@. Flat timing of the hierarchy on release 1.3's top gives
+@@FIG:flat timing result, worst setup and hold@@ in ``make flat-timing``. This item stays open in the pending list:
 
 .. list-table::
    :header-rows: 1
@@ -433,11 +432,13 @@ func_h, func_l or scan_shift at either corner, the worst being 0.128 ns of setup
    * - Item
      - Figure
    * - band-switch netlist simulation with routed delays
-     - shortest phase 4.1635 ns at the band mux output and 4.1411 ns at a partition's clock pin (slow), as in steady
-       band H, against 4.2015 ns; the output is correct 41 cycles after each switch (42 at fast), limit 64, in
-       ``make sim-band-switch``
+     - on release 1.3's top, @@FIG:shortest phases at the mux output and a partition clock pin, slow@@, against
+       4.2015 ns, and the output correct @@FIG:cycle counts, slow and fast@@ cycles after each switch, limit 64. On
+       the release top, shortest phase 4.1635 ns at the band mux output and 4.1411 ns at a partition's clock pin
+       (slow), as in steady band H, and the output correct 41 cycles after each switch (42 at fast), in ``make
+       sim-band-switch``
 
-The hand-off views of the release top read back with 105 checks passed and none failed (``make check-views`` in
-the release run). At a release the mutants' bar binds to the design's own bench. At the top it catches 26 of 30 and
-meets the bar (26). The partition's design bench is its own, which catches 28 of 30 of its mutants (Closure round,
-section Partition bench at a release).
+The hand-off views of release 1.3's top read back with @@FIG:views read-back checks passed and failed@@
+(``make check-views`` in its release run). At a release the mutants' bar binds to the design's own bench. At the top
+it catches @@FIG:top mutants caught@@ against the bar of 26 of 30. The partition's design bench is its own, which
+catches @@FIG:partition mutants caught@@ of its mutants (Closure round, section Partition bench at a release).
