@@ -406,8 +406,10 @@ clocks, case analysis and timing exceptions for that.
 Sign-off status
 ---------------
 
-Release 1.3's release run at commit @@FIG:commit@@ gave the verdicts below at the release bars. The band-switch
-simulation's phase bound stays open (see below).
+Release 1.2 (commit 4fa62b4) is the last release whose layout is signed off, with SIGNOFF PASS at both levels in its
+release run (30 checks for the partition, 32 for the top). Release 1.3 changes the RTL of the top, so its top needs a
+layout of its own, and that layout is not finished: its first ECO round's routing stops (Release 1.3, section Top
+layout). Release 1.3's partition, whose RTL is unchanged, has its sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -416,29 +418,16 @@ simulation's phase bound stays open (see below).
      - Verdict
      - Run
    * - ``tic_channel``
-     - @@FIG:partition verdict and check count@@
-     - ``signoff run signoff/tic_channel.toml --release`` in release 1.3's release run, on the partition whose GDS
-       equals release 1.1's by digest
+     - SIGNOFF PASS, 30 checks, setup +0.396 ns and hold +0.046 ns
+     - ``signoff run signoff/tic_channel.toml -j 4 --release`` on commit 002c284, on the partition whose GDS equals
+       release 1.1's by digest
    * - ``tic_top``
-     - @@FIG:top verdict and check count@@
-     - ``signoff run signoff/tic_top.toml --release`` in release 1.3's release run, on release 1.3's top
+     - not signed off, since its layout has not reached GDS
+     - 
 
-@@FIG:top checks passed and any that failed@@. Flat timing of the hierarchy on release 1.3's top gives
-@@FIG:flat timing result, worst setup and hold@@ in ``make flat-timing``. This item stays open in the pending list:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-   * - band-switch netlist simulation with routed delays
-     - on release 1.3's top, @@FIG:shortest phases at the mux output and a partition clock pin, slow@@, against
-       4.2015 ns, and the output correct @@FIG:cycle counts, slow and fast@@ cycles after each switch, limit 64. On
-       the release top, shortest phase 4.1635 ns at the band mux output and 4.1411 ns at a partition's clock pin
-       (slow), as in steady band H, and the output correct 41 cycles after each switch (42 at fast), in ``make
-       sim-band-switch``
-
-The hand-off views of release 1.3's top read back with @@FIG:views read-back checks passed and failed@@
-(``make check-views`` in its release run). At a release the mutants' bar binds to the design's own bench. At the top
-it catches @@FIG:top mutants caught@@ against the bar of 26 of 30. The partition's design bench is its own, which
-catches @@FIG:partition mutants caught@@ of its mutants (Closure round, section Partition bench at a release).
+On release 1.2's top the band-switch netlist simulation with routed delays stays open in the pending list: its
+shortest phase is 4.1641 ns at the band mux output and 4.1648 ns at a partition's clock pin (slow) against 4.2015 ns,
+as in steady band H, and the output is correct 41 cycles after each switch (42 at fast), in ``make sim-band-switch``.
+At a release the mutants' bar binds to the design's own bench. On release 1.3's RTL the top's bench catches 26 of 30
+against the bar of 26 of 30, and the partition's own bench catches 28 of 30 of its mutants (Closure round, section
+Partition bench at a release).
