@@ -86,8 +86,7 @@ runs/release_1_1_gds.sha256). ``signoff run signoff/tic_channel.toml -j 4 --rele
 Top layout
 ----------
 
-``make tic_top-final`` laid the top out from the release 1.3 RTL at commit d2ac539 and its descendants, whose flow and
-RTL the stages' stamps hold. Synthesis gave 24,803 cells (24,233 for release 1.2's RTL), and placement, the tree and
+``make tic_top-final`` laid the top out from the release 1.3 RTL, which is the same from commit d2ac539 on. Synthesis gave 24,803 cells (24,233 for release 1.2's RTL), and placement, the tree and
 the routing stage ran as in release 1.1 at 8 threads. The routing stage reached 0 router markers and 0 antenna
 violations after three antenna rounds, and its extracted reports read:
 
@@ -109,8 +108,26 @@ resized). Its routing session then stopped twice:
   (``GRT-0116``). The session now leaves up to five such gcells to the detailed route, which must still end without a
   marker (commit 48195e1).
 - The detailed route then reached 0 markers, but after the first antenna repair (65 diodes on 29 nets) it stopped
-  with ``DRT-0352 Input route guides are congested``, because the repair's own global routing marked its guides as
-  congested. The session now keeps the congestion allowed through each repair (commit 3478c2a).
+  with ``DRT-0352 Input route guides are congested``, because the repair's own global routing marks its guides as
+  congested. A second try with ``grt::set_allow_congestion 1`` before each repair stopped the same way after the same
+  repair, so that change was taken back (commit 5e9e24d).
 
-Each fix reran only the routing session and the round's reports, on the sessions' unchanged database, after the
-round's stamp took in the changed script.
+Each try reran only the routing session and the round's reports, on the sessions' unchanged database, after the
+round's stamp took in the changed script. The round's log lines of the second try:
+
+.. code-block:: text
+
+   Nets changed by the round: 287, nets with extended wire points: 1528
+   ECO global route: 1 congested gcells
+   ECO nets to route: 1815
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO GRT-0012] Found 29 antenna violations.
+   [INFO GRT-0015] Inserted 65 diodes.
+   [ERROR DRT-0352] Input route guides are congested.
+
+The top of release 1.3 therefore has no final layout, and neither its sign-off nor the project's checks of the final
+netlists (flat timing, reset clear timing, the clock report, scan shift, the views, the band-switch simulation) have
+run on it. The next step is to keep the resized buffer's pin out of the strap's gcell, for example by moving a cell
+whose pin lies in a gcell with no capacity on the layer that the route needs before the round's global route, so that
+the antenna repair meets no congestion. The new rule that runs the second round only where the first leaves a miss
+(commit 59672a4) has not run in the flow either.

@@ -504,3 +504,34 @@ stage did not produce the figure.
      - 0 (36 nets)
      - 8,009,560 die, cells unchanged
      - Metal-only ECO of release 1.2, section Release run
+   * - tic_channel
+     - release 1.3, the partition rebuilt in steps on a new build machine, GDS equal to release 1.1's by digest,
+       ``signoff run signoff/tic_channel.toml -j 4 --release`` on commit 002c284
+     - sign-off (SIGNOFF PASS)
+     - +0.396
+     - 0
+     - +0.046
+     - 
+     - 0
+     - 1,338,579 die
+     - Release 1.3, section Partition
+   * - tic_top
+     - release 1.3, the new RTL laid out in steps at 8 threads, routing stage
+     - routing, extracted
+     - -0.171
+     - 
+     - +0.024, scan_shift
+     - 0
+     - 0
+     - 8,009,560 die
+     - Release 1.3, section Top layout
+   * - tic_top
+     - release 1.3, first ECO round, routing session with one congested gcell left to the detailed route, two tries
+     - ECO routing, stopped (DRT-0352 after the first antenna repair)
+     - +0.081, estimated before routing
+     - 
+     - 
+     - 1 gcell
+     - 0 before the antenna repair
+     - 8,009,560 die
+     - Release 1.3, section Top layout
