@@ -131,3 +131,27 @@ run on it. The next step is to keep the resized buffer's pin out of the strap's 
 whose pin lies in a gcell with no capacity on the layer that the route needs before the round's global route, so that
 the antenna repair meets no congestion. The new rule that runs the second round only where the first leaves a miss
 (commit 59672a4) has not run in the flow either.
+
+Reset clear timing
+------------------
+
+``scripts/reset_clear_timing.tcl`` was run by hand on release 1.3's routed top before its ECO (the netlist and the
+extraction written from build/tic_top/5_route.odb, with the partition's final netlist and SPEF), in func_h at both
+corners. Its first version timed every register's data pin from each synchronizer's last stage through the clear and
+preset arcs, and failed:
+
+.. code-block:: text
+
+   synchronizer       check    worst_ns  endpoints    failing
+   u_reset_smp        setup      -5.128      30920       7251
+   u_reset_apb_smp    setup      -9.500        992         42
+   u_reset_apb        setup      -4.756        457         54
+   u_reset_smp_apb    setup      -4.701        264         54
+   FAIL 4 checks without paths or with negative slack
+
+Those endpoints include the registers that the pin clears itself, whose data does not matter while they are held,
+and registers of the other clock, which their synchronizers cover, so the figures say nothing of kept state. The
+script now finds the registers that each stage clears from the recovery checks that it reaches (10,112 for
+``u_reset_smp``, 182, 136 and 58 for the others) and judges only paths to other registers within the stage's clock.
+With the arcs turned on after that search, its first check had not finished after five minutes, and the run was
+stopped, so the check has no result yet.
