@@ -8,20 +8,9 @@ if {[catch {source [file join [file dirname [info script]] flat_session.tcl]} me
 # Time through the clear and preset arcs
 # OpenSTA leaves these arcs out by default. A single pin's clear starts at an edge of its synchronizer's last stage, so
 # the paths from that stage through every register it clears to the registers that it keeps are one-cycle paths, and
-# a kept register must see them settle between two edges. The registers that the stage clears are those whose
-# recovery checks it reaches, and the arcs are turned on once they are known.
-proc cleared_cells { start } {
-  set cells [dict create]
-  set ends [find_timing_paths -from $start -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
-    -unique_paths_to_endpoint]
-  foreach end $ends {
-    set pin [get_property $end endpoint]
-    if { [get_property $pin lib_pin_name] in {RESET_B SET_B} } {
-      dict set cells [get_full_name [get_cells -of_objects $pin]] 1
-    }
-  }
-  return $cells
-}
+# a kept register must see them settle between two edges. The arcs are turned on before the first timing update:
+# turned on after one, sta stopped with a segmentation fault in the next search (release 1.3, routed top).
+set sta_preset_clear_arcs_enabled 1
 
 # Tighten the clocks for the failure demonstration
 set uncertainty [setting RESET_CLEAR_UNCERTAINTY_NS ""]
@@ -39,75 +28,162 @@ proc time_ns { seconds } {
   return [format %.3f [expr {$seconds * 1e9}]]
 }
 
-# Find what each single-pin synchronizer clears
+# Read path ends into records {endpoint cell slack launch_clock capture_clock}
+# A search frees the path ends of the search before it, so nothing keeps them past the next one.
+proc end_records { ends } {
+  set records {}
+  foreach end $ends {
+    set pin [get_property $end endpoint]
+    set launch [get_property $end startpoint_clock]
+    set capture [get_property $end endpoint_clock]
+    lappend records [list [get_full_name $pin] [get_full_name [get_cells -of_objects $pin]] [$end slack] \
+      [expr { $launch eq "" ? "" : [get_full_name $launch] }] [expr { $capture eq "" ? "" : [get_full_name $capture] }] \
+      [get_property $pin lib_pin_name]]
+  }
+  return $records
+}
+
+# Find what each single-pin synchronizer clears, and its setup paths
+# The registers that a last stage clears are those whose recovery checks its paths reach, and its other path ends
+# are data pins, whose setup paths are judged below.
 set synchronizers {u_reset_smp u_reset_apb_smp u_reset_apb u_reset_smp_apb}
+set data_pins [all_registers -data_pins]
+set data_pin_names [dict create]
+foreach pin $data_pins {
+  dict set data_pin_names [get_full_name $pin] 1
+}
 set cleared_by [dict create]
 foreach synchronizer $synchronizers {
   set start [get_cells -quiet "$synchronizer/stage_last*"]
   if {[llength $start] != 1} {
     error "expected one last stage of $synchronizer, found [llength $start]"
   }
-  set cleared [cleared_cells $start]
-  progress "$synchronizer clears [dict size $cleared] registers"
+  progress "Finding the paths from [get_full_name $start]"
+  set records [end_records [find_timing_paths -from $start -path_delay max -group_path_count 1000000 \
+    -endpoint_path_count 1 -sort_by_slack]]
+  set cleared [dict create]
+  set setup_ends {}
+  foreach record $records {
+    lassign $record pin cell slack launch capture lib_pin
+    if { $lib_pin in {RESET_B SET_B} } {
+      dict set cleared $cell 1
+    } elseif { [dict exists $data_pin_names $pin] } {
+      lappend setup_ends $record
+    }
+  }
+  progress "$synchronizer clears [dict size $cleared] registers, [llength $setup_ends] data pins reached"
   if { [dict size $cleared] == 0 } {
     error "$synchronizer clears no register"
   }
-  dict set cleared_by $synchronizer [list $start $cleared]
+  dict set cleared_by $synchronizer [list $start $cleared $setup_ends]
 }
-set sta_preset_clear_arcs_enabled 1
 
-# Judge the paths within each synchronizer's clock
+# Tell whether a register holds reset state: a clear or preset pin driven by a reset network, not by a tie cell, or an
+# SRAM
+# Every flip-flop of the library has a clear pin, and one without a reset in the RTL has it tied off. Such a register,
+# and a clock gate, holds no state that a reset defines, so the Resets table keeps nothing in it, and a path to it is
+# counted apart and not judged. The SRAMs' input registers are of that kind: the SRAM input check covers them, and
+# their load enables, which hold them through a reset, are judged here only where they are registers with a reset.
+set reset_state_cache [dict create]
+proc holds_reset_state { cell_name } {
+  global reset_state_cache
+  if { [dict exists $reset_state_cache $cell_name] } {
+    return [dict get $reset_state_cache $cell_name]
+  }
+  set state 0
+  set pins 0
+  foreach pin_name {RESET_B SET_B} {
+    set pin [get_pins -quiet "$cell_name/$pin_name"]
+    if { $pin eq "" } {
+      continue
+    }
+    incr pins
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" } {
+      continue
+    }
+    set tied 1
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    foreach driver $drivers {
+      if { ![string match *tie* [get_property [get_cells -of_objects $driver] ref_name]] } {
+        set tied 0
+      }
+    }
+    if { $drivers eq "" || !$tied } {
+      set state 1
+    }
+  }
+  if { $pins == 0 && [string match RM_IHPSG13_* [get_property [get_cells $cell_name] ref_name]] } {
+    set state 1
+  }
+  dict set reset_state_cache $cell_name $state
+  return $state
+}
+
+# Judge the paths within each synchronizer's clock to the registers that hold reset state
 # A path to a register of another clock is a crossing, which its synchronizer or handshake covers, so it is counted
-# apart and not judged here.
+# apart and not judged here, and so is a path to a register without reset state.
 set lines {}
-lappend lines "Reset clear paths, mode $mode, corner $corner, through clear and preset arcs, to registers that the pin keeps"
+lappend lines "Reset clear paths, mode $mode, corner $corner, through clear and preset arcs, to registers with reset state that the pin keeps"
 lappend lines ""
-lappend lines [format "%-18s %-6s %8s %10s %10s %10s %10s" synchronizer check cleared worst_ns endpoints failing crossing]
+lappend lines [format "%-18s %-6s %8s %10s %10s %10s %10s %10s" synchronizer check cleared worst_ns endpoints failing crossing no_state]
 set failures 0
 set path_file $output_dir/reset_clear_${mode}_${corner}_paths.rpt
 close [open $path_file w]
-set data_pins [all_registers -data_pins]
 dict for {synchronizer entry} $cleared_by {
-  lassign $entry start cleared
+  lassign $entry start cleared setup_ends
   set cleared_count [dict size $cleared]
   foreach {check side} {setup max hold min} {
     progress "Checking $check from [get_full_name $start]"
-    set ends [find_timing_paths -from $start -to $data_pins -path_delay $side -group_path_count 1000000 \
-      -endpoint_path_count 1 -sort_by_slack -unique_paths_to_endpoint]
+    if { $check eq "setup" } {
+      set ends $setup_ends
+    } else {
+      set ends [end_records [find_timing_paths -from $start -to $data_pins -path_delay min -group_path_count 1000000 \
+        -endpoint_path_count 1 -sort_by_slack]]
+    }
     set worst ""
     set judged 0
     set failing 0
     set crossing 0
-    foreach end $ends {
-      if { [dict exists $cleared [get_full_name [get_cells -of_objects [get_property $end endpoint]]]] } {
+    set no_state 0
+    set worst_pin ""
+    foreach record $ends {
+      lassign $record pin cell slack launch capture
+      if { [dict exists $cleared $cell] } {
         continue
       }
-      set launch [get_property $end startpoint_clock]
-      set capture [get_property $end endpoint_clock]
-      if { $launch eq "" || $capture eq "" || [get_full_name $launch] ne [get_full_name $capture] } {
+      if { $launch eq "" || $capture eq "" || $launch ne $capture } {
         incr crossing
         continue
       }
-      incr judged
-      if { $worst eq "" } {
-        set worst [$end slack]
-        report_checks -from $start -to [get_property $end endpoint] -path_delay $side -format full_clock_expanded \
-          -fields {slew capacitance fanout} >> $path_file
+      if { ![holds_reset_state $cell] } {
+        incr no_state
+        continue
       }
-      if { [$end slack] < 0.0 } {
+      incr judged
+      if { $worst eq "" || $slack < $worst } {
+        set worst $slack
+        set worst_pin $pin
+      }
+      if { $slack < 0.0 } {
         incr failing
       }
     }
+    if { $worst_pin ne "" } {
+      report_checks -from $start -to [get_pins $worst_pin] -path_delay $side -format full_clock_expanded \
+        -fields {slew capacitance fanout} >> $path_file
+    }
     if { !$judged } {
-      lappend lines [format "%-18s %-6s %8d %10s %10d %10s %10d" $synchronizer $check $cleared_count none 0 - $crossing]
+      lappend lines [format "%-18s %-6s %8d %10s %10d %10s %10d %10d" $synchronizer $check $cleared_count none 0 - \
+        $crossing $no_state]
       incr failures
       continue
     }
     if { $failing } {
       incr failures
     }
-    lappend lines [format "%-18s %-6s %8d %10s %10d %10d %10d" $synchronizer $check $cleared_count [time_ns $worst] \
-      $judged $failing $crossing]
+    lappend lines [format "%-18s %-6s %8d %10s %10d %10d %10d %10d" $synchronizer $check $cleared_count [time_ns $worst] \
+      $judged $failing $crossing $no_state]
   }
 }
 lappend lines ""

@@ -12,7 +12,7 @@ $(TOP_DIR)/route.stamp: $(TOP_DIR)/4_cts.odb $(TOP_DIR)/flow_env.sh FORCE
 	$(call refresh_stamp,$(filter-out FORCE,$^) flow/tic_top/route.tcl $(ROUTE_TCL) flow/tic_top/clock_pins.tcl flow/common/parasitics.tcl flow/tic_top/estimate.tcl flow/tic_top/fastroute.tcl $(COMMON_TCL) $(call sdc_files,tic_top))
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/5_route.odb $(TOP_DIR)/flow_env.sh FORCE
-	$(call refresh_stamp,$(filter-out FORCE,$^) $(TOP_DIR)/3_place_spares.rpt $(ECO_SCRIPTS) $(COMMON_TCL) $(call sdc_files,tic_top) $(ECO_SDC))
+	$(call refresh_stamp,$(filter-out FORCE,$^) $(TOP_DIR)/3_place_spares.rpt $(ECO_SCRIPTS) flow/tic_top/backend.mk $(COMMON_TCL) $(call sdc_files,tic_top) $(ECO_SDC))
 
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/5_4_eco.odb $(TOP_DIR)/flow_env.sh $(BUILD)/tic_channel/6_final.gds FORCE
 	$(call refresh_stamp,$(filter-out FORCE,$^) flow/tic_top/final.tcl $(FINAL_TCL) flow/tic_top/clock_report.tcl flow/common/parasitics.tcl flow/tic_top/clock_pins.tcl flow/tic_channel/clock_arrivals.tcl $(COMMON_TCL) $(call sdc_files,tic_top))
@@ -20,12 +20,13 @@ $(TOP_DIR)/final.stamp: $(TOP_DIR)/5_4_eco.odb $(TOP_DIR)/flow_env.sh $(BUILD)/t
 # ECO rounds
 # Each round makes its fixed edits (eco.tcl), repairs in sessions of one mode at one corner (eco_mode.tcl), routes the
 # nets that changed (eco_route.tcl) and reports every mode at both corners on the extracted routes. Setup comes first,
-# then hold, so that no later session undoes an earlier one's repair, and the reports read the earlier modes again.
+# then the reset clear paths of both bands through the clear and preset arcs, then hold, so that no later session
+# undoes an earlier one's repair, and the reports read the earlier modes again.
 ECO_SCRIPTS = flow/tic_top/eco.tcl flow/tic_top/eco_mode.tcl flow/tic_top/eco_route.tcl flow/tic_top/eco_common.tcl \
   flow/tic_top/fastroute.tcl flow/tic_top/clock_pins.tcl flow/tic_top/sram_outputs.tcl flow/tic_top/scan_clock.tcl \
   flow/common/parasitics.tcl flow/tic_top/estimate.tcl
 ECO_SDC = $(foreach mode,func_h func_l scan_shift,constraints/tic_top_$(mode).sdc)
-ECO_SESSIONS = func_h:slow:setup func_l:slow:setup scan_shift:slow:setup \
+ECO_SESSIONS = func_h:slow:setup func_l:slow:setup scan_shift:slow:setup func_h:slow:clear func_l:slow:clear \
   func_h:fast:hold func_l:fast:hold scan_shift:fast:hold func_h:slow:hold func_l:slow:hold scan_shift:slow:hold
 ECO_REPORTS = func_h:slow func_h:fast func_l:slow func_l:fast scan_shift:slow scan_shift:fast
 

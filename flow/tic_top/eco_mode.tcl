@@ -11,8 +11,11 @@ set corner $::env(CORNERS)
 set repair $::env(ECO_REPAIR)
 set eco_input $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
-if { [llength $corner] != 1 || [lsearch -exact {setup hold report} $repair] < 0 } {
-  error "An ECO session takes one corner and setup, hold or report, not $corner and $repair"
+if { [llength $corner] != 1 || [lsearch -exact {setup clear hold report} $repair] < 0 } {
+  error "An ECO session takes one corner and setup, clear, hold or report, not $corner and $repair"
+}
+if { $repair == "clear" && [lsearch -exact {func_h func_l} $mode] < 0 } {
+  error "The reset clear paths are repaired in func_h and func_l only, not $mode"
 }
 if { [file tail $::env(FLOW_SDC)] != "tic_top_$mode.sdc" } {
   error "The session of mode $mode reads $::env(FLOW_SDC)"
@@ -22,6 +25,16 @@ set title "$mode $corner"
 # Open the database with the calibrated estimate
 set ::clock_tree_built 1
 read_db $::env(LEVEL_DIR)/$eco_input.odb
+
+# Time through the clear and preset arcs in a clear session, from before the first timing update
+# A single pin's clear starts at an edge of its synchronizer's last stage and reaches the registers that the pin keeps
+# through the registers that it clears, so those paths are one-cycle paths, which the timer leaves out by default. In
+# release 1.3's routed top before its ECO, such paths missed by up to 0.772 ns in func_h at the slow corner (cal_enable,
+# cleared by rst_apb_n, into the estimator's measurement count) and 0.126 ns (the bridge's request address, cleared by
+# rst_smp_n, into TURN_L). sta stopped with a segmentation fault when the arcs were turned on after a timing update.
+if { $repair == "clear" } {
+  set ::sta_preset_clear_arcs_enabled 1
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 scale_estimated_capacitance
@@ -78,10 +91,125 @@ if { $repair == "report" } {
   puts "Report written to $report"
   exit
 }
+# Leave out the clear paths to registers without reset state, in a clear session
+# Every flip-flop of the library has a clear pin, and one without a reset in the RTL has it tied off. Such a register,
+# and a clock gate, holds no state that a reset defines, so its clear paths from a synchronizer's last stage through
+# the registers that the stage clears are false in this session only (sign-off does not time the clear arcs). The
+# paths to registers with a reset, to the SRAMs and to the partitions stay, as scripts/reset_clear_timing.tcl judges
+# them on the flat final netlists.
+proc tied_clear { cell } {
+  set pins 0
+  foreach name {RESET_B SET_B} {
+    set pin [get_pins -quiet "[get_full_name $cell]/$name"]
+    if { $pin eq "" } {
+      continue
+    }
+    incr pins
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" } {
+      continue
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { $drivers eq "" } {
+      return 0
+    }
+    foreach driver $drivers {
+      if { ![string match *tie* [get_property [get_cells -of_objects $driver] ref_name]] } {
+        return 0
+      }
+    }
+  }
+  if { $pins == 0 } {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    return [expr { $inst == "NULL" || ![[$inst getMaster] isBlock] }]
+  }
+  return 1
+}
+
+# List the data pins of the registers whose clear or preset pins are named
+proc cleared_data_pins { clear_pins } {
+  set cells [dict create]
+  foreach name $clear_pins {
+    dict set cells [get_full_name [get_cells -of_objects [get_pins $name]]] 1
+  }
+  set pins {}
+  foreach pin [all_registers -data_pins] {
+    if { [dict exists $cells [get_full_name [get_cells -of_objects $pin]]] } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc clear_path_exceptions { } {
+  set stateless {}
+  foreach pin [all_registers -data_pins] {
+    if { [tied_clear [get_cells -of_objects $pin]] } {
+      lappend stateless $pin
+    }
+  }
+  set exceptions 0
+  foreach synchronizer {u_reset_smp u_reset_apb_smp u_reset_apb u_reset_smp_apb} {
+    set start [get_cells -quiet "$synchronizer/stage_last*"]
+    if { [llength $start] != 1 } {
+      error "Expected one last stage of $synchronizer, found [llength $start]"
+    }
+    set clears {}
+    foreach end [find_timing_paths -from $start -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+      set pin [get_property $end endpoint]
+      if { [get_property $pin lib_pin_name] in {RESET_B SET_B} } {
+        lappend clears [get_full_name $pin]
+      }
+    }
+    if { [llength $clears] == 0 } {
+      error "$synchronizer clears no register"
+    }
+    set_false_path -from $start -through [get_pins $clears] -to $stateless
+    # A register that the stage clears is held while the pin is low, so its own data does not matter
+    set cleared_data [cleared_data_pins $clears]
+    if { [llength $cleared_data] > 0 } {
+      set_false_path -from $start -through [get_pins $clears] -to $cleared_data
+    }
+    # A clear path to a register of another clock is a crossing, which its synchronizer or handshake covers
+    set launch [get_property [get_pins -of_objects $start -filter "is_clock"] clocks]
+    if { [llength $launch] != 1 } {
+      error "The last stage of $synchronizer has [llength $launch] clocks"
+    }
+    set others [lmap clock [all_clocks] { expr { [get_name $clock] eq [get_name $launch] ? [continue] : $clock } }]
+    set_false_path -from $start -through [get_pins $clears] -to $others
+    incr exceptions
+    lappend ::clear_starts [list $synchronizer $start $clears]
+    puts "Clear paths from $synchronizer: [llength $clears] clear pins, paths to [llength $cleared_data] data pins of\
+      cleared registers, to [llength $stateless] of registers without reset state and to the clocks other than\
+      [get_name $launch] left out"
+  }
+  return $exceptions
+}
+
+# Log the clear paths under 0.1 ns from each synchronizer's last stage
+proc report_clear_paths { title } {
+  foreach entry $::clear_starts {
+    lassign $entry synchronizer start clears
+    set failing {}
+    foreach end [find_timing_paths -from $start -through [get_pins $clears] -path_delay max -group_path_count 1000000 \
+                   -endpoint_path_count 1 -slack_max 0.1] {
+      lappend failing [list [get_full_name [get_property $end endpoint]] [format %.3f [get_property $end slack]]]
+    }
+    puts "Clear paths from $synchronizer $title: [llength $failing] endpoints under 0.1 ns, worst\
+      [lrange [lsort -real -index 1 $failing] 0 4]"
+  }
+}
+
+set ::clear_starts {}
+if { $repair == "clear" } {
+  clear_path_exceptions
+  report_clear_paths "before the repair"
+}
 report_session_slack "$title, before the $repair repair"
 
 # Repair in the session's mode and corner
-# Setup keeps the routing stage's 0.3 ns in hand (see route.tcl), and hold the flow's margin. The kept cells and nets
+# Setup keeps the routing stage's 0.3 ns in hand (see route.tcl), the clear paths 0.1 ns for the ECO's routing, and
+# hold the flow's margin. The kept cells and nets
 # stay out of the repair, and the session fails if any of them changed.
 # The single- and double-drive buffers stay barred, as in the round's edits (see eco.tcl).
 set kept [kept_objects]
@@ -90,6 +218,9 @@ set pins_before [net_pins]
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 if { $repair == "setup" } {
   repair_timing -setup -setup_margin 0.3 -skip_last_gasp
+} elseif { $repair == "clear" } {
+  # Pin swaps and buffer removal stopped a trial of this session (signal 11 in the global router's callbacks)
+  repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_pin_swap -skip_buffer_removal
 } else {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 }
@@ -106,5 +237,8 @@ set changed [changed_nets $places_before $pins_before]
 set destroyed [destroy_wires $changed]
 puts "ECO $title $repair: $added cells added, $resized resized, [llength $changed] nets changed, $destroyed wires taken off"
 report_session_slack "$title, after the $repair repair, changed nets estimated"
+if { $repair == "clear" } {
+  report_clear_paths "after the repair, changed nets estimated"
+}
 
 save_stage $eco_output

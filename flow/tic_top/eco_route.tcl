@@ -15,30 +15,193 @@ set started [clock seconds]
 source $::env(FASTROUTE_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 
+# Read a global router's congestion report: a list of {nets x0 y0 x1 y1}, one for each congested gcell
+proc congested_gcells { report } {
+  set gcells {}
+  if { ![file exists $report] } {
+    return $gcells
+  }
+  set channel [open $report r]
+  set nets {}
+  foreach line [split [read $channel] "\n"] {
+    if { [regexp {^violation type:} $line] } {
+      set nets {}
+    } elseif { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      set nets [regexp -all -inline {net:(\S+)} $sources]
+      set nets [lmap {whole name} $nets { set name }]
+    } elseif { [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1] } {
+      lappend gcells [list $nets $x0 $y0 $x1 $y1]
+    }
+  }
+  close $channel
+  return $gcells
+}
+
+# Move the cells whose pins lie in a congested gcell out of it, and take the wires off their nets
+# A resized buffer can put its pin in a gcell whose vertical capacity the power grid's via stacks and the layer
+# adjustments leave at 0. In the first round of release 1.3 one such pin (an sg13g2_buf_8 of the estimator, under a
+# VDD via stack) left one congested gcell. The detailed router reached the pin, but the antenna repair's global route
+# then marked the guides congested and the detailed route stopped (DRT-0352). Such a cell is moved out of the gcell:
+# a placement blockage covers the gcell, every other cell is locked, the cell is set beside the gcell on the nearer
+# side and the detailed placer legalizes it. Each move is logged, and a pin that stays inside stops the stage.
+proc cells_in_gcells { gcells } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moves {}
+  foreach gcell $gcells {
+    lassign $gcell nets x0 y0 x1 y1
+    set box [lmap value [list $x0 $y0 $x1 $y1] { expr { round($value * $dbu) } }]
+    lassign $box bx0 by0 bx1 by1
+    foreach name $nets {
+      set net [$block findNet $name]
+      if { $net == "NULL" } {
+        error "The congestion report names a net $name that the design does not have"
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [$iterm getBBox]
+        set px [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+        set py [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+        if { $px < $bx0 || $px > $bx1 || $py < $by0 || $py > $by1 } {
+          continue
+        }
+        if { [[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [$inst getPlacementStatus] != "PLACED" } {
+          error "Pin [$inst getName]/[[$iterm getMTerm] getName] lies in a congested gcell and its cell may not move"
+        }
+        lappend moves [list $inst $box]
+      }
+    }
+  }
+  return $moves
+}
+
+proc move_cells_from_gcells { gcells moves } {
+  set block [ord::get_db_block]
+  set blockages {}
+  foreach gcell $gcells {
+    lassign [lrange $gcell 1 end] x0 y0 x1 y1
+    set dbu [$block getDbUnitsPerMicron]
+    lappend blockages [odb::dbBlockage_create $block {*}[lmap value [list $x0 $y0 $x1 $y1] { expr { round($value * $dbu) } }]]
+  }
+  set locked {}
+  set moved [lmap move $moves { [lindex $move 0] getName }]
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $moved [$inst getName]] < 0 } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach move $moves {
+    lassign $move inst box
+    lassign $box bx0 by0 bx1 by1
+    lassign [$inst getLocation] x y
+    set width [[$inst getBBox] getDX]
+    set left [expr { $bx0 - $width }]
+    if { $x + $width - $bx0 <= $bx1 - $x } {
+      set to $left
+    } else {
+      set to $bx1
+    }
+    $inst setLocation $to $y
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  set names {}
+  foreach move $moves {
+    lassign $move inst box
+    lassign $box bx0 by0 bx1 by1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net isSpecial] } {
+        continue
+      }
+      set pin [$iterm getBBox]
+      if { [$pin xMax] > $bx0 && [$pin xMin] < $bx1 && [$pin yMax] > $by0 && [$pin yMin] < $by1 } {
+        error "Pin [$inst getName]/[[$iterm getMTerm] getName] still lies in its congested gcell after the move"
+      }
+      lappend names [$net getName]
+    }
+    puts "Moved [$inst getName] ([[$inst getMaster] getName]) out of a congested gcell to\
+      [lmap value [$inst getLocation] { expr { $value / double([$block getDbUnitsPerMicron]) } }]"
+  }
+  set names [lsort -unique $names]
+  puts "Wires taken off the moved cells' nets: [destroy_wires $names] of [llength $names]"
+  return $names
+}
+
 # Route globally the nets without wires, and those alone
 # Every session of the round took the wires off the nets whose pins it changed or moved, and the other nets keep
-# their detailed wires. A resized buffer can put its pin in a gcell whose Metal4 a power strap fills, which the global
-# router counts as overflow although the detailed router reaches the pin from below. A few such gcells are therefore
-# left to the detailed route, which must end without a marker, and more than a few stop the stage.
+# their detailed wires. A congested gcell that holds a pin of a movable cell gets that cell moved out, and the moved
+# cells' nets are routed again incrementally, since a second full global route in one session stopped on the first
+# one's edge usage (GRT-0228, a usage of 65535). Any congestion left stops the stage, since the antenna repair's
+# global route would mark the guides congested and the detailed route would stop on them.
 proc route_unrouted_nets { } {
+  set report $::env(LEVEL_DIR)/${::eco_output}_congestion.rpt
+  set options [list -congestion_iterations 30 -congestion_report_file $report -allow_congestion -verbose]
   set names [unrouted_nets]
   foreach name $names {
     grt::add_net_to_route [[ord::get_db_block] findNet $name]
   }
-  set report $::env(LEVEL_DIR)/${::eco_output}_congestion.rpt
   file delete $report
-  global_route -congestion_iterations 30 -congestion_report_file $report -allow_congestion -verbose
-  set overflow 0
-  if { [file exists $report] } {
-    set channel [open $report r]
-    set overflow [regexp -all -line {^violation type:} [read $channel]]
-    close $channel
+  set overflow [global_route_overflow $options]
+  for { set attempt 1 } { 1 } { incr attempt } {
+    puts "ECO global route, attempt $attempt: total overflow $overflow"
+    if { $overflow == 0 } {
+      return [lsort -unique [concat $names [unrouted_nets]]]
+    }
+    set gcells [congested_gcells $report]
+    if { $attempt >= 3 } {
+      error "ECO global route left an overflow of $overflow after [expr { $attempt - 1 }] moves, see $report"
+    }
+    set moves [cells_in_gcells $gcells]
+    if { [llength $moves] == 0 } {
+      error "ECO global route left an overflow of $overflow with no movable pin in [llength $gcells] congested gcells,\
+        see $report"
+    }
+    # The global router knows only the nets named to it, and a move of a cell on any other net crashed it (signal 11
+    # in GlobalRouter::addDirtyNet), so the moved cells' nets are named to it first.
+    foreach move $moves {
+      foreach iterm [[lindex $move 0] getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && ![$net isSpecial] } {
+          grt::add_net_to_route $net
+        }
+      }
+    }
+    global_route -start_incremental
+    move_cells_from_gcells $gcells $moves
+    file delete $report
+    set overflow [global_route_overflow [concat -end_incremental $options]]
   }
-  puts "ECO global route: $overflow congested gcells"
-  if { $overflow > 5 } {
-    error "ECO global route left $overflow congested gcells, see $report"
+}
+
+# Route globally and give the total overflow of the router's final congestion table
+# The congestion report that an incremental route writes still listed the gcell of the first route after a move,
+# while the table beside it gave no overflow, so the table is read. A table that is missing stops the stage.
+proc global_route_overflow { options } {
+  utl::teeStringBegin
+  global_route {*}$options
+  set output [utl::teeStringEnd]
+  set overflow ""
+  set in_table 0
+  foreach line [split $output "\n"] {
+    if { [string first "Final congestion report" $line] >= 0 } {
+      set in_table 1
+    } elseif { $in_table && [regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> h v total] } {
+      set overflow $total
+      set in_table 0
+    }
   }
-  return $names
+  if { $overflow eq "" } {
+    error "The global router printed no final congestion table"
+  }
+  return $overflow
 }
 
 # Find the nets that a router's lines name, directly or by an instance pin
