@@ -527,7 +527,10 @@ specification's RTL freeze section cites these findings as the report that calls
        clears changes only at a clock edge of its domain.
      - ``make check-reset-crossings-tic_top`` (``scripts/check_reset_crossings.py`` on the top's synthesized
        netlist): it fails on release 1.2's netlist with 4178 paths under ``rst_smp_n`` and 1234 under ``rst_apb_n``,
-       and passes on release 1.3's with only the synchronizers' designed sampling stages allowed
+       and passes on release 1.3's with only the synchronizers' designed sampling stages allowed. The clears that
+       then start at a clock edge must settle within the cycle: ``make reset-clear-timing`` times them through the
+       clear and preset arcs on the flat final netlists, and the top's ECO rounds repair them in clear sessions
+       (Release 1.3, section Reset clear timing)
    * - F17
      - A bridged write is set up in the clk_apb cycle at whose end ``rst_smp_n`` asserts. ``apb_pready``,
        ``apb_pslverr`` and the slave's ``waiting`` flag each take the slave's asynchronous copy of ``rst_smp_n`` through their

@@ -101,36 +101,75 @@ The worst setup path runs from ``u_estimator/band_active`` to ``u_estimator/cfg_
 select. Release 1.1's routed top started its ECO at -0.619 ns.
 
 The first ECO round's sessions took func_h setup at the slow corner to +0.081 ns by estimate (4 cells added, 12
-resized). Its routing session then stopped twice:
+resized). Its routing session then stopped twice, in earlier tries:
 
 - The incremental global route ended with one congested gcell, on Metal4 at (3844.8, 1353.6) with capacity 0 and
-  usage 1, where the input pin of ``u_estimator/gain14744``, resized to sg13g2_buf_8, lies under a power strap
-  (``GRT-0116``). The session now leaves up to five such gcells to the detailed route, which must still end without a
-  marker (commit 48195e1).
-- The detailed route then reached 0 markers, but after the first antenna repair (65 diodes on 29 nets) it stopped
-  with ``DRT-0352 Input route guides are congested``, because the repair's own global routing marks its guides as
-  congested. A second try with ``grt::set_allow_congestion 1`` before each repair stopped the same way after the same
-  repair, so that change was taken back (commit 5e9e24d).
+  usage 1, where the input pin of ``u_estimator/gain14744``, resized to sg13g2_buf_8, lies under a VDD via stack
+  (``GRT-0116``). Leaving such gcells to the detailed route (commit 48195e1) let the first detailed route reach 0
+  markers.
+- After the first antenna repair (65 diodes on 29 nets) the detailed route stopped with ``DRT-0352 Input route
+  guides are congested``. A try with ``grt::set_allow_congestion 1`` before each repair stopped the same way, so that
+  change was taken back (commit 5e9e24d).
 
-Each try reran only the routing session and the round's reports, on the sessions' unchanged database, after the
-round's stamp took in the changed script. The round's log lines of the second try:
+The routing session now reads the global router's final overflow and, where a gcell is congested, moves each movable
+cell whose pin lies in it out of it: a placement blockage covers the gcell, every other cell is locked, the cell is
+set beside the gcell and legalized, and its nets are routed again incrementally (commit d786f4b). A second full
+global route in one session had stopped with ``GRT-0228`` (an edge usage of 65535), and a move of a cell on a net
+that the router had not been given stopped it with signal 11 in ``GlobalRouter::addDirtyNet``, so the session names
+the moved cells' nets to the router and routes them between ``-start_incremental`` and ``-end_incremental``. The
+incremental route's congestion report still listed the old gcell while its final table gave no overflow, so the
+table is what the session reads. A trial on the round's last database then found no guide marked congested.
+
+Each round also gained two clear sessions, func_h and func_l at the slow corner after the setup sessions, which time
+through the clear and preset arcs and repair the single-pin reset clear paths to 0.1 ns (section Reset clear timing).
+They leave out the paths to the registers that the stage clears, to registers without reset state and to other
+clocks. Pin swaps and buffer removal are left out of their repair, since a trial on the routed database stopped in
+each (signal 11 in the global router's callbacks, ``SwapPinsMove`` and ``UnbufferMove``).
+
+``make tic_top-final`` on commit d786f4b ran the first round again from its start, and its sessions gave:
 
 .. code-block:: text
 
-   Nets changed by the round: 287, nets with extended wire points: 1528
-   ECO global route: 1 congested gcells
-   ECO nets to route: 1815
-   [INFO DRT-0199]   Number of violations = 0.
-   [INFO GRT-0012] Found 29 antenna violations.
-   [INFO GRT-0015] Inserted 65 diodes.
-   [ERROR DRT-0352] Input route guides are congested.
+   ECO func_h slow setup: 4 cells added, 12 resized, 65 nets changed, 49 wires taken off
+   Clear paths from u_reset_smp before the repair: 93 endpoints under 0.1 ns, worst {u_channel0/smp_marker -0.880} ...
+   Clear paths from u_reset_apb_smp before the repair: 16 endpoints under 0.1 ns, worst {{u_estimator/measure_count[7]$_DFFE_PN0P_/D} -0.758} ...
+   ECO func_h slow clear: 29 cells added, 28 resized, 92 nets changed, 62 wires taken off
+   Clear paths from u_reset_smp after the repair, changed nets estimated: 0 endpoints under 0.1 ns, worst
+   Clear paths from u_reset_apb_smp after the repair, changed nets estimated: 0 endpoints under 0.1 ns, worst
+   ECO func_l slow clear: 3 cells added, 5 resized, 15 nets changed, 5 wires taken off
+   func_h slow, after the hold repair, changed nets estimated: setup 0.219 ns (0.219 between registers), hold 0.269 ns (0.269 between registers)
 
-The top of release 1.3 therefore has no final layout, and neither its sign-off nor the project's checks of the final
-netlists (flat timing, reset clear timing, the clock report, scan shift, the views, the band-switch simulation) have
-run on it. The next step is to keep the resized buffer's pin out of the strap's gcell, for example by moving a cell
-whose pin lies in a gcell with no capacity on the layer that the route needs before the round's global route, so that
-the antenna repair meets no congestion. The new rule that runs the second round only where the first leaves a miss
-(commit 59672a4) has not run in the flow either.
+In the top's timing views the partitions are blocks, so a partition input counts as a register with reset state there;
+the 93 endpoints under ``u_reset_smp`` are mostly partition inputs, which the flat check reaches as cleared
+registers. The round's routing session moved the one cell and routed without congestion:
+
+.. code-block:: text
+
+   Nets changed by the round: 386, nets with extended wire points: 1525
+   ECO global route, attempt 1: total overflow 1
+   Moved u_estimator/gain14744 (sg13g2_buf_8) out of a congested gcell to 3850.08 1368.36
+   ECO global route, attempt 2: total overflow 0
+   ECO nets to route: 1912
+   Router markers: 0, antenna violations: 0
+   ECO routing: 1912 nets routed again, 0 retries, 4 antenna rounds, 61.8 min
+
+The four antenna rounds inserted 49, 2, 8 and 2 diodes; the third round's violation was a reset net of the
+estimator's bin registers that the clear session had buffered again. The round's reports on the extracted routes:
+
+.. code-block:: text
+
+   func_h slow, extracted: setup -0.216 ns (-0.216 between registers), hold 0.315 ns (0.315 between registers)
+   func_h fast, extracted: setup 2.087 ns (2.581 between registers), hold 0.113 ns (0.117 between registers)
+   func_l slow, extracted: setup 2.010 ns (2.066 between registers), hold 0.315 ns (0.315 between registers)
+   func_l fast, extracted: setup 2.368 ns (3.561 between registers), hold 0.113 ns (0.117 between registers)
+   scan_shift slow, extracted: setup 3.136 ns (5.274 between registers), hold 0.315 ns (0.315 between registers)
+   scan_shift fast, extracted: setup 5.797 ns (6.823 between registers), hold 0.090 ns (0.090 between registers)
+
+The worst setup path runs from ``u_estimator/lane[0]`` through a hold delay cell and the lane select's buffer tree to
+``u_estimator/_07818_``, an sg13g2_a22oi_1 that drives 98 fF in 1.823 ns to a gate 304 um away, and into
+``u_estimator/u_cordic/y_in_q[26]``: 0.435 ns worse than the round's estimate before routing. The clear session moved
+neither gate. Since the first round left a miss, the second round ran (the rule of commit 59672a4, here for the
+first time in the flow).
 
 Reset clear timing
 ------------------
@@ -150,8 +189,48 @@ preset arcs, and failed:
    FAIL 4 checks without paths or with negative slack
 
 Those endpoints include the registers that the pin clears itself, whose data does not matter while they are held,
-and registers of the other clock, which their synchronizers cover, so the figures say nothing of kept state. The
-script now finds the registers that each stage clears from the recovery checks that it reaches (10,112 for
-``u_reset_smp``, 182, 136 and 58 for the others) and judges only paths to other registers within the stage's clock.
-With the arcs turned on after that search, its first check had not finished after five minutes, and the run was
-stopped, so the check has no result yet.
+and registers of the other clock, which their synchronizers cover, so the figures say nothing of kept state.
+
+The second version found the registers that each stage clears from the recovery checks that it reaches and turned
+the arcs on after that search. Its first check seemed to hang: run again in the foreground it ended with a
+segmentation fault of sta (exit code 139) in the search after the arcs were turned on. The present version (commit
+d786f4b) turns the arcs on before the first timing update, finds in one search from each last stage both the
+registers that it clears (those whose clear or preset pin the search reaches) and the data pins that it reaches, and
+keeps no path end past the next search. It judges only the registers that hold reset state, that is whose clear or
+preset pin a reset network drives, and the SRAMs. Every flip-flop of the library has a clear pin, and one without a
+reset in the RTL has it tied off; such a register, and a clock gate, holds no state that a reset defines, so the
+Resets table keeps nothing in it, and its paths are counted in the column ``no_state`` and not judged. The SRAMs'
+input registers are of that kind. The SRAM input check covers them, but this check does not show that their load
+enables settle within the cycle where those enables have no reset, which stays a listed weakness.
+
+Run by hand on the same routed top before its ECO, func_h at the slow corner, it took 1.5 minutes and failed on two
+checks:
+
+.. code-block:: text
+
+   synchronizer       check   cleared   worst_ns  endpoints    failing   crossing   no_state
+   u_reset_smp        setup     10112     -0.126        183          6          2        791
+   u_reset_smp        hold      10112      1.074        183          0          0        791
+   u_reset_apb_smp    setup       182     -0.772        496         10         34          5
+   u_reset_apb_smp    hold        182      0.903        496          0         32          5
+   u_reset_apb        setup       136     13.120          4          0         54          0
+   u_reset_apb        hold        136      4.404          4          0         53          0
+   u_reset_smp_apb    setup        58     13.106         50          0         54          0
+   u_reset_smp_apb    hold         58      1.416         50          0         53          0
+   FAIL 2 checks without paths or with negative slack
+
+These two are real one-cycle paths of the release 1.3 design, which no earlier timing report held, since sign-off
+and the flow's sessions leave the clear arcs out:
+
+- ``u_reset_smp``: from the last stage through the reset tree (3.3 ns at the slow corner to the bridge) to
+  ``u_bridge/req_addr[12]``, cleared by ``rst_smp_n``, and on through the address decode to
+  ``u_registers/turns_l[8]``, which ``rst_smp_n`` keeps. This is the path of finding F16 (a TURN write decoded from a
+  partly cleared address), now launched by a clock edge and 0.126 ns too long.
+- ``u_reset_apb_smp``: from the last stage through 2.4 ns of reset tree to ``u_registers/cal_enable``, cleared by
+  ``rst_apb_n``, and on into ``u_estimator/measure_count[7]``, which the estimator keeps, 0.772 ns too long.
+
+The failure demonstration, with every clock's uncertainty set to a band H period, failed six of the eight checks on
+the same top (``FAIL 6 checks without paths or with negative slack``); the two apb-side setup checks keep 4.967 and
+4.953 ns even then, since clk_apb's period is 20 ns.
+
+To close these paths the layout flow now has clear sessions in each ECO round (Top layout above).
