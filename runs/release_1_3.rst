@@ -171,6 +171,37 @@ The worst setup path runs from ``u_estimator/lane[0]`` through a hold delay cell
 neither gate. Since the first round left a miss, the second round ran (the rule of commit 59672a4, here for the
 first time in the flow).
 
+The second round's fixed edits added 27 cells and left func_h at the slow corner at -0.799 ns by estimate, and its
+sessions gave:
+
+.. code-block:: text
+
+   ECO func_h slow setup: 5 cells added, 6 resized, 44 nets changed, 37 wires taken off
+   func_h slow, after the setup repair, changed nets estimated: setup 0.310 ns (0.310 between registers)
+   ECO func_h slow clear: 6 cells added, 7 resized, 25 nets changed, 19 wires taken off
+   ECO func_l slow clear: 1 cells added, 0 resized, 2 nets changed, 0 wires taken off
+   func_h slow, after the hold repair, changed nets estimated: setup 0.318 ns (0.318 between registers), hold 0.315 ns (0.315 between registers)
+   Nets changed by the round: 105, nets with extended wire points: 1529
+   ECO global route, attempt 1: total overflow 0
+   Router markers: 0, antenna violations: 0
+   ECO routing: 1634 nets routed again, 0 retries, 1 antenna rounds, 12.9 min
+
+Each clear session left no endpoint of the four synchronizers under 0.1 ns by estimate. The round's reports on the
+extracted routes, which the final stage takes:
+
+.. code-block:: text
+
+   func_h slow, extracted: setup 0.209 ns (0.209 between registers), hold 0.272 ns (0.272 between registers)
+   func_h fast, extracted: setup 2.086 ns (2.651 between registers), hold 0.113 ns (0.123 between registers)
+   func_l slow, extracted: setup 1.746 ns (2.163 between registers), hold 0.272 ns (0.272 between registers)
+   func_l fast, extracted: setup 2.367 ns (3.561 between registers), hold 0.113 ns (0.123 between registers)
+   scan_shift slow, extracted: setup 2.412 ns (5.298 between registers), hold 0.272 ns (0.272 between registers)
+   scan_shift fast, extracted: setup 5.545 ns (6.831 between registers), hold 0.094 ns (0.094 between registers)
+
+The worst setup path now runs from ``u_estimator/access_addr[4]`` through the bank select's buffer tree and an
+sg13g2_nor4_2 that drives 90 fF in 1.039 ns into ``u_estimator/bank_gain[82]``, 0.101 ns worse than the estimate
+before routing.
+
 Reset clear timing
 ------------------
 
