@@ -2,9 +2,9 @@ Release 1.3
 ===========
 
 Release 1.3 mends six faults of the release 1.2 RTL (Thuban-TIC design review, section Release 1.3 estimator and
-resets) and lays the top out afresh from its RTL. The partition's RTL is unchanged. The figures below come from the
-build in steps on the project's build folder, with the partition at 4 threads and the top's layout stages at 8
-(``TOP_THREADS``).
+resets) and lays the top out afresh from its RTL. The partition's RTL is unchanged. The layout figures below come from
+the run of section Release run, which built both levels from an empty build folder on a new build machine, with the
+partition at 4 threads and the top's layout stages at 8 (``TOP_THREADS``).
 
 RTL and bench
 -------------
@@ -265,3 +265,120 @@ the same top (``FAIL 6 checks without paths or with negative slack``); the two a
 4.953 ns even then, since clk_apb's period is 20 ns.
 
 To close these paths the layout flow now has clear sessions in each ECO round (Top layout above).
+
+Release run
+-----------
+
+On a new build machine with an empty build folder, the flow ran from commit c61f684 (whose flow files are those of
+commit d786f4b) in four commands, one after the other, and nothing else ran on the build folder between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Time
+     - Result
+   * - ``make THREADS=4 tic_channel-final tic_channel-views``, beside ``make tic_top-synth``
+     - 19.6 min
+     - the partition to GDS and its views; GDS equal to release 1.1's by digest
+       (``gds_digest: tic_channel: ea06741530b7629d…``)
+   * - ``make THREADS=4 -j 2 signoff-tic_channel tic_top-final SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4``
+     - 2 h 19 min
+     - ``SIGNOFF PASS tic_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults`` in 620 s, setup
+       +0.396 ns, hold +0.046 ns; the top through placement, tree, routing, both ECO rounds and the final stage
+   * - ``signoff run signoff/tic_top.toml -j 7 --record --only size,placement,routing,power,slack,exceptions,constrained,bench``,
+       beside ``make -k -j 2 own-checks``
+     - 5 min
+     - the top's figures written to runs/signoff.csv (commit 956a3ab), since release 1.3's top moves them
+   * - ``signoff run signoff/tic_top.toml -j 7 --release``, beside the own checks
+     - 19.4 min
+     - ``SIGNOFF FAIL tic_top (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, faults``
+
+The same commands had first started with ``--release --record`` on the partition, which the command refuses
+(``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``), so the second
+command was started again. The top's routing stage and its first ECO round gave the same figures, edits and routed
+nets as the earlier build in steps above, so the layout repeats at its pinned thread count. The first round's
+routing took 29.7 minutes here, against 61.8 beside other work.
+
+The top's sign-off
+~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   FAIL  electrical   25 of 28 items passed, 396 s
+           fail slew/func_h/slow_1p08V_125C: 4 pins over; worst ANTENNA_166/A 2.542 ns (at most 2.507), output20270/A 2.542 ns (at most 2.507)
+           fail slew/func_l/slow_1p08V_125C: 4 pins over; worst ANTENNA_166/A 2.542 ns (at most 2.507), output20270/A 2.542 ns (at most 2.507)
+           fail slew/scan_shift/slow_1p08V_125C: 4 pins over; worst ANTENNA_166/A 2.542 ns (at most 2.507), output20270/A 2.542 ns (at most 2.507)
+   PASS  slack        63 of 63 items passed, 400 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: synth_cells=24800 die_area_um2=8.0096e+06 cell_area_um2=6.7317e+05 wire_length_um=5.1548e+06 power_mw=169.01 setup_slack_ns=0.20867 hold_slack_ns=0.094233 timed_endpoints=37309 exceptions=29 excepted_endpoints=7818
+   SIGNOFF FAIL tic_top (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, faults
+
+All other checks passed, mutants among them (26 of 30, and 19 of 20 in control logic, by the design's bench). The
+four pins over the slew limit lie on one net, ``net20261``, from the repair buffer ``wire18369`` (sg13g2_buf_16 at
+1,701.6 um, 1,262.5 um) to the output buffer of ``out_data[11]`` and three antenna diodes at the east edge, about
+3.0 mm away. The register ``u_output/out_data[11]`` sits at 1,122 um from the west edge, beside the estimator's bin
+registers: the placement put 47 of the 64 output registers between 280 um and 3,442 um, far from their ports on the
+east edge, and the repair of the routing stage buffered this net once near its source. The slew is 35 ps, 1.4%, over
+the limit of 2.507 ns.
+
+The project's own checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -k -j 2 own-checks CHECK_JOBS=2`` ran every check and ended with the errors of the clock report and the
+band-switch simulation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, every mode at both corners
+     - ``PASS no negative slack`` six times; clk_smp setup +0.209 ns (func_h slow), hold +0.048 ns (fast)
+   * - reset clear timing, func_h and func_l at slow and fast
+     - ``PASS every single-pin clear settles within its cycle`` four times; the smallest setup is +0.113 ns
+       (``u_reset_apb_smp``, func_h slow) and +0.279 ns (``u_reset_smp``), the smallest hold +0.271 ns (fast)
+   * - reset clear timing, failure demonstration (``make reset-clear-timing-demo``)
+     - ``failed as it must: FAIL 6 checks without paths or with negative slack``
+   * - clock report from the ADC clock pins
+     - ``FAIL insertion delay 5.403 ns exceeds 5.1 ns`` in func_h at slow, with a spread of 0.627 ns (``PASS``
+       against 0.7 ns). The report stops at its first failure, so func_l and the fast corner were not reported
+   * - four-state reset simulation, synthesized and flat final netlists
+     - ``RESET X PASS`` both
+   * - scan flush
+     - ``scan_shift_sim: PASS`` at both levels (6 chains in the partition, 30 in the top)
+   * - SRAM input and reset crossing checks
+     - passed; ``check_reset_crossings: PASS``
+   * - floorplan and scan check, placed and final, both levels
+     - passed
+   * - views and their read-back
+     - ``check_views: 105 passed, 0 failed``
+   * - band-switch simulation with routed delays
+     - the bound of 4.2015 ns fails at both corners, as listed in signoff/pending: 4.1648 ns at the band mux output
+       and 4.0690 ns (high phase) at a partition's clock pin at the slow corner, 4.1862 and 4.1701 ns at fast. No
+       phase at a switch is shorter than in steady band H at either corner. At the slow corner the bench also
+       failed with 551 errors, each an output that changed after the clk_smp edge where the bench samples it
+       (``ERROR output changed at 11937.267 ns, within 1 ns of the clk_smp edge at 11937.260 ns``); at the fast
+       corner it passed with 0 errors. The output is correct 41 (slow) and 42 (fast) cycles after each switch
+
+The clock path
+~~~~~~~~~~~~~~
+
+The latest clock arrival is at ``u_estimator/skew_sum[7]``. From the band mux output its clock runs through the test
+mux: its AND gate ``u_test_mux/u_gate_a`` (sg13g2_and2_2, at 236.6 um from the west edge) drives 352 fF with a slew
+of 0.923 ns into the repair buffer ``u_test_mux/wire20526`` at 1,357.9 um, which drives the OR gate
+``u_test_mux/u_combine`` (sg13g2_or2_2) at 2,367.4 um, beside the tree's root buffer. The three stages take 1.98 ns
+at the slow corner, and eleven delay buffers of the tree follow. The tree stage places the OR gate beside the AND
+gates (Top back end, section The clock muxes), and a probe of the tree stage, with the gate's place printed after
+each step, found it at 240.96 um after that move and at 2,368.5 um right after ``clock_tree_synthesis``, which moved
+it to the root buffer. Release 1.1's top reached 4.537 ns; where its tree builder left the gate was not recorded.
+
+A trial of a mend, run on a copy of the tree stage outside the build folder, put the gate back beside the AND gates
+right after ``clock_tree_synthesis``, before the clock nets' repair, so that the repair would buffer the long wire
+behind it. The gate moved, but the session then ended without a message after the SRAM clock pins were hung on the
+register tree, and wrote no database; the cause was not found. The mend is therefore
+not in the flow, and the tree stage is as it was at commit d786f4b.
+
+The same long, weakly driven clock path is the likely cause of the shorter high phase at the partitions' clock pins
+in the band-switch simulation at the slow corner (4.0690 ns against 4.1648 ns at the band mux), and may be that of
+its output errors there, which were not analysed further.

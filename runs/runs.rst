@@ -535,3 +535,55 @@ stage did not produce the figure.
      - 0 before the antenna repair
      - 8,009,560 die
      - Release 1.3, section Top layout
+   * - tic_channel
+     - release 1.3, release run from an empty build folder on a new build machine, GDS equal to release 1.1's by
+       digest, ``signoff run signoff/tic_channel.toml -j 4 --release`` on commit c61f684
+     - sign-off (SIGNOFF PASS)
+     - +0.396
+     - 0
+     - +0.046
+     - 
+     - 0
+     - 1,338,579 die
+     - Release 1.3, section Release run
+   * - tic_top
+     - release 1.3, release run, routing stage (the same figures as the build in steps)
+     - routing, extracted
+     - -0.171
+     - 
+     - +0.024, scan_shift
+     - 0
+     - 0
+     - 8,009,560 die
+     - Release 1.3, section Release run
+   * - tic_top
+     - release 1.3, release run, first ECO round, one cell moved out of a gcell without capacity, 1,912 nets routed
+     - ECO routing, extracted
+     - -0.216
+     - 
+     - +0.090, scan_shift
+     - 0
+     - 0
+     - 8,009,560 die
+     - Release 1.3, sections Top layout and Release run
+   * - tic_top
+     - release 1.3, release run, second ECO round, 1,634 nets routed
+     - ECO routing, extracted
+     - +0.209
+     - 0
+     - +0.094, scan_shift
+     - 0
+     - 0
+     - 8,009,560 die
+     - Release 1.3, sections Top layout and Release run
+   * - tic_top
+     - release 1.3, release run, ``signoff run signoff/tic_top.toml -j 7 --release`` on the final top of commit
+       c61f684's flow, with the record of commit 956a3ab
+     - sign-off (SIGNOFF FAIL: electrical, one net's slew 2.542 ns against 2.507 ns)
+     - +0.209
+     - 0
+     - +0.094
+     - 
+     - 0
+     - 8,009,560 die
+     - Release 1.3, section Release run
