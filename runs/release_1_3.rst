@@ -342,7 +342,10 @@ band-switch simulation:
      - ``failed as it must: FAIL 6 checks without paths or with negative slack``
    * - clock report from the ADC clock pins
      - ``FAIL insertion delay 5.403 ns exceeds 5.1 ns`` in func_h at slow, with a spread of 0.627 ns (``PASS``
-       against 0.7 ns). The report stops at its first failure, so func_l and the fast corner were not reported
+       against 0.7 ns). The report stops at its first failure, so the other three ran afterwards by hand
+       (``sta ... scripts/clock_report.tcl`` with ``FLAT_MODE`` and ``FLAT_CORNER``): func_l slow ``FAIL insertion
+       delay 5.392 ns exceeds 5.1 ns`` with 0.627 ns; func_h fast 2.333 and 0.338 ns and func_l fast 2.328 and
+       0.338 ns, each ``PASS``
    * - four-state reset simulation, synthesized and flat final netlists
      - ``RESET X PASS`` both
    * - scan flush
