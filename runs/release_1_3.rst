@@ -376,11 +376,28 @@ gates (Top back end, section The clock muxes), and a probe of the tree stage, wi
 each step, found it at 240.96 um after that move and at 2,368.5 um right after ``clock_tree_synthesis``, which moved
 it to the root buffer. Release 1.1's top reached 4.537 ns; where its tree builder left the gate was not recorded.
 
-A trial of a mend, run on a copy of the tree stage outside the build folder, put the gate back beside the AND gates
-right after ``clock_tree_synthesis``, before the clock nets' repair, so that the repair would buffer the long wire
-behind it. The gate moved, but the session then ended without a message after the SRAM clock pins were hung on the
-register tree, and wrote no database; the cause was not found. The mend is therefore
-not in the flow, and the tree stage is as it was at commit d786f4b.
+Trials of a mend ran on copies of the tree stage outside the build folder, from the release run's placed top, each
+stopped where the stage would write its database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - the gate set back beside the AND gates right after ``clock_tree_synthesis`` and legalized, before the clock
+       nets' repair, so that the repair buffers the long wire behind it
+     - ended at ``Expected one register tree below clk_smp, found 0``: the repair's new repeater ``wire20527`` now
+       carries both the partitions' tree and the register tree, and the stage looks for the register tree's top
+       directly on the test mux's output
+   * - the same, with the register tree's top searched below such a repeater
+     - ran to its end. By the stage's own estimate the top's registers are clocked 4.182 to 4.396 ns after the ADC
+       clock pin at the slow corner, against 3.728 to 3.943 ns in the release run's tree stage, the partitions' pins
+       3.954 to 4.470 ns against 3.477 to 3.994 ns, and the stage's setup TNS reads -360.4 ns against -321.4 ns
+
+The tree stage's estimate read 3.994 ns where the routed top reached 5.403 ns, so it does not decide whether the
+mend helps once routed, and the mend is not in the flow: the tree stage is as it was at commit d786f4b. A routed trial
+is needed, and with it a look at how the router lays the long clock net between the mux gates, which the estimate
+prices on Metal5.
 
 The same long, weakly driven clock path is the likely cause of the shorter high phase at the partitions' clock pins
 in the band-switch simulation at the slow corner (4.0690 ns against 4.1648 ns at the band mux), and may be that of
