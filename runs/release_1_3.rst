@@ -397,8 +397,8 @@ stopped where the stage would write its database:
 The tree stage's estimate read 3.994 ns where the routed top reached 5.403 ns, so it does not decide whether the
 mend helps once routed, and the mend is not in the flow: the tree stage is as it was at commit d786f4b. A routed trial
 is needed. The two routed nets between the mux gates lie on Metal5 as the estimate assumes (1,130 um and 1,008 um,
-with 52 um and 97 um of Metal4 and no non-default rule), so the gap lies in the load and delay that the estimate gives
-them rather than in the layers: the first net loads the AND gate with 352 fF after extraction.
+with 52 um and 97 um of Metal4 and no non-default rule), so the layers do not explain the gap; after extraction the
+first net loads the AND gate with 352 fF. What the estimate gives these nets was not compared.
 
 The same long, weakly driven clock path is the likely cause of the shorter high phase at the partitions' clock pins
 in the band-switch simulation at the slow corner (4.0690 ns against 4.1648 ns at the band mux), and may be that of
