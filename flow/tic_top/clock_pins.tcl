@@ -294,11 +294,10 @@ proc port_path_exceptions { set } {
   }
 }
 
-proc keep_port_paths { keep } {
-  port_path_exceptions $keep
+proc port_nets { patterns } {
   set block [ord::get_db_block]
   set nets {}
-  foreach port [get_ports {out_data* out_marker adc_data* adc_marker}] {
+  foreach port [get_ports $patterns] {
     set net [[$block findBTerm [get_full_name $port]] getNet]
     lappend nets [$net getName]
     foreach iterm [$net getITerms] {
@@ -313,6 +312,12 @@ proc keep_port_paths { keep } {
       }
     }
   }
+  return $nets
+}
+
+proc keep_port_paths { keep } {
+  port_path_exceptions $keep
+  set nets [port_nets {out_data* out_marker adc_data* adc_marker}]
   if { $keep } {
     set_dont_touch [get_nets $nets]
   } else {

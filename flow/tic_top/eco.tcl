@@ -311,6 +311,16 @@ foreach held $held_inputs {
   set_case_analysis [lindex $held 1] [lindex $held 0]
 }
 keep_port_paths 0
+
+# Repair slew and capacitance on the output ports' nets
+# The repair above leaves the port nets alone, and the routing stage's antenna diodes load them after its own repair:
+# the net from a repeater to the out_data[11] output buffer, 3.0 mm long with three diodes at its end, read a slew of
+# 2.542 ns against 2.507 ns at sign-off (Release 1.3, section Release run). The ADC inputs keep their nets, since their
+# capture window is set by the delay of those nets.
+set input_nets [port_nets {adc_data* adc_marker}]
+set_dont_touch [get_nets $input_nets]
+repair_design -slew_margin 20 -cap_margin 20
+unset_dont_touch [get_nets $input_nets]
 check_sram_outputs
 
 # Legalize only the new and resized cells
