@@ -66,26 +66,32 @@ set mux_gates {
   u_band_mux/u_gate_a sg13g2_and2_2 u_band_mux/u_gate_b sg13g2_and2_2 u_band_mux/u_combine sg13g2_or2_2
   u_test_mux/u_gate_a sg13g2_and2_2 u_test_mux/u_gate_b sg13g2_and2_2 u_test_mux/u_combine sg13g2_or2_2
 }
-set mux_buffers {}
-foreach {name master_name} $mux_gates {
-  set inst [$block findInst $name]
-  if { $inst == "NULL" } {
-    error "No clock mux gate $name"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { ![$iterm isOutputSignal] || $net == "NULL" } {
-      continue
+proc mux_buffers { gate_names } {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach name $gate_names {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      error "No clock mux gate $name"
     }
-    foreach load [$net getITerms] {
-      set load_inst [$load getInst]
-      if { [$load isInputSignal] && [string match sg13g2_buf_* [[$load_inst getMaster] getName]] &&
-           ![regexp {(^|/)u_[^/]*$} [$load_inst getName]] } {
-        lappend mux_buffers [$load_inst getName]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isOutputSignal] || $net == "NULL" } {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        if { [$load isInputSignal] && [string match sg13g2_buf_* [[$load_inst getMaster] getName]] &&
+             ![regexp {(^|/)u_[^/]*$} [$load_inst getName]] } {
+          lappend buffers [$load_inst getName]
+        }
       }
     }
   }
+  return $buffers
 }
+
+set mux_buffers [mux_buffers [dict keys $mux_gates]]
 puts "Buffers between the clock mux gates: $mux_buffers"
 if { [llength $mux_buffers] > 0 } {
   remove_buffers {*}$mux_buffers
@@ -174,6 +180,28 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 \
   -distance_between_buffers 1200 \
   -repair_clock_nets
 report_cts
+
+# Put the test mux's OR gate back beside its AND gates and drive the trunk from there
+# The tree builder moves the gate that drives the sample clock's tree to the tree's root buffer, about 2.1 mm east of
+# the AND gates, and a single AND gate then drives that wire: the routed sample clock reached the top's registers
+# 5.40 ns after the ADC clock pin at the slow corner, against 5.1 ns (Release 1.3, section Release run). The tree
+# builder's repeater on that wire comes out, the gate goes back beside the AND gates, and a 16-drive buffer beside it
+# drives the trunk, which the clock nets' repair below splits with repeaters.
+set mux_or [$block findInst u_test_mux/u_combine]
+puts "Test mux OR gate after the tree builder: [$mux_or getLocation]"
+set inner_gates [lsearch -all -inline -not -exact [dict keys $mux_gates] u_test_mux/u_combine]
+while { [llength [set mux_buffers [mux_buffers $inner_gates]]] > 0 } {
+  puts "Repeaters taken off the clock mux gates: $mux_buffers"
+  remove_buffers {*}$mux_buffers
+}
+lassign [[$block findInst u_test_mux/u_gate_a] getLocation] mux_x mux_y
+$mux_or setLocation [expr { $mux_x + 5000 }] $mux_y
+set trunk_net [[$mux_or findITerm X] getNet]
+set trunk_drive [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$trunk_net getName]] \
+  -location [list [expr { ($mux_x + 15000) / double([$block getDbUnitsPerMicron]) }] \
+  [expr { $mux_y / double([$block getDbUnitsPerMicron]) }]] -buffer_name trunk_drive -net_name trunk]]
+detailed_placement
+puts "Test mux OR gate placed at [$mux_or getLocation], trunk driver [$trunk_drive getName] at [$trunk_drive getLocation]"
 
 # Put each capture XNOR back between the register's leaf and the register
 foreach pair $capture_pairs {
@@ -278,13 +306,27 @@ foreach pin $detached {
 # of its end.
 set capture_limit 4.2
 set clock_net [[[$block findInst u_test_mux/u_combine] findITerm X] getNet]
-set register_tops {}
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if { [$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] &&
-       ![reaches_partition [[$inst findITerm X] getNet]] } {
-    lappend register_tops $inst
+# The register tree's top is searched below the trunk's driver and repeaters, which carry both trees
+while { 1 } {
+  set register_tops {}
+  set trunk_buffers {}
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    if { ![reaches_partition [[$inst findITerm X] getNet]] } {
+      lappend register_tops $inst
+    } elseif { [regexp {(^|/)(wire|trunk_drive)[0-9]+$} [$inst getName]] } {
+      lappend trunk_buffers $inst
+    }
   }
+  if { [llength $register_tops] == 0 && [llength $trunk_buffers] == 1 } {
+    set clock_net [[[lindex $trunk_buffers 0] findITerm X] getNet]
+    puts "Register tree searched below [[lindex $trunk_buffers 0] getName]"
+    continue
+  }
+  break
 }
 if { [llength $register_tops] != 1 } {
   error "Expected one register tree below [$clock_net getName], found [llength $register_tops]"
@@ -541,5 +583,17 @@ report_design_area >> $report
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# Check that the clock muxes stayed together beside the ADC clock pins
+lassign [[$block findInst u_test_mux/u_gate_a] getLocation] mux_x mux_y
+foreach inst [list [$block findInst u_test_mux/u_combine] [$block findInst u_band_mux/u_combine] $trunk_drive] {
+  set name [$inst getName]
+  lassign [$inst getLocation] gate_x gate_y
+  set distance [expr { (abs($gate_x - $mux_x) + abs($gate_y - $mux_y)) / double([$block getDbUnitsPerMicron]) }]
+  puts [format "%s lies %.1f um from u_test_mux/u_gate_a" $name $distance]
+  if { $distance > 50 } {
+    error "$name lies [format %.1f $distance] um from u_test_mux/u_gate_a, more than 50 um"
+  }
+}
 
 save_stage 4_1_cts
