@@ -59,7 +59,7 @@ define refresh_stamp
 @if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "Inputs of $@ changed"; fi
 endef
 
-PHONY_CHECKS = ci-sram-inputs check-reset-crossings-tic_top reset-clear-timing reset-clear-timing-demo sim-reset-x sim-reset-x-final flat-timing clock-report signoff-tic_channel signoff-tic_top own-checks
+PHONY_CHECKS = ci-sram-inputs check-reset-crossings-tic_top check-reset-crossings-demo reset-clear-timing reset-clear-timing-demo sim-reset-x sim-reset-x-final flat-timing clock-report signoff-tic_channel signoff-tic_top own-checks
 .PHONY: $(PHONY_CHECKS) FORCE all synth floorplan place abstract ci ci-bench ci-channel ci-top ci-bench-top check-floorplan images images-routed density-map-tic_top signoff \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-scan $(level)-pdn $(level)-place)
 
@@ -220,13 +220,19 @@ check-sram-inputs-%:
 	NETLIST=$(BUILD)/$*/1_synth.v TOP=$* LIBERTY="$(STDCELL_SLOW) $($*_SRAM_LIBS)" \
 	  sta -no_splash -exit scripts/check_sram_inputs.tcl
 
-# Registers that a single reset pin keeps and that sample logic the pin clears asynchronously, on the top's netlist
+# Registers that a reset keeps and that sample logic the reset clears asynchronously, on the top's netlist, for each
+# pin alone and for both together
 # The partitions are black boxes whose ports and reset come from the partition's synthesized netlist, so that the
 # check needs no layout.
+RESET_CROSSING_ARGS = --top tic_top --partition-netlist $(BUILD)/tic_channel/1_synth.v --partition tic_channel \
+  --liberty $(STDCELL_SLOW) $(filter-out $(PLACED_VIEWS_DIR)/%,$(tic_top_SRAM_LIBS)) $(tic_channel_SRAM_LIBS)
 check-reset-crossings-tic_top: $(BUILD)/tic_top/1_synth.v $(BUILD)/tic_channel/1_synth.v
-	python3 scripts/check_reset_crossings.py --netlist $(BUILD)/tic_top/1_synth.v --top tic_top \
-	  --partition-netlist $(BUILD)/tic_channel/1_synth.v --partition tic_channel \
-	  --liberty $(STDCELL_SLOW) $(filter-out $(PLACED_VIEWS_DIR)/%,$(tic_top_SRAM_LIBS)) $(tic_channel_SRAM_LIBS)
+	python3 scripts/check_reset_crossings.py --netlist $(BUILD)/tic_top/1_synth.v $(RESET_CROSSING_ARGS)
+
+# The same check on copies of the netlist, each with one edit that breaks what an allowance relies on; each must fail
+check-reset-crossings-demo: $(BUILD)/tic_top/1_synth.v $(BUILD)/tic_channel/1_synth.v
+	python3 scripts/reset_crossing_demos.py --netlist $(BUILD)/tic_top/1_synth.v --build $(BUILD)/reset_crossing_demos \
+	  -- $(RESET_CROSSING_ARGS)
 
 ci-sram-inputs: check-sram-inputs-tic_channel check-sram-inputs-tic_top check-reset-crossings-tic_top
 

@@ -543,3 +543,43 @@ specification's RTL freeze section cites these findings as the report that calls
        read.
      - ``make check-reset-crossings-tic_top``, as for F16. In release 1.2 the copy is a register that ``rst_smp_n``
        clears asynchronously, so the paths into the slave's three flip-flops are among those under ``rst_smp_n``
+
+Reset of both pins
+------------------
+
+The fault below was found in release 1.3 after its release run, with the case that fails on its RTL. The
+specification's RTL freeze section cites it as the report that calls for the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F18
+     - Both reset pins are asserted together, or the second within a clk_smp period of the first. ``both_reset_n``
+       clears the last stage of every synchronizer at once, so ``smp_reset_n`` falls between clk_smp edges and clears
+       the delay table's held access (``pending``, ``pending_write``, ``pending_entry``, ``pending_data``,
+       ``pending_strb``), the estimator's register access, measurement sequence, loader and banks and the reset copies
+       ahead of the harmonic list and delay table SRAMs, each as its branch of the reset tree arrives. The SRAM input
+       registers, which have no reset, sample them at the next clk_smp edge, which the specification allows before
+       clk_smp stops, or at the first edge after the restart. Between the arrivals they take enable and write 1 with a
+       partly cleared entry and data, and the SRAM writes that word, which nothing repairs and software does not see.
+       The specification's rule that ``rst_smp_n`` lead ``rst_apb_n`` by 40 ns avoided the case only by limiting a
+       reset order that the requirements allow.
+     - high
+     - ``u_reset_smp`` gives an edge copy of its last stage (``stage_edge``), which takes the first stage at every
+       clk_smp edge and which ``both_reset_n`` does not clear, so it asserts at the first clk_smp edge after
+       ``rst_smp_n`` falls under every order of the pins and is released with the last stage; test mode passes the pin
+       through. The estimator's measurement sequence, banks, loader, register access and reset copy, and the whole
+       delay table, are cleared from it, with their reset values. The SRAM input registers then sample only registers
+       that change at a clk_smp edge. The 40 ns rule is withdrawn.
+     - ``make check-reset-crossings-tic_top``, whose third event asserts both pins together: on release 1.3's netlist it
+       finds 55 SRAM input registers of the harmonic list and delay table that sample a cleared source (659 paths),
+       beside the 76 bin-sum SRAM input registers and 4 clock mux retiming registers that it allows with their
+       reasons, and it passes on the mended netlist. ``make check-reset-crossings-demo`` fails the check on seven
+       netlist copies that each break one allowance's premise, two of them with one SRAM input source put back on
+       the old reset

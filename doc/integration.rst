@@ -265,8 +265,8 @@ What each reset clears and keeps is listed in the specification, section Resets.
 Before step 6 ``STATUS.smp_reset_seen`` reads 1 or 0 depending on the order in which the resets were released
 (specification, section Resets). The procedure is the same either way.
 
-To keep the harmonic lists and the delay table across a later reset of both, assert ``rst_smp_n`` first and
-``rst_apb_n`` after it, with the lead that the specification gives in section Resets.
+The harmonic lists and the delay table survive a later reset of both with the pins asserted in either order or
+together, and the order needs no lead of one pin over the other (specification, section Resets).
 
 After ``rst_smp_n`` is released, ``out_data`` carries zeros for 11 output cycles while the pipeline refills. The bench's
 bring-up holds both resets for 300 ns with every clock running and releases them together, except in runs

@@ -449,7 +449,8 @@ Resets
 Both reset pins may change asynchronously, and each reaches every domain that it clears through a synchronizer of that
 domain. A single pin takes effect just after the first rising edge of the domain's clock after it asserts, and it is
 released on the second edge after it rises. Either edge moves to the next clock edge when the pin changes inside a
-flip-flop's setup and hold window. A reset of both pins stops clk_smp, so it clears every register at once and is
+flip-flop's setup and hold window. A reset of both pins stops clk_smp, so it clears every register at once, except the
+registers ahead of the harmonic list and delay table SRAMs, which it clears on a clk_smp edge (below), and it is
 released like a single pin.
 
 Each pin must be held low for at least 200 ns, alone or together. That covers the assertion and the two-stage release
@@ -480,8 +481,9 @@ After power-up the clock muxes' own flip-flops settle on the first falling edge 
 Every output is defined from then on.
 
 A reset of both pins stops clk_smp and ``out_clk`` low within one period of the selected ADC clock, and both restart on
-clk_adc_h within 100 ns of the release. The SRAM-side registers therefore clear on the one rising edge of clk_smp that
-can come before the stop, or else on the first edge after the restart, and not within the 200 ns.
+clk_adc_h within 100 ns of the release. The SRAM-side registers, and the registers ahead of the harmonic list and delay
+table SRAMs, therefore clear on the one rising edge of clk_smp that can come before the stop, or else on the first edge
+after the restart, and not within the 200 ns.
 
 While ``test_mode`` is high, each reset pin passes around its synchronizers and clears the registers of the table above
 directly, so a tester may pulse a reset with the clocks stopped. Every register with an asynchronous reset, the
@@ -541,11 +543,23 @@ Thuban-TIC integration (section Reset) holds for both.
 The registers that drive SRAM pins (address, data, mask and enables) have no asynchronous reset. They are cleared
 synchronously from a registered copy of the reset. ``rst_smp_n`` alone clears their sources just after one clk_smp
 edge, so at that edge they take the access in progress whole, and at the next they clear. ``rst_apb_n`` alone clears
-the request path ahead of them just after one clk_smp edge as well. Neither pin alone can therefore disturb the
-harmonic lists or the delay table, and no register that a single pin keeps takes a partly cleared value. A reset of
-both clears the sources at once. If it asserts just before a rising edge of clk_smp in the cycle in which a list or
-table write is issued, that write can land on another entry. To keep the harmonic lists and the delay table across a
-reset of both, assert ``rst_smp_n`` at least 40 ns before ``rst_apb_n``.
+the request path ahead of them just after one clk_smp edge as well. A reset of both clears the last stage of every
+synchronizer at once, so most of the clk_smp side clears between edges. The registers ahead of the harmonic list and
+delay table SRAMs are cleared instead from an edge copy of the last stage of the ``rst_smp_n`` synchronizer on clk_smp,
+which no reset clears at once: the estimator's measurement sequence, banks, loader, register access and registered
+copy of the reset, and the delay table's access registers. The copy takes the first stage, which ``rst_smp_n`` clears
+at once, at every clk_smp edge. It therefore asserts at the first clk_smp edge after ``rst_smp_n`` falls, whether the
+pins fall in either order or together, and it is released with the last stage. In test mode it passes ``rst_smp_n``
+through, as the last stage's output does. The registers that it clears can take a partly cleared value at the edge at
+which it asserts, but they clear just after it, so the SRAM input registers, which sample them, take a whole access at
+that edge and clear at the next. If clk_smp stops before an edge comes, nothing ahead of the SRAMs moves until the
+first edge after the restart, which takes whole values. Neither pin alone nor both together, asserted in either order
+or at once, can therefore disturb the harmonic lists or the delay table, and no SRAM input register takes a partly
+cleared value. This rests on the order of the clears at that edge: the first stage's clear, from a pin that falls no
+later than the reset of both, reaches the copy before any clear through the last stage and the reset tree reaches a
+register that the copy clears. The bin-sum SRAM's input registers can take a partly cleared value under a reset of
+both, and the SRAM can then write one wrong word. Every measurement clears all 256 words before it reads a bin, and
+the bins have no value after a reset (Thuban-TIC interface, section Registers).
 
 Clocking
 --------
@@ -748,6 +762,16 @@ changes are findings of the Thuban-TIC design review (section Release 1.3 estima
   response register is cleared by ``rst_apb_n`` only (F17, section Resets).
 
 The flow lays release 1.3 out afresh from its RTL at both levels for their sign-off. It is not a metal-only revision.
+
+After release 1.3's release run, the RTL changes in the reset synchronizer, the top and the estimator, and the ID stays
+0x54494303. The report that calls for the change is finding F18 of the Thuban-TIC design review (section Reset of both
+pins): a reset of both pins clears the sources of the harmonic list and delay table SRAMs' input registers between
+clk_smp edges, so a write issued as it asserts can land on another entry, and the 40 ns lead of ``rst_smp_n`` that
+the specification asked for to prevent it limited a reset order that the requirements allow.
+
+- The synchronizer of ``rst_smp_n`` on clk_smp gives an edge copy of its last stage, which no reset clears at once,
+  and the estimator's registers ahead of those SRAMs, with the delay table's, are cleared from it, so a reset of both
+  in either order or at once leaves every list and table entry as it was (F18, section Resets).
 
 Scan
 ----

@@ -5,6 +5,9 @@ module tic_estimator
 (
   input  logic         clk,
   input  logic         rst_n,
+  // Asserts at a clk_smp edge under every reset, a reset of both included. It clears every register in the data cone
+  // of the harmonic list and delay table macros' input flops, so that those flops never take a partly cleared value.
+  input  logic         rst_edge_n,
   input  logic         band,
   input  logic         cal_enable,
   input  logic         fill_balanced,
@@ -301,8 +304,8 @@ module tic_estimator
   endfunction
 
   // Run one measurement after another
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_edge_n) begin
+    if (!rst_edge_n) begin
       state <= IDLE;
       band_active <= 1'b0;
       band_known <= 1'b0;
@@ -673,8 +676,8 @@ module tic_estimator
   end
 
   // Keep the banks, cleared to identity by the sample reset only
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_edge_n) begin
+    if (!rst_edge_n) begin
       for (int b = 0; b < 2; b++) begin
         for (int i = 0; i < 4; i++) begin
           bank_offset[b][i] <= '0;
@@ -702,8 +705,8 @@ module tic_estimator
   end
 
   // Answer the forwarded register access
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_edge_n) begin
+    if (!rst_edge_n) begin
       access_pending <= 1'b0;
       access_write <= 1'b0;
       access_addr <= '0;
@@ -767,8 +770,8 @@ module tic_estimator
   end
 
   // Keep a registered copy of the reset for the macro inputs
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_edge_n) begin
+    if (!rst_edge_n) begin
       reset_copy_n <= 1'b0;
     end else begin
       reset_copy_n <= 1'b1;
@@ -907,8 +910,8 @@ module tic_estimator
                                          : bank_offset[band_active][loader_count[1:0]];
 
   // Step through offsets, gains and each lane's taps
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_edge_n) begin
+    if (!rst_edge_n) begin
       loader_state <= LOADER_IDLE;
       loader_count <= '0;
       loader_lane <= '0;
@@ -988,7 +991,7 @@ module tic_estimator
 
   tic_delay_table u_delay_table (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_edge_n),
     .load_hold      (!loader_idle),
     .load_read      (load_read),
     .load_entry     (load_entry),

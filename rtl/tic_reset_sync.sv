@@ -1,15 +1,19 @@
 // Reset synchronizer
 
-module tic_reset_sync (
+module tic_reset_sync #(
+  parameter bit EDGE_COPY = 1'b0
+) (
   input  logic clk,
   input  logic rst_in_n,
   input  logic rst_hold_n,
   input  logic test_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic rst_edge_n
 );
 
   logic stage_first;
   logic stage_last;
+  logic stage_edge;
 
   // Clear the first stage from the pin at once
   always_ff @(posedge clk or negedge rst_in_n) begin
@@ -33,5 +37,20 @@ module tic_reset_sync (
 
   // Pass the pin through in test mode
   assign rst_out_n = test_mode ? rst_in_n : stage_last;
+
+  // Copy the last stage without rst_hold_n, where EDGE_COPY asks for it
+  // The copy asserts on a clock edge under every reset, a reset of both included, so that a register that it clears
+  // never changes between edges, and it releases with the last stage. It has no asynchronous clear: it keeps its value
+  // while the clock is stopped and is defined from the first clock edge after power-up. Without EDGE_COPY there is no
+  // copy, and the output is the last stage.
+  if (EDGE_COPY) begin : g_edge
+    always_ff @(posedge clk) begin
+      stage_edge <= stage_first;
+    end
+  end else begin : g_no_edge
+    assign stage_edge = 1'b1;
+  end
+
+  assign rst_edge_n = test_mode ? rst_in_n : (EDGE_COPY ? stage_edge : stage_last);
 
 endmodule

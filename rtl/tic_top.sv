@@ -45,6 +45,7 @@ module tic_top
   logic        both_reset_scan_n;
   logic        both_reset_smp_n;
   logic        smp_reset_n;
+  logic        smp_edge_reset_n;
   logic        apb_reset_smp_n;
   logic        apb_reset_n;
   logic        smp_reset_apb_n;
@@ -123,7 +124,8 @@ module tic_top
     .rst_in_n(both_reset_n),
     .rst_hold_n(both_reset_n),
     .test_mode(test_mode),
-    .rst_out_n(both_reset_adc_h_n)
+    .rst_out_n(both_reset_adc_h_n),
+    .rst_edge_n()
   );
 
   tic_reset_sync u_reset_both_adc_l (
@@ -131,7 +133,8 @@ module tic_top
     .rst_in_n(both_reset_n),
     .rst_hold_n(both_reset_n),
     .test_mode(test_mode),
-    .rst_out_n(both_reset_adc_l_n)
+    .rst_out_n(both_reset_adc_l_n),
+    .rst_edge_n()
   );
 
   tic_reset_sync u_reset_both_band (
@@ -139,7 +142,8 @@ module tic_top
     .rst_in_n(both_reset_n),
     .rst_hold_n(both_reset_n),
     .test_mode(test_mode),
-    .rst_out_n(both_reset_band_n)
+    .rst_out_n(both_reset_band_n),
+    .rst_edge_n()
   );
 
   tic_reset_sync u_reset_both_scan (
@@ -147,7 +151,8 @@ module tic_top
     .rst_in_n(both_reset_n),
     .rst_hold_n(both_reset_n),
     .test_mode(test_mode),
-    .rst_out_n(both_reset_scan_n)
+    .rst_out_n(both_reset_scan_n),
+    .rst_edge_n()
   );
 
   // Select the band clock
@@ -181,12 +186,17 @@ module tic_top
   // Synchronize the sample clock resets
   // A single pin takes effect on the first edge after it asserts, so a register that the other reset keeps never
   // samples logic that is part way through its clear.
-  tic_reset_sync u_reset_smp (
+  // The edge copy asserts on a clk_smp edge under a reset of both as well, for the registers ahead of the harmonic list
+  // and delay table macros, so that their input flops never take an entry or data that a clear has changed in part.
+  tic_reset_sync #(
+    .EDGE_COPY(1'b1)
+  ) u_reset_smp (
     .clk(clk_smp),
     .rst_in_n(rst_smp_n),
     .rst_hold_n(both_reset_n),
     .test_mode(test_mode),
-    .rst_out_n(smp_reset_n)
+    .rst_out_n(smp_reset_n),
+    .rst_edge_n(smp_edge_reset_n)
   );
 
   tic_reset_sync u_reset_apb_smp (
@@ -194,7 +204,8 @@ module tic_top
     .rst_in_n(rst_apb_n),
     .rst_hold_n(both_reset_n),
     .test_mode(test_mode),
-    .rst_out_n(apb_reset_smp_n)
+    .rst_out_n(apb_reset_smp_n),
+    .rst_edge_n()
   );
 
   tic_reset_sync u_reset_both_smp (
@@ -202,7 +213,8 @@ module tic_top
     .rst_in_n(both_reset_n),
     .rst_hold_n(both_reset_n),
     .test_mode(test_mode),
-    .rst_out_n(both_reset_smp_n)
+    .rst_out_n(both_reset_smp_n),
+    .rst_edge_n()
   );
 
   // Synchronize the APB clock resets
@@ -211,7 +223,8 @@ module tic_top
     .rst_in_n(rst_apb_n),
     .rst_hold_n(both_reset_n),
     .test_mode(test_mode),
-    .rst_out_n(apb_reset_n)
+    .rst_out_n(apb_reset_n),
+    .rst_edge_n()
   );
 
   tic_reset_sync u_reset_smp_apb (
@@ -219,7 +232,8 @@ module tic_top
     .rst_in_n(rst_smp_n),
     .rst_hold_n(both_reset_n),
     .test_mode(test_mode),
-    .rst_out_n(smp_reset_apb_n)
+    .rst_out_n(smp_reset_apb_n),
+    .rst_edge_n()
   );
 
   // Capture and broadcast the samples
@@ -455,6 +469,7 @@ module tic_top
   tic_estimator u_estimator (
     .clk(clk_smp),
     .rst_n(smp_reset_n),
+    .rst_edge_n(smp_edge_reset_n),
     .band(band),
     .cal_enable(cal_enable),
     .fill_balanced(fill_balanced),

@@ -9,6 +9,15 @@ import time
 
 X = 2
 RESET_PINS = ("rst_smp_n", "rst_apb_n")
+# Reset events: a label, the pins that assert and the pins held high
+# Each pin alone asserts with the other high. The reset of both asserts both pins together from unknown values, which
+# covers both orders as well: once the second pin falls, the first one's clears have settled or are still on their way,
+# and the unknown values before the event prune no path that either order can take.
+RESET_EVENTS = (
+    ("rst_smp_n", ("rst_smp_n",), ("rst_apb_n",)),
+    ("rst_apb_n", ("rst_apb_n",), ("rst_smp_n",)),
+    ("both", ("rst_smp_n", "rst_apb_n"), ()),
+)
 FUNCTIONAL_INPUTS = {"test_mode": 0, "scan_en": 0}
 CONST0, CONST1, CONSTX = 0, 1, 2
 
@@ -20,6 +29,38 @@ ALLOWANCES = {
     "data synchronizer first stage": (
         "The first stage of a tic_sync instance samples a signal from another clock domain by design. A change by "
         "an asynchronous clear is resolved by the second stage like any other change of that signal."),
+}
+EDGE_ALLOWANCE = "edge-asserted clear"
+ALLOWANCES[EDGE_ALLOWANCE] = (
+    "A register whose clear or preset comes, through logic, only from flip-flops on its own clock net and edge that "
+    "the event neither clears nor sets, and whose data input the event fixes at once, asserts its clear at the next "
+    "clock edge and never between edges. Here that flip-flop is the edge copy of a reset synchronizer's last stage "
+    "(u_reset_smp/stage_edge), which takes the first stage, cleared from the pin, and which rst_hold_n does not clear. "
+    "Such a register may take a partly cleared value at that edge, but it is cleared just after it, so a register "
+    "that samples it, an SRAM input flip-flop among them, takes only whole values. This rests on a timing premise that "
+    "the netlist does not show: the first stage's clear, from a pin that falls no later than both_reset_n, reaches "
+    "the copy's data input before the edge at which any clear through the last stage, the reset tree and a "
+    "clear-to-output delay reaches such a register's data input. If the clock stops with no edge, nothing moves "
+    "until the restart, whose first edge takes whole values.")
+RETIME_ALLOWANCE = "reset retime stage"
+ALLOWANCES[RETIME_ALLOWANCE] = (
+    "A register without clear or preset that samples a register of a tic_reset_sync instance and drives, through "
+    "buffers and inverters alone, only clear and preset pins retimes that reset onto another edge by design. The "
+    "clock muxes' rst_a_retimed_n and rst_b_retimed_n take a reset of both on the falling edge of their source clock, "
+    "so that no clock pulse is cut short; a change that meets that edge moves the clock's stop by one period.")
+BIN_ALLOWANCE = "bin-sum macro input"
+ALLOWANCES[BIN_ALLOWANCE] = (
+    "Named, for the reset of both only. The bin-sum SRAM's input registers (u_estimator/bins_*) may take a partly "
+    "cleared value when both pins clear the estimator's sources at once, so the SRAM may write one wrong word. Every "
+    "measurement writes 0 to all 256 words in state CLEAR (bins_address from counter 0 to 255) before it reads a bin "
+    "in BINS_READ or through the solver, since the only way into a measurement is IDLE, CONFIG and CLEAR "
+    "(rtl/tic_estimator.sv, the measurement sequence and the bin-sum macro's input flip-flops), and software only reads "
+    "the bins, which the interface lists as cleared at each measurement start with no value after a reset.")
+EVENT_ALLOWANCES = {
+    "both": {
+        BIN_ALLOWANCE: {"u_estimator/bins_enable", "u_estimator/bins_write", "u_estimator/bins_address",
+                        "u_estimator/bins_data", "u_estimator/bins_overflow"},
+    },
 }
 
 
@@ -1078,16 +1119,229 @@ def allowance(kept_leaf, source):
     return None
 
 
-def check_event(design, pin, other):
-    log(f"event {pin} asserted, {other} high")
+# Kept registers whose clear the event asserts at their next clock edge
+# A register qualifies when every register that drives its clear or preset pin (through logic, under the event's
+# values) is a flip-flop on the same clock net and edge that the event neither clears nor sets, and whose data input
+# the event fixes at once, so that at the next edge it takes the value that clears the register. The clear pin's cone
+# must hold no source that the event clears, so that nothing clears the register between edges. Such a register may
+# take a partly cleared value at that edge, but it is cleared just after it, and so it never passes that value on.
+class EdgeClears:
+    def __init__(self, design, asserted, cone):
+        self.design = design
+        self.asserted = asserted
+        self.cone = cone
+        self.owner = {}
+        for leaf in design.leaves:
+            for net in leaf.state_nets:
+                self.owner[net] = leaf
+        self.memo = {}
+        self.clearing = {}
+
+    def relevant(self, rule):
+        inputs = rule[2]
+        arguments = tuple(self.asserted[net] for net in inputs)
+        return [inputs[position] for position in rule[3].relevant(arguments)]
+
+    def clock_root(self, net):
+        # Follow buffers and inverters back to the net that drives the clock
+        inverted = False
+        while True:
+            rule = self.design.comb_driver.get(net)
+            if rule is None:
+                return net, inverted
+            inputs = self.relevant(rule)
+            if len(inputs) != 1:
+                return net, inverted
+            position = rule[2].index(inputs[0])
+            function = rule[3]
+            low = list(self.asserted[input_net] for input_net in rule[2])
+            high = list(low)
+            low[position], high[position] = 0, 1
+            low_value, high_value = function.value(tuple(low)), function.value(tuple(high))
+            if (low_value, high_value) == (1, 0):
+                inverted = not inverted
+            elif (low_value, high_value) != (0, 1):
+                return net, inverted
+            net = inputs[0]
+
+    def clock_of(self, leaf):
+        nets = clock_nets(leaf)
+        if len(nets) != 1:
+            return None
+        return (self.clock_root(nets[0]), leaf.model.clock)
+
+    def drivers(self, nets):
+        # Storage outputs behind the nets under the event's values, or None if a port or an undriven net is reached
+        found = set()
+        seen = set()
+        stack = list(nets)
+        while stack:
+            net = stack.pop()
+            if net in seen or self.asserted[net] != X:
+                continue
+            seen.add(net)
+            rule = self.design.comb_driver.get(net)
+            if rule is not None:
+                stack.extend(self.relevant(rule))
+            elif net in self.owner:
+                found.add(net)
+            else:
+                return None
+        return found
+
+    def value_after(self, net, overrides, memo):
+        if net in overrides:
+            return overrides[net]
+        if net in memo:
+            return memo[net]
+        rule = self.design.comb_driver.get(net)
+        if rule is None:
+            value = self.asserted[net]
+        else:
+            value = rule[3].value(tuple(self.value_after(input_net, overrides, memo) for input_net in rule[2]))
+        memo[net] = value
+        return value
+
+    def qualifies(self, leaf):
+        model = leaf.model
+        if model.kind != "ff" or (model.clear is None and model.preset is None):
+            return None
+        design = self.design
+        controls = list(design.function_nets(leaf, model.clear)) + list(design.function_nets(leaf, model.preset))
+        if any(self.cone.of(net) for net in controls):
+            return None
+        found = self.drivers(controls)
+        if not found:
+            return None
+        clock = self.clock_of(leaf)
+        if clock is None:
+            return None
+        overrides = {}
+        names = []
+        for net in found:
+            driver = self.owner[net]
+            if driver.model.kind != "ff" or id(driver) == id(leaf) or self.clock_of(driver) != clock:
+                return None
+            # The driver must be out of the event's reach between edges
+            for function in (driver.model.clear, driver.model.preset):
+                if function is not None:
+                    arguments = tuple(self.asserted[input_net] for input_net in design.function_nets(driver, function))
+                    if function.value(arguments) != 0:
+                        return None
+            arguments = tuple(self.asserted[design.pin_net(driver, variable)] for variable in driver.model.data.variables)
+            following = driver.model.data.value(arguments)
+            if following == X:
+                return None
+            for which, state_net in enumerate(driver.state_nets):
+                overrides[state_net] = following if which == 0 else 1 - following
+            names.append(driver.name)
+        memo = {}
+        for function in (model.clear, model.preset):
+            if function is not None:
+                arguments = tuple(self.value_after(net, overrides, memo) for net in design.function_nets(leaf, function))
+                if function.value(arguments) == 1:
+                    return ", ".join(sorted(names, key=natural_key))
+        return None
+
+    def allowance(self, leaf):
+        if leaf is None or leaf.model.kind != "ff":
+            return None
+        key = id(leaf)
+        if key not in self.memo:
+            clearing = self.qualifies(leaf)
+            self.memo[key] = clearing
+            if clearing:
+                self.clearing[leaf.name] = clearing
+        return EDGE_ALLOWANCE if self.memo[key] else None
+
+    def clearing_registers(self):
+        return sorted(self.clearing.items(), key=lambda item: natural_key(item[0]))
+
+
+# Kept registers that retime a reset synchronizer's output onto another edge and drive only clears and presets
+# A register qualifies when the event neither clears nor sets it, every cleared source in its data cone is a register
+# of a tic_reset_sync instance, and its output reaches, through buffers and inverters alone, only the clear and preset
+# pins of other registers. It is then a sampling stage of a reset, as a synchronizer stage is.
+class ResetRetimes:
+    def __init__(self, design, asserted):
+        self.design = design
+        self.asserted = asserted
+        self.readers = {}
+        for leaf in design.leaves:
+            for pin, net in leaf.pins.items():
+                if leaf.model.directions.get(pin) == "input":
+                    self.readers.setdefault(net, []).append((leaf, pin))
+        self.memo = {}
+
+    def only_resets(self, leaf):
+        # Walk the output's fan-out through buffers and inverters to the clear and preset pins
+        stack = [net for pin, net in leaf.pins.items() if leaf.model.directions.get(pin) == "output"]
+        seen = set()
+        reached = 0
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in self.design.ports.values():
+                return False
+            for reader, pin in self.readers.get(net, ()):
+                model = reader.model
+                if model.kind == "ff":
+                    controls = [variable for function in (model.clear, model.preset) if function is not None
+                                for variable in function.variables]
+                    if pin not in controls:
+                        return False
+                    reached += 1
+                elif model.kind == "comb" and len(model.outputs) == 1:
+                    output, function = next(iter(model.outputs.items()))
+                    if function is None or function.variables != (pin,):
+                        return False
+                    if output in reader.pins:
+                        stack.append(reader.pins[output])
+                else:
+                    return False
+        return reached > 0
+
+    def allowance(self, leaf, source):
+        if leaf is None or leaf.model.kind != "ff" or not isinstance(source, Leaf) or source.parent != "tic_reset_sync":
+            return None
+        for function in (leaf.model.clear, leaf.model.preset):
+            if function is not None:
+                arguments = tuple(self.asserted[net] for net in self.design.function_nets(leaf, function))
+                if function.value(arguments) != 0:
+                    return None
+        key = id(leaf)
+        if key not in self.memo:
+            self.memo[key] = self.only_resets(leaf)
+        return RETIME_ALLOWANCE if self.memo[key] else None
+
+
+def named_allowance(named, name, leaf):
+    # Match a register or macro pin of a named group, by its name with any bit index
+    if leaf is None:
+        return None
+    base = re.sub(r"\[\d+\]$", "", name)
+    for reason, names in named.items():
+        if base in names:
+            return reason
+    return None
+
+
+def check_event(design, label, pins, held):
+    if len(pins) == 1:
+        log(f"event {pins[0]} asserted, {' and '.join(held)} high")
+    else:
+        log(f"event {label}: {' and '.join(pins)} asserted together, unknown before")
 
     # Evaluate before and at the assertion
-    # The cones are pruned with the values that hold before it, with the pin unknown, since the clears arrive in
-    # any order and any of them can meet a clock edge.
+    # The cones are pruned with the values that hold before it, with the asserted pins unknown, since the clears
+    # arrive in any order and any of them can meet a clock edge.
     constants = dict(FUNCTIONAL_INPUTS)
-    constants[other] = 1
+    for name in held:
+        constants[name] = 1
     base = evaluate(design, fixed_inputs(design, constants))
-    asserted = evaluate(design, fixed_inputs(design, dict(constants, **{pin: 0})))
+    asserted = evaluate(design, fixed_inputs(design, dict(constants, **{name: 0 for name in pins})))
 
     # Find what the event clears
     cleared_leaves = [leaf for leaf in design.leaves if leaf_forced(leaf, asserted)]
@@ -1097,10 +1351,10 @@ def check_event(design, pin, other):
         if any(asserted[box.pins.get(bit, CONSTX)] == value for bit, value, _ in box.view.resets):
             cleared_boxes.append(box)
     cleared_box_set = set(map(id, cleared_boxes))
-    log(f"  {pin}: {len(cleared_leaves)} flip-flops and latches cleared or set, "
+    log(f"  {label}: {len(cleared_leaves)} flip-flops and latches cleared or set, "
         f"{len(cleared_boxes)} of {len(design.boxes)} partitions cleared")
     if not cleared_leaves:
-        raise CheckError(f"no flip-flop is cleared by {pin}")
+        raise CheckError(f"no flip-flop is cleared by {label}")
 
     # Number the cleared sources
     source_names = []
@@ -1120,8 +1374,12 @@ def check_event(design, pin, other):
         for bit, net in box.pins.items():
             if box.view.directions[bit] == "output":
                 add_source([net], f"{box.path}/{bit}", None)
-    add_source([design.ports[pin]], f"port {pin}", "pin")
+    for name in pins:
+        add_source([design.ports[name]], f"port {name}", "pin")
     cone = Cone(design, base, sources)
+    edge = EdgeClears(design, asserted, cone)
+    retime = ResetRetimes(design, asserted)
+    named = EVENT_ALLOWANCES.get(label, {})
 
     # Trace the sampled inputs of every kept register
     endpoints = []
@@ -1146,10 +1404,10 @@ def check_event(design, pin, other):
         kept_boxes += 1
         for bit in sorted(box.view.sampled):
             endpoints.append((f"{box.path}/{bit}", None, [box.pins.get(bit, CONSTX)], "data"))
-    log(f"  {pin}: {kept_storage} kept flip-flops and latches, {kept_macros} kept SRAM macros and "
+    log(f"  {label}: {kept_storage} kept flip-flops and latches, {kept_macros} kept SRAM macros and "
         f"{kept_boxes} kept partitions to check")
     if kept_storage == 0:
-        raise CheckError(f"no kept register found under {pin}")
+        raise CheckError(f"no kept register found under {label}")
 
     # Judge each path from a cleared source
     violations = []
@@ -1160,7 +1418,10 @@ def check_event(design, pin, other):
         for net in nets:
             bits |= cone.of(net)
         for index in bit_list(bits):
-            reason = allowance(leaf, source_leaves[index]) if kind == "data" else None
+            reason = None
+            if kind == "data":
+                reason = (allowance(leaf, source_leaves[index]) or retime.allowance(leaf, source_leaves[index])
+                          or edge.allowance(leaf) or named_allowance(named, name, leaf))
             if reason:
                 allowed.setdefault(reason, []).append((name, source_names[index]))
             else:
@@ -1171,15 +1432,23 @@ def check_event(design, pin, other):
     # Report
     data_count = sum(1 for kind, _, _ in violations if kind == "data")
     clock_count = len(violations) - data_count
-    log(f"  {pin}: {len(seen_endpoints)} kept registers or macro pins sample a cleared source, "
+    log(f"  {label}: {len(seen_endpoints)} kept registers or macro pins sample a cleared source, "
         f"{data_count} data paths and {clock_count} clock paths")
     for reason, pairs in allowed.items():
-        log(f"  {pin}: allowed as {reason}: {len(pairs)}")
+        registers = len(set(name for name, _ in pairs))
+        log(f"  {label}: allowed as {reason}: {len(pairs)}" + (f" paths at {registers} kept registers or pins"
+                                                              if registers != len(pairs) else ""))
+        # Print each register once, with every cleared source that it samples
+        grouped = {}
         for name, source in pairs:
-            print(f"allowed {pin}: {name} <- {source}")
+            grouped.setdefault(name, []).append(source)
+        clearing = dict(edge.clearing_registers()) if reason == EDGE_ALLOWANCE else {}
+        for name, found in grouped.items():
+            tail = f" (cleared at the next edge from {clearing[name]})" if name in clearing else ""
+            print(f"allowed {label}: {name} <- {', '.join(found)}{tail}")
     for kind, name, source in violations:
-        label = "" if kind == "data" else " (clock)"
-        print(f"violation {pin}: {name} <- {source}{label}")
+        tag = "" if kind == "data" else " (clock)"
+        print(f"violation {label}: {name} <- {source}{tag}")
     return {
         "cleared": len(cleared_leaves),
         "cleared_boxes": len(cleared_boxes),
@@ -1193,7 +1462,7 @@ def check_event(design, pin, other):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Find kept registers that sample logic a single reset clears")
+    parser = argparse.ArgumentParser(description="Find kept registers that sample logic a reset clears, under each pin alone and both together")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
@@ -1226,9 +1495,8 @@ def main():
             log(f"  {reason}: {text}")
 
         results = {}
-        for pin in RESET_PINS:
-            other = [name for name in RESET_PINS if name != pin][0]
-            results[pin] = check_event(design, pin, other)
+        for label, pins, held in RESET_EVENTS:
+            results[label] = check_event(design, label, pins, held)
     except CheckError as error:
         log(f"FAIL: {error}")
         return 2

@@ -6,9 +6,9 @@ if {[catch {source [file join [file dirname [info script]] flat_session.tcl]} me
 }
 
 # Time through the clear and preset arcs
-# OpenSTA leaves these arcs out by default. A single pin's clear starts at an edge of its synchronizer's last stage, so
-# the paths from that stage through every register it clears to the registers that it keeps are one-cycle paths, and
-# a kept register must see them settle between two edges. The arcs are turned on before the first timing update:
+# OpenSTA leaves these arcs out by default. A single pin's clear starts at an edge of its synchronizer's last stage, or
+# of u_reset_smp's edge copy of that stage, so the paths from that stage through every register it clears to the
+# registers that it keeps are one-cycle paths, and a kept register must see them settle between two edges. The arcs are turned on before the first timing update:
 # turned on after one, sta stopped with a segmentation fault in the next search (release 1.3, routed top).
 set sta_preset_clear_arcs_enabled 1
 
@@ -46,7 +46,11 @@ proc end_records { ends } {
 # Find what each single-pin synchronizer clears, and its setup paths
 # The registers that a last stage clears are those whose recovery checks its paths reach, and its other path ends
 # are data pins, whose setup paths are judged below.
-set synchronizers {u_reset_smp u_reset_apb_smp u_reset_apb u_reset_smp_apb}
+# u_reset_smp has a second stage that a single pin's clears start from: its edge copy of the last stage (stage_edge),
+# which clears the estimator's registers ahead of the harmonic list and delay table SRAMs. rst_smp_n alone asserts it
+# on the same clk_smp edge as the last stage, so its clears must settle within the cycle as well, and it is judged as
+# a start of its own.
+set synchronizers {u_reset_smp u_reset_smp/stage_edge u_reset_apb_smp u_reset_apb u_reset_smp_apb}
 set data_pins [all_registers -data_pins]
 set data_pin_names [dict create]
 foreach pin $data_pins {
@@ -54,9 +58,10 @@ foreach pin $data_pins {
 }
 set cleared_by [dict create]
 foreach synchronizer $synchronizers {
-  set start [get_cells -quiet "$synchronizer/stage_last*"]
+  set pattern [expr {[string match */stage_* $synchronizer] ? "$synchronizer*" : "$synchronizer/stage_last*"}]
+  set start [get_cells -quiet $pattern]
   if {[llength $start] != 1} {
-    error "expected one last stage of $synchronizer, found [llength $start]"
+    error "expected one start stage $pattern, found [llength $start]"
   }
   progress "Finding the paths from [get_full_name $start]"
   set records [end_records [find_timing_paths -from $start -path_delay max -group_path_count 1000000 \
@@ -76,6 +81,15 @@ foreach synchronizer $synchronizers {
     error "$synchronizer clears no register"
   }
   dict set cleared_by $synchronizer [list $start $cleared $setup_ends]
+}
+
+# The two starts of u_reset_smp clear their registers at the same edge, so a register that either clears is held and
+# its data is not judged on the paths from the other
+set held_by [dict create]
+dict for {synchronizer entry} $cleared_by {
+  set group [lindex [split $synchronizer /] 0]
+  set held [expr {[dict exists $held_by $group] ? [dict get $held_by $group] : [dict create]}]
+  dict set held_by $group [dict merge $held [lindex $entry 1]]
 }
 
 # Tell whether a register holds reset state: a clear or preset pin driven by a reset network, not by a tie cell, or an
@@ -126,13 +140,14 @@ proc holds_reset_state { cell_name } {
 set lines {}
 lappend lines "Reset clear paths, mode $mode, corner $corner, through clear and preset arcs, to registers with reset state that the pin keeps"
 lappend lines ""
-lappend lines [format "%-18s %-6s %8s %10s %10s %10s %10s %10s" synchronizer check cleared worst_ns endpoints failing crossing no_state]
+lappend lines [format "%-22s %-6s %8s %10s %10s %10s %10s %10s" synchronizer check cleared worst_ns endpoints failing crossing no_state]
 set failures 0
 set path_file $output_dir/reset_clear_${mode}_${corner}_paths.rpt
 close [open $path_file w]
 dict for {synchronizer entry} $cleared_by {
   lassign $entry start cleared setup_ends
   set cleared_count [dict size $cleared]
+  set held [dict get $held_by [lindex [split $synchronizer /] 0]]
   foreach {check side} {setup max hold min} {
     progress "Checking $check from [get_full_name $start]"
     if { $check eq "setup" } {
@@ -149,7 +164,7 @@ dict for {synchronizer entry} $cleared_by {
     set worst_pin ""
     foreach record $ends {
       lassign $record pin cell slack launch capture
-      if { [dict exists $cleared $cell] } {
+      if { [dict exists $held $cell] } {
         continue
       }
       if { $launch eq "" || $capture eq "" || $launch ne $capture } {
@@ -174,7 +189,7 @@ dict for {synchronizer entry} $cleared_by {
         -fields {slew capacitance fanout} >> $path_file
     }
     if { !$judged } {
-      lappend lines [format "%-18s %-6s %8d %10s %10d %10s %10d %10d" $synchronizer $check $cleared_count none 0 - \
+      lappend lines [format "%-22s %-6s %8d %10s %10d %10s %10d %10d" $synchronizer $check $cleared_count none 0 - \
         $crossing $no_state]
       incr failures
       continue
@@ -182,7 +197,7 @@ dict for {synchronizer entry} $cleared_by {
     if { $failing } {
       incr failures
     }
-    lappend lines [format "%-18s %-6s %8d %10s %10d %10d %10d %10d" $synchronizer $check $cleared_count [time_ns $worst] \
+    lappend lines [format "%-22s %-6s %8d %10s %10d %10d %10d %10d" $synchronizer $check $cleared_count [time_ns $worst] \
       $judged $failing $crossing $no_state]
   }
 }

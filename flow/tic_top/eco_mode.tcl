@@ -149,10 +149,18 @@ proc clear_path_exceptions { } {
     }
   }
   set exceptions 0
-  foreach synchronizer {u_reset_smp u_reset_apb_smp u_reset_apb u_reset_smp_apb} {
-    set start [get_cells -quiet "$synchronizer/stage_last*"]
+  # u_reset_smp's edge copy of its last stage (stage_edge) starts the clears of the estimator's registers ahead of the
+  # harmonic list and delay table SRAMs, on the same clk_smp edge as the last stage under rst_smp_n alone, so its
+  # clear paths are a start of their own, as in scripts/reset_clear_timing.tcl. The two starts of one synchronizer
+  # clear their registers at the same edge, so the registers that either clears are held, and their data does not
+  # matter on the paths from the other.
+  set starts {}
+  set group_clears [dict create]
+  foreach synchronizer {u_reset_smp u_reset_smp/stage_edge u_reset_apb_smp u_reset_apb u_reset_smp_apb} {
+    set pattern [expr { [string match */stage_* $synchronizer] ? "$synchronizer*" : "$synchronizer/stage_last*" }]
+    set start [get_cells -quiet $pattern]
     if { [llength $start] != 1 } {
-      error "Expected one last stage of $synchronizer, found [llength $start]"
+      error "Expected one start stage $pattern, found [llength $start]"
     }
     set clears {}
     foreach end [find_timing_paths -from $start -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
@@ -164,9 +172,15 @@ proc clear_path_exceptions { } {
     if { [llength $clears] == 0 } {
       error "$synchronizer clears no register"
     }
+    lappend starts [list $synchronizer $start $clears]
+    dict lappend group_clears [lindex [split $synchronizer /] 0] {*}$clears
+  }
+  foreach entry $starts {
+    lassign $entry synchronizer start clears
     set_false_path -from $start -through [get_pins $clears] -to $stateless
-    # A register that the stage clears is held while the pin is low, so its own data does not matter
-    set cleared_data [cleared_data_pins $clears]
+    # A register that the stage, or the other start of its synchronizer, clears is held while the pin is low, so its
+    # own data does not matter
+    set cleared_data [cleared_data_pins [dict get $group_clears [lindex [split $synchronizer /] 0]]]
     if { [llength $cleared_data] > 0 } {
       set_false_path -from $start -through [get_pins $clears] -to $cleared_data
     }
