@@ -291,9 +291,11 @@ has not begun its bank update (step 5) and counts it in ``MEAS_STATUS`` bits 31:
 and applies its result.
 
 The estimator can run a load for ``COMMAND.apply`` beside a measurement that has not begun its bank update. If
-``cal_enable`` is cleared during that load, the abort command to the partitions takes the place of the load's write or
-apply command in that cycle. The partitions then keep one coefficient of the set that they held before, or the apply
-is lost. Write ``COMMAND.apply`` again after you clear ``cal_enable`` if a load may have been running.
+``cal_enable`` is cleared during that load, by a write or by ``rst_apb_n``, the measurement is aborted and counted at
+once, and the load runs to its end. The partitions take every write of the load and its apply command, so they apply
+the bank as the load read it, whole, at the first marker after the load (section Coefficient sets). The estimator
+sends the partitions their abort command in the first cycle after the load, at most one load (33 clk_smp cycles at 3
+taps, 49 at 7) after the clear, and a measurement that starts in the meantime drives the partitions only after it.
 
 Software bank accesses and applies are kept off the bank update, so that neither meets a bank that is part updated. A
 read or write of a bank register of either band that arrives between the read of lane 0's coefficients and the cycle in
@@ -748,6 +750,18 @@ changes are findings of the Thuban-TIC design review (section Release 1.3 estima
   response register is cleared by ``rst_apb_n`` only (F17, section Resets).
 
 The flow lays release 1.3 out afresh from its RTL at both levels for their sign-off. It is not a metal-only revision.
+
+After release 1.3's RTL (commit 002c284) the estimator changes in its enable abort, its loader and its partition
+configuration port. The report that calls for the change is a finding on release 1.3's RTL: clearing ``cal_enable``,
+by a write or by ``rst_apb_n``, while a ``COMMAND.apply`` load ran beside a measurement sent the partitions their abort
+command in place of the load's shadow write or apply command of that cycle, while the loader moved on. The
+partitions then applied a set that kept one coefficient of the set before, which served until the next apply, or the
+apply was lost, against "no output mixes two sets" (section Coefficient sets) and the row of ``COMMAND.apply`` in
+Thuban-TIC interface, section Requests that meet. The bench run ``apply_step`` clears ``cal_enable`` 0 to 13 idle
+clk_apb cycles after such a ``COMMAND.apply`` and fails on release 1.3's RTL in 5 of its 14 trials at 3 taps and 11 of
+14 at 7 taps, one of which loses the apply. The estimator now aborts the measurement at once as before, but holds the
+partitions' abort command until the loader is idle, and holds the measurement's own commands behind it (section
+Calibration loop). A band switch, which restarts the loader, still sends its abort at once.
 
 Scan
 ----

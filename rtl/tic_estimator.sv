@@ -117,6 +117,8 @@ module tic_estimator
   logic               band_known;
   logic               band_switch;
   logic               enable_abort;
+  logic               abort_pending;
+  logic               abort_issue;
   logic [7:0]         counter;
   logic [1:0]         lane;
   logic [5:0]         harmonic_index;
@@ -284,9 +286,14 @@ module tic_estimator
                                                       HARMONIC_NEXT, OFFSET_SWEEP, OFFSET_WAIT});
   assign turns_band = band_active ? turns_l : turns_h;
 
-  // Let the sequence drive the partitions only while the loader is idle
+  // Let the sequence drive the partitions only while the loader is idle and no enable abort waits
   assign loader_idle = (loader_state == LOADER_IDLE);
-  assign measure_issue = loader_idle && (state inside {CONFIG, ACCUMULATE, SWEEP, OFFSET_SWEEP});
+  assign measure_issue = loader_idle && !abort_pending && (state inside {CONFIG, ACCUMULATE, SWEEP, OFFSET_SWEEP});
+
+  // Abort the partitions at once for a band switch, which restarts the loader, but for a cleared enable only while the
+  // loader is idle, so that the abort never takes the place of a load's write or command. The sequence itself aborts
+  // at once. An enable abort that meets a load waits for its end, and the sequence's commands wait behind it.
+  assign abort_issue = band_switch || (loader_idle && (enable_abort || abort_pending));
 
   // Skip harmonics that alias onto the turn
   assign harmonic_skip = (harmonic_q == '0) || (harmonic_q == 12'(turns_q)) || (harmonic_q >= 12'({turns_q, 1'b0}));
@@ -900,7 +907,7 @@ module tic_estimator
                                                                               AVERAGE, AVERAGE_WAIT, ROUND_LOAD,
                                                                               ROUND_SHIFT, ROUND_STORE, UPDATE_READ,
                                                                               UPDATE_SUM, UPDATE_WRITE})));
-  assign apply_issue = (loader_state == LOADER_COMMAND) && !band_switch && !enable_abort;
+  assign apply_issue = (loader_state == LOADER_COMMAND) && !band_switch;
   assign load_read = (loader_state == LOADER_READ);
   assign load_entry = coefficient_index(bank_skew[band_active][loader_lane][15:8]);
   assign loader_common = loader_count[2] ? bank_gain[band_active][loader_count[1:0]]
@@ -916,9 +923,17 @@ module tic_estimator
       apply_pending <= 1'b0;
       apply_waiting <= 1'b0;
       apply_age <= APPLY_CYCLES;
+      abort_pending <= 1'b0;
     end else begin
       if (apply_request) begin
         apply_pending <= 1'b1;
+      end
+
+      // Hold an enable abort that meets a load until the configuration port issues it
+      if (abort_issue) begin
+        abort_pending <= 1'b0;
+      end else if (enable_abort) begin
+        abort_pending <= 1'b1;
       end
 
       // Hold the next load until the partitions have taken the armed apply, so that no load rewrites a shadow set early
@@ -1013,7 +1028,7 @@ module tic_estimator
     end else begin
       cfg_write <= '0;
       cfg_command <= CMD_NONE;
-      if (band_switch || enable_abort) begin
+      if (abort_issue) begin
         cfg_command <= CMD_ABORT;
       end else if (loader_state == LOADER_COMMON) begin
         cfg_write <= '1;

@@ -1469,6 +1469,7 @@ module tic_top_tb;
     // Applies that meet
     apply_pair();
     apply_during_update();
+    apply_enable_clear();
   endtask
 
   // Datapath sample of a case input, zero outside the stream
@@ -3955,6 +3956,167 @@ module tic_top_tb;
                        $signed(words[3 * lane])));
       end
     end
+  endtask
+
+  // cal_enable cleared during a COMMAND.apply load beside a measurement
+  // Trial d writes set d+1 to bank H while set d serves, starts a measurement, writes COMMAND.apply while the
+  // measurement accumulates, and clears cal_enable d idle clk_apb cycles after that write completes, so that the clear
+  // meets the load in a later cycle from trial to trial. Every output must be corrected with one whole set, set d+1
+  // must serve from a marker after the load on, and the measurement must be counted as aborted.
+  localparam int CLEAR_TURN = 1024;
+  localparam int CLEAR_ENTRY = 64;
+  localparam int CLEAR_DELAYS = 14;
+  int clear_tap [8][8];
+
+  task automatic apply_enable_clear();
+    logic [31:0] status;
+    logic [31:0] read_data;
+    logic error;
+    bit done;
+    int level [4];
+    int first;
+    int last;
+    int marker;
+    int count_before;
+    int abort_before;
+    int current;
+    int mixed;
+    int switched;
+    int failed;
+    logic [63:0] got;
+    logic [63:0] expected [2];
+    note("checking cal_enable cleared during a COMMAND.apply load beside a measurement");
+    watchdog_limit = $realtime + 800000.0;
+    check_log_room((CLEAR_DELAYS + 1) * 3 * CLEAR_TURN, "the enable clear check");
+    check_mode = CHECK_OFF;
+    apb_write(ADDR_CTRL, 32'h0);
+    wait_estimator_idle(status);
+
+    // Two groups of four table entries, which alternate from set to set, so that every tap changes
+    for (int entry = 0; entry < 8; entry++) begin
+      for (int tap = 0; tap < TAPS; tap++) begin
+        clear_tap[entry][tap] = tap == CENTER ? random_range(10000, 18000) : random_range(-3000, 3000);
+        apb_write(table_address(CLEAR_ENTRY + entry, tap), 32'(clear_tap[entry][tap]) & 32'hFFFF);
+      end
+    end
+
+    // Measure one harmonic over one turn of 1024, with no empty range, so that the clear meets the accumulation
+    apb_write(ADDR_TURN_H, CLEAR_TURN);
+    apb_write(ADDR_MEASURE, 32'h0040_0000);
+    apb_write(ADDR_EMPTY, 32'h0);
+    level = '{310, -270, 190, -140};
+    start_turn(CLEAR_TURN, 0, 0, level);
+    write_clear_set(0);
+    apb_write(ADDR_COMMAND, 32'h1);
+    wait_clear_marker(marker);
+    first = marker;
+
+    failed = 0;
+    for (int delay = 0; delay < CLEAR_DELAYS; delay++) begin
+      write_clear_set(delay + 1);
+      apb_read(ADDR_MEAS_STATUS, status);
+      count_before = int'(status[15:0]);
+      abort_before = int'(status[31:24]);
+
+      // Start a measurement, apply the bank beside it, and clear cal_enable after the chosen idle cycles
+      apb_write(ADDR_CTRL, 32'h2);
+      wait_cycles(60 + 17 * delay);
+      apb_write(ADDR_COMMAND, 32'h1);
+      if (delay > 0) begin
+        wait_apb_cycles(delay);
+      end
+      apb_access(1'b1, ADDR_CTRL, 32'h0, 4'hF, 1'b1, read_data, error, done);
+      if (!done || error !== 1'b0) begin
+        fail($sformatf("trial %0d: CTRL write after %0d idle cycles: done %b, PSLVERR %b", delay, delay, done, error));
+      end
+      wait_estimator_idle(status);
+      if (int'(status[15:0]) != count_before || int'(status[31:24]) != (abort_before + 1) % 256) begin
+        fail($sformatf("trial %0d: %0d measurements completed and %0d aborted, expected one aborted (MEAS_STATUS %s)",
+                       delay, int'(status[15:0]) - count_before, int'(status[31:24]) - abort_before,
+                       $sformatf("0x%08h", status)));
+      end
+      wait_clear_marker(marker);
+      last = marker + 15;
+
+      // Follow the outputs: set delay until a marker, then set delay + 1, each whole
+      current = 0;
+      mixed = 0;
+      switched = -1;
+      for (int input_cycle = first; input_cycle <= last; input_cycle++) begin
+        got = out_log[input_cycle + LATENCY][63:0];
+        expected[0] = set_output(delay, input_cycle);
+        expected[1] = set_output(delay + 1, input_cycle);
+        if (got === expected[current]) begin
+          continue;
+        end
+        if (current == 0 && got === expected[1] && input_log[input_cycle][48] && mixed == 0) begin
+          current = 1;
+          switched = input_cycle;
+          continue;
+        end
+        if (mixed < 2) begin
+          fail($sformatf("trial %0d, input cycle %0d%s: got %s, where set %0d gives %s and set %0d %s", delay,
+                         input_cycle, input_log[input_cycle][48] ? " (marker)" : "", output_text(got), delay + current,
+                         output_text(expected[current]), delay + 1 - current, output_text(expected[1 - current])));
+        end
+        mixed++;
+      end
+      if (mixed > 0) begin
+        fail($sformatf("trial %0d: %0d outputs from input cycle %0d to %0d are not corrected with one whole set", delay,
+                       mixed, first, last));
+      end
+      else if (current != 1) begin
+        fail($sformatf("trial %0d: the written bank (set %0d) did not serve after the marker at input cycle %0d, %s",
+                       delay, delay + 1, marker, "so the apply was lost"));
+      end
+      else begin
+        note($sformatf("trial %0d, cal_enable cleared %0d idle clk_apb cycles after COMMAND.apply: set %0d from %s",
+                       delay, delay, delay + 1, $sformatf("input cycle %0d", switched)));
+      end
+
+      // After a failure, apply the bank again, so that the next trial starts from one whole set
+      first = marker;
+      if (mixed > 0 || current != 1) begin
+        failed++;
+        apb_write(ADDR_COMMAND, 32'h1);
+        wait_clear_marker(marker);
+        first = marker;
+      end
+    end
+    note($sformatf("%0d of %0d trials with cal_enable cleared during a load failed", failed, CLEAR_DELAYS));
+  endtask
+
+  // The four partitions' outputs of one cycle as signed numbers
+  function automatic string output_text(logic [63:0] word);
+    return $sformatf("[%0d %0d %0d %0d]", $signed(word[15:0]), $signed(word[31:16]), $signed(word[47:32]),
+                     $signed(word[63:48]));
+  endfunction
+
+  // Write a random bank to band H whose lanes select the table entries of the set's group
+  task automatic write_clear_set(int set);
+    int entry;
+    for (int lane = 0; lane < 4; lane++) begin
+      entry = 4 * (set % 2) + lane;
+      set_offset[set % 4][lane] = random_range(-1200, 1200);
+      set_gain[set % 4][lane] = random_range(12000, 20000);
+      for (int tap = 0; tap < TAPS; tap++) begin
+        set_tap[set % 4][lane][tap] = clear_tap[entry][tap];
+      end
+      apb_write(bank_address(0, lane, FIELD_OFFSET), 32'(set_offset[set % 4][lane]) & 32'hFFFF);
+      apb_write(bank_address(0, lane, FIELD_GAIN), 32'(set_gain[set % 4][lane]));
+      apb_write(bank_address(0, lane, FIELD_SKEW), 32'((CLEAR_ENTRY + entry - 128) * 256) & 32'hFFFF);
+    end
+  endtask
+
+  // Wait until the loader is idle and a marker has followed, and until its output is out
+  task automatic wait_clear_marker(output int marker);
+    wait_loader_idle();
+    wait_turn_phase(1);
+    marker = cycle;
+    while (marker > 0 && !input_log[marker][48]) begin
+      marker--;
+    end
+    wait_cycles(LATENCY + 16);
   endtask
 
   // Band switch during the bank update of a measurement
