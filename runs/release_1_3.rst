@@ -403,3 +403,70 @@ first net loads the AND gate with 352 fF. What the estimate gives these nets was
 The same long, weakly driven clock path is the likely cause of the shorter high phase at the partitions' clock pins
 in the band-switch simulation at the slow corner (4.0690 ns against 4.1648 ns at the band mux), and may be that of
 its output errors there, which were not analysed further.
+
+Mends after the release run
+---------------------------
+
+Two faults of release 1.3's RTL were mended before the top was laid out again (specification, section RTL freeze):
+a reset of both pins could write a wrong harmonic list or delay table entry (finding F18), and clearing
+``cal_enable`` during a ``COMMAND.apply`` load beside a measurement dropped one shadow write or the apply. The reset
+crossing check gained the reset of both as a third event. On the earlier RTL it failed with 659 violations at 55 kept
+registers or pins (every input register of the harmonic list and delay table SRAMs), and on the mended RTL it passes.
+``make check-reset-crossings-demo`` edits copies of the mended netlist seven ways, and the check fails on each. The
+bench run ``apply_step`` sweeps the ``cal_enable`` clear across the load and failed on the earlier RTL in 5 of 14
+trials at 3 taps and 11 of 14 at 7 taps.
+
+The flow changed in two places.
+
+- The tree stage takes the tree builder's repeater off the test mux's AND gate, sets the OR gate back beside its AND
+  gates, and drives the trunk to the tree's root from a 16-drive buffer beside them. The tree builder had moved the OR
+  gate to the root, 2.1 mm east, and put one repeater halfway, so that the AND gate drove 349 fF.
+- Each ECO round repairs slew and capacitance on the output ports' nets after its timing repair, with the ADC inputs'
+  nets kept. The earlier repair left every port net alone, and the routing stage's antenna diodes then loaded the net
+  to ``out_data[11]``.
+
+Before the flow changed, the tree stage's mend ran in a trial on the release run's placed top (earlier RTL), through
+the tree and routing stages, and each routed top was extracted and reported in func_h at the slow corner, as an ECO
+report session does. The first trial moved the OR gate back but left the repeater in place, so the clock ran 1.1 mm
+east to the repeater and back, and it made the registers later still. The second is the flow's mend.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed top, func_h slow, extracted
+     - Mux and trunk, ADC pin to the tree's root
+     - Top's registers
+     - Partitions' clock pins
+     - Setup, hold
+   * - release run (tree stage as at commit d786f4b)
+     - 2.581 ns
+     - 5.136 to 5.412 ns
+     - 4.687 to 5.068 ns
+     - -0.171 ns, -0.198 ns
+   * - first trial, repeater left in place
+     - 2.480 ns (to the trunk buffer)
+     - 5.261 to 5.549 ns
+     - 4.812 to 5.205 ns
+     - not read
+   * - second trial, the flow's mend
+     - 1.215 ns
+     - 3.807 to 4.070 ns
+     - 3.363 to 3.725 ns
+     - -0.106 ns, +0.295 ns
+
+In the second trial the stages of the path to the latest register read::
+
+      1    0.003    0.043    0.191    0.645 ^ u_test_mux/u_gate_a/X (sg13g2_and2_2)
+      1    0.019    0.080    0.168    0.813 ^ u_test_mux/u_combine/X (sg13g2_or2_2)
+      1    0.159    0.067    0.154    0.967 ^ u_test_mux/trunk_drive20527/X (sg13g2_buf_16)
+      2    0.230    0.084    0.248    1.215 ^ wire20528/X (sg13g2_buf_16)
+
+where the release run's read::
+
+      1    0.353    1.130    0.864    1.318 ^ u_test_mux/u_gate_a/X (sg13g2_and2_2)
+      1    0.274    0.157    0.627    1.945 ^ u_test_mux/wire20526/X (sg13g2_buf_16)
+      2    0.125    0.404    0.636    2.581 ^ u_test_mux/u_combine/X (sg13g2_or2_2)
+
+The tree stage's own estimate read the partitions' pins at 3.121 to 3.637 ns in the second trial, 0.10 ns short of the
+routed figure, where it had been 1.4 ns short in the release run. These trials measure the top alone with the
+partition's timing view, not the flat hierarchy that the clock report reads.
