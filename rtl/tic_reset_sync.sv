@@ -41,16 +41,18 @@ module tic_reset_sync #(
   // Copy the last stage without rst_hold_n, where EDGE_COPY asks for it
   // The copy asserts on a clock edge under every reset, a reset of both included, so that a register that it clears
   // never changes between edges, and it releases with the last stage. It has no asynchronous clear: it keeps its value
-  // while the clock is stopped and is defined from the first clock edge after power-up. Without EDGE_COPY there is no
-  // copy, and the output is the last stage.
+  // while the clock is stopped and is defined from the first clock edge after power-up. Without EDGE_COPY the output
+  // is tied high and unused. An alias of rst_out_n there gave the netlist a buffer between two output ports, which
+  // stopped the placer's timing-driven rebuffering (RSZ-2008).
   if (EDGE_COPY) begin : g_edge
     always_ff @(posedge clk) begin
       stage_edge <= stage_first;
     end
+
+    assign rst_edge_n = test_mode ? rst_in_n : stage_edge;
   end else begin : g_no_edge
     assign stage_edge = 1'b1;
+    assign rst_edge_n = 1'b1;
   end
-
-  assign rst_edge_n = test_mode ? rst_in_n : (EDGE_COPY ? stage_edge : stage_last);
 
 endmodule
