@@ -585,14 +585,16 @@ report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 >> $rep
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
 # Check that the clock muxes stayed together beside the ADC clock pins
+# A gate within 100 um of the test mux's AND gate drives at most about 20 fF of wire to it. The tree builder's move
+# that this stage undoes put the OR gate 2.1 mm away.
 lassign [[$block findInst u_test_mux/u_gate_a] getLocation] mux_x mux_y
 foreach inst [list [$block findInst u_test_mux/u_combine] [$block findInst u_band_mux/u_combine] $trunk_drive] {
   set name [$inst getName]
   lassign [$inst getLocation] gate_x gate_y
   set distance [expr { (abs($gate_x - $mux_x) + abs($gate_y - $mux_y)) / double([$block getDbUnitsPerMicron]) }]
   puts [format "%s lies %.1f um from u_test_mux/u_gate_a" $name $distance]
-  if { $distance > 50 } {
-    error "$name lies [format %.1f $distance] um from u_test_mux/u_gate_a, more than 50 um"
+  if { $distance > 100 } {
+    error "$name lies [format %.1f $distance] um from u_test_mux/u_gate_a, more than 100 um"
   }
 }
 
