@@ -587,3 +587,24 @@ stage did not produce the figure.
      - 0
      - 8,009,560 die
      - Release 1.3, section Release run
+   * - tic_top
+     - release 1.3, trial of the tree stage's trunk mend on the release run's placed top, outside the build, OR gate
+       moved back with the tree builder's repeater left in place
+     - routing, extracted (func_h slow report)
+     - not read
+     - 
+     - 
+     - 
+     - 0
+     - 8,009,560 die
+     - Release 1.3, section Mends after the release run
+   * - tic_top
+     - release 1.3, second trial of the trunk mend, the flow's mend (commit 88afdf2)
+     - routing, extracted (func_h slow report)
+     - -0.106
+     - -0.282
+     - +0.295, func_h slow
+     - 
+     - 0
+     - 8,009,560 die
+     - Release 1.3, section Mends after the release run
