@@ -59,7 +59,10 @@ foreach pin $data_pins {
 set cleared_by [dict create]
 foreach synchronizer $synchronizers {
   set pattern [expr {[string match */stage_* $synchronizer] ? "$synchronizer*" : "$synchronizer/stage_last*"}]
-  set start [get_cells -quiet $pattern]
+  # Leave out the tie cell that scan gives a flip-flop without reset, which takes the flip-flop's name
+  set start [lmap cell [get_cells -quiet $pattern] {
+    expr {[string match sg13g2_tie* [get_property $cell ref_name]] ? [continue] : $cell}
+  }]
   if {[llength $start] != 1} {
     error "expected one start stage $pattern, found [llength $start]"
   }

@@ -158,7 +158,10 @@ proc clear_path_exceptions { } {
   set group_clears [dict create]
   foreach synchronizer {u_reset_smp u_reset_smp/stage_edge u_reset_apb_smp u_reset_apb u_reset_smp_apb} {
     set pattern [expr { [string match */stage_* $synchronizer] ? "$synchronizer*" : "$synchronizer/stage_last*" }]
-    set start [get_cells -quiet $pattern]
+    # Leave out the tie cell that scan gives a flip-flop without reset, which takes the flip-flop's name
+    set start [lmap cell [get_cells -quiet $pattern] {
+      expr { [string match sg13g2_tie* [get_property $cell ref_name]] ? [continue] : $cell }
+    }]
     if { [llength $start] != 1 } {
       error "Expected one start stage $pattern, found [llength $start]"
     }
