@@ -470,3 +470,51 @@ where the release run's read::
 The tree stage's own estimate read the partitions' pins at 3.121 to 3.637 ns in the second trial, 0.10 ns short of the
 routed figure, where it had been 1.4 ns short in the release run. These trials measure the top alone with the
 partition's timing view, not the flat hierarchy that the clock report reads.
+
+Second release run
+------------------
+
+The second release run lays out the RTL with both mends, with the flow's two changes, at commit 732d647. The partition's
+layout is unchanged, and ``signoff run signoff/tic_channel.toml -j 4 --release`` gave SIGNOFF PASS with 30 checks
+again. The top's first placement stopped in the placer's timing-driven rebuffering (``[CRITICAL RSZ-2008] buffering
+pin u_reset_apb/_7_/Y: wire step options empty``) on a buffer that synthesis put between the reset synchronizer's two
+output ports, where the edge copy's output was an alias of the last stage's. The synchronizers without the edge copy
+now tie that output high, and placement passed. The first ECO round then stopped in its first clear session
+(``Expected one start stage u_reset_smp/stage_edge*, found 2``), since scan gives the edge copy, a flip-flop without
+reset, a tie cell that takes its name. The ECO clear sessions and the reset clear timing now leave tie cells out of
+the start.
+
+The routing stage read, extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+   * - func_h slow
+     - -0.145 ns
+     - +0.376 ns
+   * - func_l slow
+     - +1.917 ns
+     - +0.376 ns
+   * - scan_shift slow
+     - +3.236 ns
+     - -0.226 ns
+   * - func_h fast
+     - +2.011 ns
+     - +0.090 ns
+   * - scan_shift fast
+     - +5.915 ns
+     - -0.076 ns
+
+The first ECO round's repair of the output ports' nets found 3 slew and 5 fanout violations and inserted 6 buffers
+in 8 nets.
+
+The top's design bench catches 25 of 30 mutants on this RTL, against 26 at release 1.3's first run. The edits moved
+one slot of the draw, so that slot 34 is now ``rtl/tic_estimator.sv:314: u_estimator.gain_sum is never reset``, which
+survives. It changes no output. UPDATE_READ loads ``gain_sum`` from the bank, UPDATE_SUM and UPDATE_WRITE follow it
+and are the only states that read it, and ``gain_next``, its clamped value, reaches ``held_gain`` and the bank only in
+UPDATE_WRITE (``bank_commit`` requires it). The sign-off command replaces a mutant that a proof shows changes no
+output, but gives up on this one after about a minute and counts it. The bench is unchanged, since no test can catch
+it. The other slots keep their verdicts.

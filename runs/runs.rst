@@ -608,3 +608,13 @@ stage did not produce the figure.
      - 0
      - 8,009,560 die
      - Release 1.3, section Mends after the release run
+   * - tic_top
+     - release 1.3 with the two mends after its release run, second release run, routing stage (commit 8a6155a)
+     - routing, extracted
+     - -0.145
+     - 
+     - -0.226, scan_shift slow
+     - 0
+     - 0
+     - 8,009,560 die
+     - Release 1.3, section Second release run
