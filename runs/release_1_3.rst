@@ -475,8 +475,8 @@ Second release run
 ------------------
 
 The second release run lays out the RTL with both mends, with the flow's two changes, at commit 732d647. The partition's
-layout is unchanged, and ``signoff run signoff/tic_channel.toml -j 4 --release`` gave SIGNOFF PASS with 30 checks
-again. The top's first placement stopped in the placer's timing-driven rebuffering (``[CRITICAL RSZ-2008] buffering
+layout is unchanged, and ``signoff run signoff/tic_channel.toml -j 4 --release``, run at commit 72412f3 with the same
+partition sources, gave SIGNOFF PASS with 30 checks again. The top's first placement stopped in the placer's timing-driven rebuffering (``[CRITICAL RSZ-2008] buffering
 pin u_reset_apb/_7_/Y: wire step options empty``) on a buffer that synthesis put between the reset synchronizer's two
 output ports, where the edge copy's output was an alias of the last stage's. The synchronizers without the edge copy
 now tie that output high, and placement passed. The first ECO round then stopped in its first clear session
