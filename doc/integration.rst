@@ -408,8 +408,7 @@ Sign-off status
 
 Release 1.2 (commit 4fa62b4) is the last release whose layout is signed off, with SIGNOFF PASS at both levels in its
 release run (30 checks for the partition, 32 for the top). Release 1.3 changes the RTL of the top, so its top has a
-layout of its own. Release 1.3's release run built both levels from an empty build folder on commit c61f684's flow
-(Release 1.3, section Release run):
+layout of its own.
 
 .. list-table::
    :header-rows: 1
@@ -419,22 +418,24 @@ layout of its own. Release 1.3's release run built both levels from an empty bui
      - Run
    * - ``tic_channel``
      - SIGNOFF PASS, 30 checks, setup +0.396 ns and hold +0.046 ns
-     - ``signoff run signoff/tic_channel.toml -j 4 --release`` in the release run, on the partition whose GDS equals
-       release 1.1's by digest
-   * - ``tic_top``
+     - ``signoff run signoff/tic_channel.toml -j 4 --release`` in both release runs of release 1.3, on the partition
+       whose GDS equals release 1.1's by digest
+   * - ``tic_top``, first release run (commit c61f684)
      - SIGNOFF FAIL, 30 checks passed and electrical failed: one output net's slew, 2.542 ns against 2.507 ns at the
-       slow corner. Setup +0.209 ns and hold +0.094 ns in every mode at both corners
-     - ``signoff run signoff/tic_top.toml -j 7 --release`` in the release run
+       slow corner. Its sample clock reached the top's registers 5.403 ns after the ADC clock pin at the slow corner,
+       against the 5.1 ns of section Clocks above
+     - ``signoff run signoff/tic_top.toml -j 7 --release``
+   * - ``tic_top``, second release run (commit 732d647)
+     - not yet signed off
+     - the same
 
-Release 1.3's top is therefore not signed off. Its sample clock also reaches the top's registers 5.403 ns after the
-ADC clock pin at the slow corner, against the 5.1 ns that the specification holds (section Clocks above), since the
-tree builder moved the test mux's OR gate away from its AND gates. Until both are mended, use release 1.2's top.
+Release 1.3's top is not signed off. Until it is, use release 1.2's top. The second release run carries the two RTL
+mends that followed the first, a clock trunk driven from beside the test mux and a repair of the output ports' nets
+in each ECO round (Release 1.3, sections Mends after the release run and Second release run).
 
 On release 1.2's top the band-switch netlist simulation with routed delays stays open in the pending list: its
 shortest phase is 4.1641 ns at the band mux output and 4.1648 ns at a partition's clock pin (slow) against 4.2015 ns,
 as in steady band H, and the output is correct 41 cycles after each switch (42 at fast), in ``make sim-band-switch``.
-On release 1.3's top the shortest phase is 4.1648 ns at the band mux output and 4.0690 ns at a partition's clock pin
-(slow), as in steady band H, and at the slow corner the simulation's bench also fails, with outputs that change after
-the clk_smp edge where it samples them. At a release the mutants' bar binds to the design's own bench. On release 1.3's RTL the top's bench catches 26 of 30
-against the bar of 26 of 30, and the partition's own bench catches 28 of 30 of its mutants (Closure round, section
-Partition bench at a release).
+At a release the mutants' bar binds to the design's own bench. On release 1.3's mended RTL the top's bench catches 25
+of 30 against the bar of 26 of 30, with one survivor that changes no output (signoff/pending), and the partition's
+own bench catches 28 of 30 of its mutants (Closure round, section Partition bench at a release).
