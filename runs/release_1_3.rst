@@ -509,7 +509,9 @@ The routing stage read, extracted:
      - -0.076 ns
 
 The first ECO round's repair of the output ports' nets found 3 slew and 5 fanout violations and inserted 6 buffers
-in 8 nets.
+in 8 nets. The round routed 1,753 nets again in 10.8 minutes with 0 router markers and ended at -0.324 ns in func_h at
+the slow corner (``u_estimator/lane[0]`` to ``u_estimator/u_cordic/y_in_q[28]``), every other mode and corner met,
+so the second round ran.
 
 The top's design bench catches 25 of 30 mutants on this RTL, against 26 at release 1.3's first run. The edits moved
 one slot of the draw, so that slot 34 is now ``rtl/tic_estimator.sv:314: u_estimator.gain_sum is never reset``, which

@@ -618,3 +618,13 @@ stage did not produce the figure.
      - 0
      - 8,009,560 die
      - Release 1.3, section Second release run
+   * - tic_top
+     - release 1.3, second release run, first ECO round, 1,753 nets routed
+     - ECO routing, extracted
+     - -0.324
+     - 
+     - +0.080, func_h fast
+     - 0
+     - 0
+     - 8,009,560 die
+     - Release 1.3, section Second release run
