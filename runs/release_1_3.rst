@@ -511,7 +511,33 @@ The routing stage read, extracted:
 The first ECO round's repair of the output ports' nets found 3 slew and 5 fanout violations and inserted 6 buffers
 in 8 nets. The round routed 1,753 nets again in 10.8 minutes with 0 router markers and ended at -0.324 ns in func_h at
 the slow corner (``u_estimator/lane[0]`` to ``u_estimator/u_cordic/y_in_q[28]``), every other mode and corner met,
-so the second round ran.
+so the second round ran. It routed 1,619 nets again in 13.2 minutes with 0 router markers and met every mode at
+both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner, after the second round
+     - Setup
+     - Hold
+   * - func_h slow
+     - +0.094 ns
+     - +0.376 ns
+   * - func_l slow
+     - +1.957 ns
+     - +0.376 ns
+   * - scan_shift slow
+     - +3.339 ns
+     - +0.369 ns
+   * - func_h fast
+     - +2.005 ns
+     - +0.087 ns
+   * - func_l fast
+     - +2.290 ns
+     - +0.087 ns
+   * - scan_shift fast
+     - +6.056 ns
+     - +0.140 ns
 
 The top's design bench catches 25 of 30 mutants on this RTL, against 26 at release 1.3's first run. The edits moved
 one slot of the draw, so that slot 34 is now ``rtl/tic_estimator.sv:314: u_estimator.gain_sum is never reset``, which

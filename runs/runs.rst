@@ -628,3 +628,13 @@ stage did not produce the figure.
      - 0
      - 8,009,560 die
      - Release 1.3, section Second release run
+   * - tic_top
+     - release 1.3, second release run, second ECO round, 1,619 nets routed
+     - ECO routing, extracted
+     - +0.094
+     - 0
+     - +0.087, func_h fast
+     - 0
+     - 0
+     - 8,009,560 die
+     - Release 1.3, section Second release run
