@@ -426,10 +426,13 @@ layout of its own.
        against the 5.1 ns of section Clocks above
      - ``signoff run signoff/tic_top.toml -j 7 --release``
    * - ``tic_top``, second release run (commit 732d647)
-     - not yet signed off
+     - SIGNOFF FAIL, 29 checks passed, crossings and mutants failed. Setup +0.094 ns and hold +0.087 ns in every mode
+       at both corners, electrical met, and the sample clock at the top's registers 4.071 ns after the ADC clock pin
      - the same
 
-Release 1.3's top is not signed off. Until it is, use release 1.2's top. The second release run carries the two RTL
+Release 1.3's top is not signed off: the reset synchronizer's edge copy samples the synchronizer's first stage
+beside its last stage, and the top's design bench catches 25 of 30 mutants against 26. Until it is, use release
+1.2's top. The second release run carries the two RTL
 mends that followed the first, a clock trunk driven from beside the test mux and a repair of the output ports' nets
 in each ECO round (Release 1.3, sections Mends after the release run and Second release run).
 

@@ -546,3 +546,45 @@ and are the only states that read it, and ``gain_next``, its clamped value, reac
 UPDATE_WRITE (``bank_commit`` requires it). The sign-off command replaces a mutant that a proof shows changes no
 output, but gives up on this one after about a minute and counts it. The bench is unchanged, since no test can catch
 it. The other slots keep their verdicts.
+
+The final stage's clock report of the top (partition's view) reads the top's registers 3.490 to 3.948 ns after the
+ADC clock pin at the slow corner. The record was renewed from a ``--record --only
+size,placement,routing,power,slack,exceptions,constrained,bench`` run, and ``signoff run signoff/tic_top.toml -j 7
+--release`` then ended::
+
+    FAIL  crossings    13 of 14 items passed, 326 s
+            fail reset/rst_smp_n: rst_smp_n to u_reset_smp.stage_first: stage 1 of 2 (u_reset_smp.stage_first) must
+            feed one flip-flop of its own clock and nothing else, and feeds u_reset_smp.stage_edge, u_reset_smp.stage_last
+    FAIL  mutants      1 of 2 items passed, 964 s
+    SIGNOFF FAIL tic_top (not signed off): 29 passed; failed: mutants, crossings; not applicable: frozen, rebuilt, faults
+
+Electrical passed (28 of 28), slack 63 of 63 (setup +0.094 ns, hold +0.087 ns), and the record 18 of 18. The
+crossings failure is a fault of the edge copy: the first stage, which a release of ``rst_smp_n`` can leave
+metastable, is sampled by two flip-flops, which can resolve a release one cycle apart, so the registers on the edge
+copy could leave reset a cycle before or after the rest of the estimator. The edge copy must take its value from a
+stage that only it samples. That is an RTL change and needs a new layout of the top, which this run does not have.
+
+The project's own checks on this layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, three modes at slow and fast
+     - PASS in all six, worst setup +0.094 ns (func_h slow)
+   * - reset clear timing, func_h and func_l at slow and fast
+     - PASS in all four
+   * - clock report
+     - PASS, 4.071 ns and 0.612 ns (func_h slow), 4.070 and 0.612 ns (func_l slow), 1.917 and 0.357 ns (func_h fast),
+       1.916 and 0.357 ns (func_l fast), against 5.1 ns and 0.7 ns
+   * - band-switch simulation
+     - the bench passes at both corners (last mismatch 41 cycles at slow, 42 at fast). The phase bound fails as
+       listed in signoff/pending: 4.1628 ns at the band mux output and 4.1137 ns at a partition's clock pin (slow),
+       4.1855 and 4.1599 ns (fast), no phase at a switch shorter than in steady band H
+   * - reset crossing check
+     - PASS, 0 violations under each pin alone and under both
+   * - four-state reset, scan flush, SRAM inputs, floorplan, views
+     - PASS
+   * - ``make reset-clear-timing-demo check-reset-crossings-demo``
+     - both fail on their bad inputs as they must

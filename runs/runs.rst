@@ -638,3 +638,14 @@ stage did not produce the figure.
      - 0
      - 8,009,560 die
      - Release 1.3, section Second release run
+   * - tic_top
+     - release 1.3, second release run, ``signoff run signoff/tic_top.toml -j 7 --release`` on the final top of
+       commit 732d647's flow, with the record renewed from it
+     - sign-off (SIGNOFF FAIL: crossings, the edge copy beside the last stage; mutants, 25 of 30)
+     - +0.094
+     - 0
+     - +0.087
+     - 
+     - 0
+     - 8,009,560 die
+     - Release 1.3, section Second release run
