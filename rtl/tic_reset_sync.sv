@@ -39,14 +39,17 @@ module tic_reset_sync #(
   assign rst_out_n = test_mode ? rst_in_n : stage_last;
 
   // Copy the last stage without rst_hold_n, where EDGE_COPY asks for it
-  // The copy asserts on a clock edge under every reset, a reset of both included, so that a register that it clears
-  // never changes between edges, and it releases with the last stage. It has no asynchronous clear: it keeps its value
-  // while the clock is stopped and is defined from the first clock edge after power-up. Without EDGE_COPY the output
-  // is tied high and unused. An alias of rst_out_n there gave the netlist a buffer between two output ports, which
-  // stopped the placer's timing-driven rebuffering (RSZ-2008).
+  // The copy samples the last stage, so the first stage feeds one flip-flop alone and the copy follows the last stage's
+  // resolved value, one edge later. It asserts on a clock edge under every reset, a reset of both included, so that a
+  // register that it clears never changes between edges: the edge after the last stage's under a single pin, and the
+  // first edge after rst_hold_n clears the last stage under a reset of both. It releases one edge after the last stage.
+  // It has no asynchronous clear: it keeps its value while the clock is stopped and is defined from the first clock
+  // edge after the last stage is. Without EDGE_COPY the output is tied high and unused. An alias of rst_out_n there
+  // gave the netlist a buffer between two output ports, which stopped the placer's timing-driven rebuffering
+  // (RSZ-2008).
   if (EDGE_COPY) begin : g_edge
     always_ff @(posedge clk) begin
-      stage_edge <= stage_first;
+      stage_edge <= stage_last;
     end
 
     assign rst_edge_n = test_mode ? rst_in_n : stage_edge;

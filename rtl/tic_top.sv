@@ -188,6 +188,7 @@ module tic_top
   // samples logic that is part way through its clear.
   // The edge copy asserts on a clk_smp edge under a reset of both as well, for the registers ahead of the harmonic list
   // and delay table macros, so that their input flops never take an entry or data that a clear has changed in part.
+  // It samples the last stage, so under rst_smp_n alone it asserts and releases one edge after the last stage.
   tic_reset_sync #(
     .EDGE_COPY(1'b1)
   ) u_reset_smp (

@@ -35,13 +35,13 @@ ALLOWANCES[EDGE_ALLOWANCE] = (
     "A register whose clear or preset comes, through logic, only from flip-flops on its own clock net and edge that "
     "the event neither clears nor sets, and whose data input the event fixes at once, asserts its clear at the next "
     "clock edge and never between edges. Here that flip-flop is the edge copy of a reset synchronizer's last stage "
-    "(u_reset_smp/stage_edge), which takes the first stage, cleared from the pin, and which rst_hold_n does not clear. "
-    "Such a register may take a partly cleared value at that edge, but it is cleared just after it, so a register "
-    "that samples it, an SRAM input flip-flop among them, takes only whole values. This rests on a timing premise that "
-    "the netlist does not show: the first stage's clear, from a pin that falls no later than both_reset_n, reaches "
-    "the copy's data input before the edge at which any clear through the last stage, the reset tree and a "
-    "clear-to-output delay reaches such a register's data input. If the clock stops with no edge, nothing moves "
-    "until the restart, whose first edge takes whole values.")
+    "(u_reset_smp/stage_edge), which samples the last stage and which rst_hold_n does not clear. Such a register may "
+    "take a partly cleared value at that edge, but it is cleared just after it, so a register that samples it, an "
+    "SRAM input flip-flop among them, takes only whole values. This rests on a timing premise that the netlist does "
+    "not show: the clear of u_reset_smp's last stage by rst_hold_n reaches the copy's data input, over one wire, before "
+    "the edge at which any clear through the last stages that rst_hold_n clears, the reset tree and a clear-to-output "
+    "delay reaches such a register's data input. If the clock stops with no edge, nothing moves until the restart, "
+    "whose first edge takes whole values.")
 RETIME_ALLOWANCE = "reset retime stage"
 ALLOWANCES[RETIME_ALLOWANCE] = (
     "A register without clear or preset that samples a register of a tic_reset_sync instance and drives, through "

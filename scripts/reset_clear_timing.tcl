@@ -48,8 +48,8 @@ proc end_records { ends } {
 # are data pins, whose setup paths are judged below.
 # u_reset_smp has a second stage that a single pin's clears start from: its edge copy of the last stage (stage_edge),
 # which clears the estimator's registers ahead of the harmonic list and delay table SRAMs. rst_smp_n alone asserts it
-# on the same clk_smp edge as the last stage, so its clears must settle within the cycle as well, and it is judged as
-# a start of its own.
+# one clk_smp edge after the last stage, so its clears must settle within the cycle after that edge as well, and it is
+# judged as a start of its own.
 set synchronizers {u_reset_smp u_reset_smp/stage_edge u_reset_apb_smp u_reset_apb u_reset_smp_apb}
 set data_pins [all_registers -data_pins]
 set data_pin_names [dict create]
@@ -86,8 +86,9 @@ foreach synchronizer $synchronizers {
   dict set cleared_by $synchronizer [list $start $cleared $setup_ends]
 }
 
-# The two starts of u_reset_smp clear their registers at the same edge, so a register that either clears is held and
-# its data is not judged on the paths from the other
+# A register that either start of u_reset_smp clears is not judged on the paths from the other: those that the last
+# stage clears are held from its edge on, and those that the edge copy clears, one edge later, are cleared just after
+# that edge, whatever they take at it
 set held_by [dict create]
 dict for {synchronizer entry} $cleared_by {
   set group [lindex [split $synchronizer /] 0]

@@ -34,7 +34,7 @@ DEMOS = (
      "violation both: u_estimator/u_delay_table/sram_"),
     ("edge_copy_data_not_fixed",
      "the edge copy of u_reset_smp taking its own output, so that the event never fixes its data",
-     (("tic_reset_sync$tic_top.u_reset_smp", "stage_edge$", r"\.D\(stage_first\)", ".D(stage_edge)"),),
+     (("tic_reset_sync$tic_top.u_reset_smp", "stage_edge$", r"\.D\(stage_last\)", ".D(stage_edge)"),),
      "violation both: u_estimator/state"),
     ("edge_copy_other_clock",
      "u_reset_smp clocked by the APB clock, so that its edge copy asserts at an edge of another clock",

@@ -150,10 +150,10 @@ proc clear_path_exceptions { } {
   }
   set exceptions 0
   # u_reset_smp's edge copy of its last stage (stage_edge) starts the clears of the estimator's registers ahead of the
-  # harmonic list and delay table SRAMs, on the same clk_smp edge as the last stage under rst_smp_n alone, so its
-  # clear paths are a start of their own, as in scripts/reset_clear_timing.tcl. The two starts of one synchronizer
-  # clear their registers at the same edge, so the registers that either clears are held, and their data does not
-  # matter on the paths from the other.
+  # harmonic list and delay table SRAMs, one clk_smp edge after the last stage under rst_smp_n alone, so its clear
+  # paths are a start of their own, as in scripts/reset_clear_timing.tcl. The registers that the last stage clears are
+  # held from its edge on, and those that the copy clears are cleared just after the next edge, whatever they take at
+  # it, so on the paths from either start the data of the registers that the other clears does not matter.
   set starts {}
   set group_clears [dict create]
   foreach synchronizer {u_reset_smp u_reset_smp/stage_edge u_reset_apb_smp u_reset_apb u_reset_smp_apb} {
