@@ -571,10 +571,10 @@ specification's RTL freeze section cites it as the report that calls for the cha
        The specification's rule that ``rst_smp_n`` lead ``rst_apb_n`` by 40 ns avoided the case only by limiting a
        reset order that the requirements allow.
      - high
-     - ``u_reset_smp`` gives an edge copy of its last stage (``stage_edge``), which takes the first stage at every
-       clk_smp edge and which ``both_reset_n`` does not clear, so it asserts at the first clk_smp edge after
-       ``rst_smp_n`` falls under every order of the pins and is released with the last stage; test mode passes the pin
-       through. The estimator's measurement sequence, banks, loader, register access and reset copy, and the whole
+     - ``u_reset_smp`` gives an edge copy of its last stage (``stage_edge``), which takes the last stage at every
+       clk_smp edge and which ``both_reset_n`` does not clear, so it asserts at a clk_smp edge under every order of the
+       pins, one edge after the last stage under ``rst_smp_n`` alone, and is released one edge after it. The first
+       stage feeds the last stage alone, as the reset scheme asks. Test mode passes the pin through. The estimator's measurement sequence, banks, loader, register access and reset copy, and the whole
        delay table, are cleared from it, with their reset values. The SRAM input registers then sample only registers
        that change at a clk_smp edge. The 40 ns rule is withdrawn.
      - ``make check-reset-crossings-tic_top``, whose third event asserts both pins together: on release 1.3's netlist it

@@ -543,22 +543,23 @@ when both are released in one clk_apb cycle outside the window, or when ``rst_ap
 Thuban-TIC integration (section Reset) holds for both.
 
 The registers that drive SRAM pins (address, data, mask and enables) have no asynchronous reset. They are cleared
-synchronously from a registered copy of the reset. ``rst_smp_n`` alone clears their sources just after one clk_smp
+synchronously from a registered copy of the reset. ``rst_smp_n`` alone clears their sources just after a clk_smp
 edge, so at that edge they take the access in progress whole, and at the next they clear. ``rst_apb_n`` alone clears
 the request path ahead of them just after one clk_smp edge as well. A reset of both clears the last stage of every
 synchronizer at once, so most of the clk_smp side clears between edges. The registers ahead of the harmonic list and
 delay table SRAMs are cleared instead from an edge copy of the last stage of the ``rst_smp_n`` synchronizer on clk_smp,
 which no reset clears at once: the estimator's measurement sequence, banks, loader, register access and registered
-copy of the reset, and the delay table's access registers. The copy takes the first stage, which ``rst_smp_n`` clears
-at once, at every clk_smp edge. It therefore asserts at the first clk_smp edge after ``rst_smp_n`` falls, whether the
-pins fall in either order or together, and it is released with the last stage. In test mode it passes ``rst_smp_n``
-through, as the last stage's output does. The registers that it clears can take a partly cleared value at the edge at
+copy of the reset, and the delay table's access registers. The copy takes the last stage at every clk_smp edge, so
+that the first stage feeds the last stage alone. Under ``rst_smp_n`` alone it asserts one clk_smp edge after the last
+stage, so the registers that it clears run one cycle longer than the rest of the clk_smp side and leave reset one
+cycle after it. Under a reset of both, in either order or at once, it asserts at the first clk_smp edge after the
+last stage clears. In test mode it passes ``rst_smp_n`` through, as the last stage's output does. The registers that it clears can take a partly cleared value at the edge at
 which it asserts, but they clear just after it, so the SRAM input registers, which sample them, take a whole access at
 that edge and clear at the next. If clk_smp stops before an edge comes, nothing ahead of the SRAMs moves until the
 first edge after the restart, which takes whole values. Neither pin alone nor both together, asserted in either order
 or at once, can therefore disturb the harmonic lists or the delay table, and no SRAM input register takes a partly
-cleared value. This rests on the order of the clears at that edge: the first stage's clear, from a pin that falls no
-later than the reset of both, reaches the copy before any clear through the last stage and the reset tree reaches a
+cleared value. This rests on the order of the clears at that edge: the last stage's clear reaches the copy over one
+wire, before any clear through the last stages, the reset tree and a clear-to-output delay reaches the data input of a
 register that the copy clears. The bin-sum SRAM's input registers can take a partly cleared value under a reset of
 both, and the SRAM can then write one wrong word. Every measurement clears all 256 words before it reads a bin, and
 the bins have no value after a reset (Thuban-TIC interface, section Registers).
@@ -784,6 +785,10 @@ After release 1.3's release run, the RTL changes in the reset synchronizer, the 
   14 trials at 3 taps and 11 of 14 at 7 taps, one of which lost the apply. The estimator still aborts the measurement
   at once, but holds the partitions' abort command until the loader is idle, and holds the measurement's own commands
   behind it (section Calibration loop). A band switch, which restarts the loader, still sends its abort at once.
+- A finding of the sign-off's reset crossing check on release 1.3's second layout: the edge copy took the first
+  stage of its synchronizer beside the last stage, and two flip-flops that sample a first stage can resolve a release
+  of ``rst_smp_n`` a cycle apart. The copy now takes the last stage, so it asserts and releases one clk_smp edge after
+  it under ``rst_smp_n`` alone (section Resets).
 
 Scan
 ----

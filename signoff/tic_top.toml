@@ -48,7 +48,7 @@ lib = { slow = "$views/tic_channel_slow.lib", typical = "$views/tic_channel_typ.
 scheme = "reset"
 from = ["rst_smp_n", "rst_apb_n"]
 modes = ["func_h", "func_l"]
-reason = "both reset pins are asynchronous and each reaches every domain that it clears through a reset synchronizer, which releases it on the second clock edge after the pin. A single pin is asserted on the first clock edge after the pin, so every register that the other reset keeps sees its sources clear just after that edge and never between edges. A reset of both stops clk_smp and clears the last stages at once, and it keeps only the harmonic lists and the delay table: the registers ahead of their SRAMs are cleared from u_reset_smp's edge copy of its last stage, which both_reset_n does not clear and which asserts at the first clk_smp edge after rst_smp_n falls, so the SRAM input registers sample only registers that change at a clk_smp edge, whatever the order of the pins. make check-reset-crossings-tic_top checks each pin alone and both together; the edge copy's lead over the clears through the last stage at that edge is a timing premise"
+reason = "both reset pins are asynchronous and each reaches every domain that it clears through a reset synchronizer, which releases it on the second clock edge after the pin. A single pin is asserted on the first clock edge after the pin, so every register that the other reset keeps sees its sources clear just after that edge and never between edges. A reset of both stops clk_smp and clears the last stages at once, and it keeps only the harmonic lists and the delay table: the registers ahead of their SRAMs are cleared from u_reset_smp's edge copy of its last stage, which samples the last stage, which both_reset_n does not clear, and which asserts at a clk_smp edge, one edge after the last stage under rst_smp_n alone, so the SRAM input registers sample only registers that change at a clk_smp edge, whatever the order of the pins. make check-reset-crossings-tic_top checks each pin alone and both together; that the last stage's clear reaches the copy before the clears through the reset tree reach the registers that the copy clears is a timing premise"
 
 [[crossing]]
 scheme = "other"
