@@ -59,7 +59,7 @@ define refresh_stamp
 @if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "Inputs of $@ changed"; fi
 endef
 
-PHONY_CHECKS = ci-sram-inputs check-reset-crossings-tic_top check-reset-crossings-demo reset-clear-timing reset-clear-timing-demo sim-reset-x sim-reset-x-final flat-timing clock-report signoff-tic_channel signoff-tic_top own-checks
+PHONY_CHECKS = ci-sram-inputs check-reset-crossings-tic_top check-reset-crossings-demo reset-clear-timing reset-clear-timing-demo reset-both-order reset-both-order-demo sim-reset-x sim-reset-x-final flat-timing clock-report signoff-tic_channel signoff-tic_top own-checks
 .PHONY: $(PHONY_CHECKS) FORCE all synth floorplan place abstract ci ci-bench ci-channel ci-top ci-bench-top check-floorplan images images-routed density-map-tic_top signoff \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-scan $(level)-pdn $(level)-place)
 
@@ -270,6 +270,22 @@ reset-clear-timing-demo:
 	grep -q '^FAIL [0-9]* checks' $(BUILD)/reset_clear_demo.log || { tail -5 $(BUILD)/reset_clear_demo.log; exit 1; }
 	echo "reset-clear-timing-demo: failed as it must: $$(grep '^FAIL' $(BUILD)/reset_clear_demo.log)"
 
+# Under a reset of both pins, u_reset_smp's edge copy takes the clear before the other synchronizers' clears reach the
+# registers that it clears, on the final netlists, in both bands at both corners
+reset-both-order:
+	failed=0; for mode in func_h func_l; do for corner in $(FLAT_CORNERS); do \
+	  FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_splash -threads $(THREADS) -exit scripts/reset_both_order.tcl || failed=1; \
+	done; done; exit $$failed
+
+# Show that the order check fails on its margin with 5 ns added to the edge copy's side
+reset-both-order-demo:
+	if FLOW_HOME=$(FLOW_HOME) FLAT_MODE=func_h FLAT_CORNER=slow RESET_BOTH_MARGIN_NS=5 FLAT_OUTPUT=$(BUILD)/flat_demo \
+	  sta -no_splash -threads $(THREADS) -exit scripts/reset_both_order.tcl > $(BUILD)/reset_both_demo.log 2>&1; then \
+	  echo "reset-both-order-demo: the check passed with 5 ns added to the copy's side"; exit 1; fi
+	grep -q '^Failing: margin -' $(BUILD)/reset_both_demo.log && grep -q '^FAIL [0-9]* checks' $(BUILD)/reset_both_demo.log \
+	  || { tail -5 $(BUILD)/reset_both_demo.log; exit 1; }
+	echo "reset-both-order-demo: failed as it must: $$(grep '^Failing: margin' $(BUILD)/reset_both_demo.log | head -1)"
+
 clock-report:
 	for mode in func_h func_l; do for corner in $(FLAT_CORNERS); do \
 	  FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl || exit 1; \
@@ -303,7 +319,7 @@ ci:
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 CHECK_JOBS ?= 1
-OWN_CHECKS = flat-timing reset-clear-timing clock-report sim-reset-x sim-reset-x-final sim-scan-tic_channel sim-scan-tic_top check-sram-inputs-tic_channel \
+OWN_CHECKS = flat-timing reset-clear-timing reset-both-order clock-report sim-reset-x sim-reset-x-final sim-scan-tic_channel sim-scan-tic_top check-sram-inputs-tic_channel \
   check-sram-inputs-tic_top check-reset-crossings-tic_top check-floorplan check-floorplan-final views check-views \
   sim-band-switch
 
