@@ -309,16 +309,17 @@ foreach pin_name $reset_pins {
       fail "margin [time_ns $margin] ns under $pin_name at $worst_cell"
     }
 
-    # Skew between the copy's clock and the registers' clocks, for information
-    # The premise compares data arrivals alone. A register whose clock comes later than the copy's takes the edge
-    # later, so the figure below takes each reached register's late clock latency against the copy's early latency,
-    # without common path pessimism removal, and is not judged.
+    # Judge the margin with the clock skew between the copy and each register
+    # A register whose clock comes later than the copy's takes the edge later, so each reached register's late clock
+    # latency is taken against the copy's early latency, without common path pessimism removal.
     set skewed ""
     set skewed_cell ""
+    set unclocked {}
     foreach record $records {
       lassign $record pin cell arrival hold
       set latency [clock_latency [get_pins $cell/CLK] max]
       if {$latency eq "" || $copy_latency eq ""} {
+        lappend unclocked $cell
         continue
       }
       set value [expr {($arrival - $hold - $latency) - ($copy_side - $copy_latency)}]
@@ -327,18 +328,28 @@ foreach pin_name $reset_pins {
         set skewed_cell $cell
       }
     }
-    if {$skewed ne ""} {
-      lappend lines "  for information, with clock skew (late latency at the register, early at the copy, no CRPR):\
-        margin [time_ns $skewed] ns at $skewed_cell"
+    if {[llength $unclocked]} {
+      fail "no clk_smp latency at [llength $unclocked] registers of E or at the copy, first [lindex $unclocked 0]"
+    }
+    if {$skewed eq ""} {
+      fail "no margin with clock skew under $pin_name"
+    } else {
+      lappend lines "  margin with clock skew (late latency at the register, early at the copy, no CRPR):\
+        [time_ns $skewed] ns at $skewed_cell"
+      if {$worst_margin eq "" || $skewed < $worst_margin} {
+        set worst_margin $skewed
+        set worst_where "$pin_name, $skewed_cell, with clock skew"
+      }
+      if {$skewed < 0.0} {
+        fail "margin with clock skew [time_ns $skewed] ns under $pin_name at $skewed_cell"
+      }
     }
   }
   lappend lines ""
 }
 
-# A pin that does not reach the copy
-# The copy of release 1.3's routed top samples the first stage, which only rst_smp_n clears, so rst_apb_n has no path
-# to it. When rst_apb_n falls last, the copy's input fell from rst_smp_n's earlier fall; the margin against
-# rst_smp_n's copy side bounds that case. It is given for information and not judged: the pin without a path fails.
+# Give the margin of a pin without a path to the copy against another pin's copy side
+# Such a pin fails. The figure is printed for information.
 dict for {pin_name entry} $register_sides {
   if {[dict exists $copy_sides $pin_name]} {
     continue
