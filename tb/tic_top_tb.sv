@@ -2180,6 +2180,7 @@ module tic_top_tb;
                      measurements));
     end
     run_converge_skew();
+    check_bank_wait(1);
   endtask
 
   // Skew spread of the corrected lanes for injected ADC skews, in samples
@@ -2214,6 +2215,100 @@ module tic_top_tb;
       fail($sformatf("skew spread %0.4f sample after %0d measurements, not below a quarter of the %0.4f at start",
                      spread, measurements, real'(param(1, 16)) / 1.0e4));
     end
+  endtask
+
+  // Bank access wait through a bank update
+  // The wait is taken as a bank read's APB transfer time less the shortest of the same read with the estimator idle.
+  // Each side of the bridge samples the other's toggle at its next own edge, so that difference can exceed the wait
+  // by up to one clk_smp and one clk_apb period, which the bound allows.
+  localparam logic [31:0] WAIT_STEP = 32'h0000_0FFF;
+  localparam int WAIT_IDLE_READS = 4;
+
+  task automatic check_bank_wait(int slot);
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [15:0] address;
+    int shifts;
+    int count_before;
+    int abort_before;
+    int reads;
+    real period;
+    real allowance;
+    real start;
+    real middle;
+    real timeout;
+    real deadline;
+    real idle_read;
+    real idle_pair;
+    real longest;
+    real wait_cycles_seen;
+    real bound;
+    real floor_cycles;
+    note("checking the bank access wait through an update with fill_balanced set and STEP 0xFFF");
+    period = param(slot, 2) == 0 ? period_h : period_l;
+    allowance = period + period_apb;
+    shifts = int'(WAIT_STEP[3:0]) + int'(WAIT_STEP[7:4]) + int'(WAIT_STEP[11:8]);
+    bound = real'(63 + 3 * shifts + 3 * 90);
+    floor_cycles = real'(63 + 3 * shifts);
+    address = bank_address(param(slot, 2), 3, FIELD_GAIN);
+    timeout = param(slot, 15) * period;
+    deadline = $realtime + timeout;
+    watchdog_limit = deadline + 20000.0;
+    wait_estimator_idle(status);
+    count_before = int'(status[15:0]);
+    abort_before = int'(status[31:24]);
+
+    // Time the read and the read with its status poll while the estimator is idle
+    idle_read = 1.0e12;
+    idle_pair = 1.0e12;
+    for (int read = 0; read < WAIT_IDLE_READS; read++) begin
+      start = $realtime;
+      apb_read(address, data);
+      middle = $realtime;
+      apb_read(ADDR_MEAS_STATUS, status);
+      idle_read = middle - start < idle_read ? middle - start : idle_read;
+      idle_pair = $realtime - start < idle_pair ? $realtime - start : idle_pair;
+    end
+    note($sformatf("idle bank read %0.1f ns, with its status poll %0.1f ns", idle_read, idle_pair));
+
+    // Run one measurement on the case's stream and read back to back until it completes
+    apb_write(ADDR_STEP, WAIT_STEP);
+    start_stream(slot, 0, 1'b1, EXPECT_NONE);
+    wait_cycles(8);
+    apb_write(ADDR_CTRL, case_ctrl(slot));
+    reads = 0;
+    longest = 0.0;
+    do begin
+      start = $realtime;
+      apb_read(address, data);
+      longest = $realtime - start > longest ? $realtime - start : longest;
+      apb_read(ADDR_MEAS_STATUS, status);
+      reads++;
+    end while (int'(status[15:0]) == count_before && $realtime < deadline);
+    apb_write(ADDR_CTRL, 32'(param(slot, 2)));
+    source_kind = SOURCE_ZERO;
+    if (int'(status[15:0]) == count_before) begin
+      fail($sformatf("no measurement completed within %0.0f ns of bank reads (MEAS_STATUS 0x%08h)", timeout,
+                     status));
+      finish_run();
+    end
+    if (int'(status[31:24]) != abort_before) begin
+      fail($sformatf("MEAS_STATUS 0x%08h shows an aborted measurement during the bank reads", status));
+    end
+
+    // Compare the longest wait with the specification's bound
+    wait_cycles_seen = (longest - idle_read) / period;
+    note($sformatf("%0d bank reads through the update, longest %0.1f ns, a wait of %0.1f clk_smp cycles", reads,
+                   longest, wait_cycles_seen));
+    if (longest - idle_read > bound * period + allowance) begin
+      fail($sformatf("bank read waited %0.1f clk_smp cycles, the bound is %0.0f with %0.1f for the bridge",
+                     wait_cycles_seen, bound, allowance / period));
+    end
+    if (longest - idle_read < floor_cycles * period - idle_pair - 2.0 * allowance) begin
+      fail($sformatf("the longest bank read waited only %0.1f clk_smp cycles, so no read met the %0.0f-cycle update",
+                     wait_cycles_seen, floor_cycles));
+    end
+    wait_estimator_idle(status);
   endtask
 
   function automatic real gain_spread_reset(real adc_gain [4]);
