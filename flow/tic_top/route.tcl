@@ -158,11 +158,18 @@ foreach port [get_ports -quiet $::env(TEST_INPUTS)] {
 # Before and after).
 set_case_analysis 0 [get_ports -quiet $::env(TEST_INPUTS)]
 keep_port_paths 1
-repair_timing -setup -setup_margin 0.3 -skip_last_gasp
 
-# Repair setup a second time
-# The first pass gives up on endpoints whose paths its own buffers changed, and with the calibrated estimate it faces
-# the routed design's misses, not the old estimate's.
+# Keep the single-strength buffer out of the repairs at this stage
+# With it, the repair strung up to 32 sg13g2_buf_1 in a row, 4 ns of pure delay, on the bin-sum SRAM's input path,
+# which then read -0.596 ns at this stage's gate. remove_buffers, as at placement, stops with a segmentation fault
+# once the global routes exist. Without the cell, in a trial at 7 threads, the two passes left 32 chained buffers in
+# place of 200, the second pass ended at -0.359 ns, and the gate passed.
+set_dont_use [get_lib_cells */sg13g2_buf_1]
+
+# Repair setup twice
+# The first pass gives up on endpoints whose paths its own buffers changed, and with the calibrated estimate the
+# second faces the routed design's misses, not the old estimate's.
+repair_timing -setup -setup_margin 0.3 -skip_last_gasp
 repair_timing -setup -setup_margin 0.3 -skip_last_gasp
 unset_case_analysis [get_ports -quiet $::env(TEST_INPUTS)]
 foreach held $held_inputs {
