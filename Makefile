@@ -59,7 +59,7 @@ define refresh_stamp
 @if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "Inputs of $@ changed"; fi
 endef
 
-PHONY_CHECKS = ci-sram-inputs check-reset-crossings-tic_top check-reset-crossings-demo reset-clear-timing reset-clear-timing-demo reset-both-order reset-both-order-demo sim-reset-x sim-reset-x-final flat-timing clock-report signoff-tic_channel signoff-tic_top own-checks
+PHONY_CHECKS = ci-sram-inputs check-reset-crossings-tic_top check-reset-crossings-demo reset-clear-timing reset-clear-timing-demo reset-both-order reset-both-order-demo formal-gain-sum formal-gain-sum-demo sim-reset-x sim-reset-x-final flat-timing clock-report signoff-tic_channel signoff-tic_top own-checks
 .PHONY: $(PHONY_CHECKS) FORCE all synth floorplan place abstract ci ci-bench ci-channel ci-top ci-bench-top check-floorplan images images-routed density-map-tic_top signoff \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-scan $(level)-pdn $(level)-place)
 
@@ -285,6 +285,15 @@ reset-both-order-demo:
 	grep -q '^Failing: margin -' $(BUILD)/reset_both_demo.log && grep -q '^FAIL [0-9]* checks' $(BUILD)/reset_both_demo.log \
 	  || { tail -5 $(BUILD)/reset_both_demo.log; exit 1; }
 	echo "reset-both-order-demo: failed as it must: $$(grep '^Failing: margin' $(BUILD)/reset_both_demo.log | head -1)"
+
+# The estimator reads gain_sum only after UPDATE_READ has loaded it, proved by k-induction on the RTL and on a copy
+# without gain_sum's reset, with a cover of the update
+formal-gain-sum:
+	python3 scripts/formal_gain_sum.py --build $(BUILD)/formal/gain_sum
+
+# Show that the proof fails on a copy whose UPDATE_READ no longer loads gain_sum
+formal-gain-sum-demo:
+	python3 scripts/formal_gain_sum.py --build $(BUILD)/formal/gain_sum_demo --demo
 
 clock-report:
 	for mode in func_h func_l; do for corner in $(FLAT_CORNERS); do \
