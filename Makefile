@@ -318,6 +318,7 @@ ci-top: $(BUILD)/tic_top/1_synth.v $(BUILD)/tic_channel/views.stamp
 ci:
 	$(MAKE) --no-print-directory TOP_VIEWS=placed -j 2 ci-bench ci-channel
 	$(MAKE) --no-print-directory TOP_VIEWS=placed ci-sram-inputs
+	$(MAKE) --no-print-directory formal-gain-sum
 	$(MAKE) --no-print-directory TOP_VIEWS=placed ci-top
 
 # Whole sign-off: both levels to GDS, the command at each level, then the project's own checks
@@ -328,7 +329,7 @@ ci:
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 CHECK_JOBS ?= 1
-OWN_CHECKS = flat-timing reset-clear-timing reset-both-order clock-report sim-reset-x sim-reset-x-final sim-scan-tic_channel sim-scan-tic_top check-sram-inputs-tic_channel \
+OWN_CHECKS = flat-timing reset-clear-timing reset-both-order formal-gain-sum clock-report sim-reset-x sim-reset-x-final sim-scan-tic_channel sim-scan-tic_top check-sram-inputs-tic_channel \
   check-sram-inputs-tic_top check-reset-crossings-tic_top check-floorplan check-floorplan-final views check-views \
   sim-band-switch
 
