@@ -12,7 +12,7 @@ LINE = re.compile(r"^(\S+ \S+), (?:estimated and )?extracted: setup (-?\d+\.\d+)
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports", nargs="+", help="the round's reports, one for each mode and corner")
-    parser.add_argument("--margin", type=float, default=0.05, help="slack in ns that setup and hold must keep")
+    parser.add_argument("--margin", type=float, default=0.0, help="slack in ns that setup and hold must keep")
     arguments = parser.parse_args()
 
     # Read the first line of each report

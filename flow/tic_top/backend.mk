@@ -65,7 +65,9 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/eco.stamp
 
 # Run the second round only where the first leaves a miss
 # A round routes about 1,600 nets again however little it changes, and its fixed edits cost slack, so a first round
-# that keeps 50 ps of setup and hold in every mode at both corners by its own extraction is taken as the result.
+# that meets setup and hold in every mode at both corners by its own extraction is taken as the result. Sign-off read
+# the same slack as the round's extraction in release 1.3's runs, and a second round can end on an antenna violation
+# that its antenna rounds do not clear.
 $(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_3_eco.odb scripts/eco_round_met.py
 	rm -f $(TOP_DIR)/5_4_eco*.spef
 	status=0; python3 scripts/eco_round_met.py $(foreach report,$(ECO_REPORTS),$(TOP_DIR)/5_3_eco_$(subst :,_,$(report)).rpt) \
