@@ -649,3 +649,54 @@ stage did not produce the figure.
      - 0
      - 8,009,560 die
      - Release 1.3, section Second release run
+   * - tic_top
+     - release 1.3, third release run, edge copy on the last stage, global route at the flow of commit 083102f
+     - global routing (stopped at the gate)
+     - -0.596
+     - 
+     - +0.148
+     - 0
+     - 
+     - 8,009,560 die
+     - Release 1.3, section Third release run
+   * - tic_top
+     - release 1.3, third release run, routing stage (flow of commit 8b5b188)
+     - routing, extracted
+     - -0.381
+     - -14.709
+     - -0.036, scan_shift slow
+     - 0
+     - 0
+     - 8,009,560 die
+     - Release 1.3, section Third release run
+   * - tic_top
+     - release 1.3, third release run, first ECO round, 1,858 nets routed
+     - ECO routing, extracted
+     - +0.012
+     - 0
+     - +0.096, func_h fast
+     - 0
+     - 0
+     - 8,009,560 die
+     - Release 1.3, section Third release run
+   * - tic_top
+     - release 1.3, third release run, second ECO round, 1,630 nets routed, not used
+     - ECO routing (stopped: 1 antenna violation after four antenna rounds)
+     - 
+     - 
+     - 
+     - 0
+     - 1 antenna
+     - 8,009,560 die
+     - Release 1.3, section Third release run
+   * - tic_top
+     - release 1.3, third release run, ``signoff run signoff/tic_top.toml -j 7 --release`` on the final top of commit
+       8b5b188's flow, with the record renewed from it
+     - sign-off (SIGNOFF FAIL: mutants, 25 of 30)
+     - +0.012
+     - 0
+     - +0.096
+     - 
+     - 0
+     - 8,009,560 die
+     - Release 1.3, section Third release run
