@@ -721,3 +721,7 @@ output and which ``make formal-gain-sum`` proves so by k-induction. In the contr
 catches 20 of 20, since run ``converge_gain`` catches the divider's leading-zero skip held off through the bank access
 wait. The partition's ``signoff run signoff/tic_channel.toml -j 4 --release`` at commit f0d4331 gave SIGNOFF PASS, 30
 checks.
+
+Among the own checks on this layout, the four-state reset simulations, the scan flush, and the SRAM input,
+floorplan and view checks passed, and ``make reset-clear-timing-demo check-reset-crossings-demo`` failed on their bad
+inputs as they must (8 checks and 7 netlists).
