@@ -203,6 +203,31 @@ set trunk_drive [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_16 -
 detailed_placement
 puts "Test mux OR gate placed at [$mux_or getLocation], trunk driver [$trunk_drive getName] at [$trunk_drive getLocation]"
 
+# Keep the sample clock's duty cycle between the band mux output and the sinks
+# Lightly loaded, the test mux's double-drive OR gate falls about 74 ps slower than it rises at the slow corner
+# (25 ps at the fast corner), and its AND gate rises 29 ps slower than it falls, so the two stretched the high phase
+# at every sink of the tree. The flat timing of release 1.3's routed top read the high phase at the partitions' clock
+# pins 51 ps longer than at the band mux output at the slow corner and 26 ps longer at the fast corner, which left the
+# low phase 4.1161 and 4.1604 ns (Release 1.3, section Fourth release run). The OR gate, which now drives only the
+# buffers beside it, becomes the single-drive one (47 and 15 ps), and three four-drive buffers, which rise about 24 ps
+# slower than they fall at this load at the slow corner and 11 ps at the fast corner, go in between it and the trunk's
+# driver. On the tree stage's estimate they bring the high phase at the partitions' clock pins to 4.1982 to 4.2030 ns
+# at both corners, where the band mux output has 4.2419 ns (slow) and 4.2175 ns (fast), for 0.33 ns of insertion
+# delay at the slow corner.
+set duty_gate sg13g2_or2_1
+set duty_buffers 3
+if { ![$mux_or swapMaster [[ord::get_db] findMaster $duty_gate]] } {
+  error "Could not make [$mux_or getName] a $duty_gate"
+}
+for { set duty 1 } { $duty <= $duty_buffers } { incr duty } {
+  set mux_net [[$mux_or findITerm X] getNet]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$mux_net getName]] \
+    -location [list [expr { ($mux_x + 5000 + 3000 * $duty) / double([$block getDbUnitsPerMicron]) }] \
+    [expr { $mux_y / double([$block getDbUnitsPerMicron]) }]] -buffer_name clock_duty -net_name clknet_duty
+}
+detailed_placement
+puts "Duty buffers between [$mux_or getName] ($duty_gate) and [$trunk_drive getName]: $duty_buffers"
+
 # Put each capture XNOR back between the register's leaf and the register
 foreach pair $capture_pairs {
   lassign $pair inst register_pin capture_net
@@ -304,7 +329,12 @@ foreach pin $detached {
 # arrival at the slow corner reaches the partitions' mean. The falling-edge capture registers must stay inside
 # their capture window (0.5 to 4.5 ns from the ADC clock pin), so the buffers stop once those come within 0.3 ns
 # of its end.
+# The delay buffers are single-drive buffers, whose rise and fall delays at this load differ by about 1 ps a stage at
+# either corner, so that the chain keeps the clock's duty cycle. The kit's four-drive buffer rises about 23 ps slower
+# than it falls here at the slow corner, and a chain of eleven took 0.25 ns off the high phase at the top's registers
+# (estimated at the tree stage, Release 1.3, section Fourth release run).
 set capture_limit 4.2
+set delay_limit 20
 set clock_net [[[$block findInst u_test_mux/u_combine] findITerm X] getNet]
 # The register tree's top is searched below the trunk's driver and repeaters, which carry both trees
 while { 1 } {
@@ -317,7 +347,7 @@ while { 1 } {
     }
     if { ![reaches_partition [[$inst findITerm X] getNet]] } {
       lappend register_tops $inst
-    } elseif { [regexp {(^|/)(wire|trunk_drive)[0-9]+$} [$inst getName]] } {
+    } elseif { [regexp {(^|/)(wire|trunk_drive|clock_duty)[0-9]+$} [$inst getName]] } {
       lappend trunk_buffers $inst
     }
   }
@@ -341,11 +371,11 @@ while { 1 } {
   lassign [group_span [dict get $ranges falling_registers]] falling_least falling_mean falling_most
   puts [format "Register tree delays %d: registers %.3f (mean %.3f), partitions %.3f to %.3f (mean %.3f), capture %.3f ns" \
     $delays $most $mean $partition_least $partition_most $partition_mean $falling_most]
-  if { $mean >= $partition_mean - 0.05 || $falling_most >= $capture_limit || $delays >= 12 } {
+  if { $mean >= $partition_mean - 0.05 || $falling_most >= $capture_limit || $delays >= $delay_limit } {
     break
   }
   incr delays
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$register_top getName]/A] \
+  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins [$register_top getName]/A] \
     -buffer_name clkbuf_delay_$delays -net_name clknet_delay_$delays
   set register_top [[[[$register_top findITerm A] getNet] getFirstOutput] getInst]
 }

@@ -32,7 +32,10 @@ read_db $::env(LEVEL_DIR)/$eco_input.odb
 # release 1.3's routed top before its ECO, such paths missed by up to 0.772 ns in func_h at the slow corner (cal_enable,
 # cleared by rst_apb_n, into the estimator's measurement count) and 0.126 ns (the bridge's request address, cleared by
 # rst_smp_n, into TURN_L). sta stopped with a segmentation fault when the arcs were turned on after a timing update.
-if { $repair == "clear" } {
+# The hold sessions of func_h and func_l time them too, so that a delay cell that mends a hold miss keeps the clear
+# paths' setup, since the hold repair keeps the setup slack only of the paths that it times.
+set clear_arcs [expr { $repair == "clear" || ($repair == "hold" && [lsearch -exact {func_h func_l} $mode] >= 0) }]
+if { $clear_arcs } {
   set ::sta_preset_clear_arcs_enabled 1
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -218,7 +221,7 @@ proc report_clear_paths { title } {
 }
 
 set ::clear_starts {}
-if { $repair == "clear" } {
+if { $clear_arcs } {
   clear_path_exceptions
   report_clear_paths "before the repair"
 }
@@ -254,7 +257,7 @@ set changed [changed_nets $places_before $pins_before]
 set destroyed [destroy_wires $changed]
 puts "ECO $title $repair: $added cells added, $resized resized, [llength $changed] nets changed, $destroyed wires taken off"
 report_session_slack "$title, after the $repair repair, changed nets estimated"
-if { $repair == "clear" } {
+if { $clear_arcs } {
   report_clear_paths "after the repair, changed nets estimated"
 }
 
