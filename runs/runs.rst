@@ -700,3 +700,44 @@ stage did not produce the figure.
      - 0
      - 8,009,560 die
      - Release 1.3, section Third release run
+   * - tic_channel
+     - release 1.3, fourth release run, laid out again from an empty build folder
+     - sign-off (SIGNOFF PASS, 30 checks)
+     - +0.396
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 369,890 of cells
+     - Release 1.3, section Fourth release run
+   * - tic_top
+     - release 1.3, fourth release run, routing stage (flow of commit a35db2a: duty buffers, single-drive register
+       tree delay)
+     - routing, extracted
+     - -0.241
+     - -7.205
+     - -0.190, scan_shift slow
+     - 0
+     - 0
+     - 8,009,560 die
+     - Release 1.3, section Fourth release run
+   * - tic_top
+     - release 1.3, fourth release run, first ECO round, 1,856 nets routed, not used
+     - ECO routing, extracted
+     - -0.301
+     - -6.622
+     - +0.093, func_h fast
+     - 0
+     - 0
+     - 8,009,560 die
+     - Release 1.3, section Fourth release run
+   * - tic_top
+     - release 1.3, fourth release run, second ECO round, 1,644 nets routed
+     - ECO routing, extracted
+     - +0.125
+     - 0
+     - +0.092, func_h fast
+     - 0
+     - 0
+     - 8,009,560 die
+     - Release 1.3, section Fourth release run

@@ -16,16 +16,16 @@ tic_channel,wire_length_um,1.17009e+06
 tic_top,bench_latency_cycles,11
 tic_top,bench_msps_h,476.02
 tic_top,bench_msps_l,352.21
-tic_top,cell_area_um2,686444
+tic_top,cell_area_um2,685644
 tic_top,core_area_um2,7.85802e+06
 tic_top,die_area_um2,8.00956e+06
-tic_top,excepted_endpoints,7882
+tic_top,excepted_endpoints,7816
 tic_top,exceptions,29
-tic_top,hold_slack_ns,0.096327
+tic_top,hold_slack_ns,0.091632
 tic_top,max_delays_ns,8
 tic_top,period_ns,8.403
-tic_top,power_mw,169.021
-tic_top,setup_slack_ns,0.011516
+tic_top,power_mw,169.003
+tic_top,setup_slack_ns,0.124548
 tic_top,synth_cells,24709
-tic_top,timed_endpoints,37357
-tic_top,wire_length_um,5.49696e+06
+tic_top,timed_endpoints,37324
+tic_top,wire_length_um,5.49421e+06
