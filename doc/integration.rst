@@ -418,8 +418,8 @@ layout of its own.
      - Run
    * - ``tic_channel``
      - SIGNOFF PASS, 30 checks, setup +0.396 ns and hold +0.046 ns
-     - ``signoff run signoff/tic_channel.toml -j 4 --release`` in all three release runs of release 1.3, on the partition
-       whose GDS equals release 1.1's by digest
+     - ``signoff run signoff/tic_channel.toml -j 4 --release`` in all four release runs of release 1.3, on the partition
+       whose GDS equals release 1.1's by digest, laid out again from an empty build folder in the fourth
    * - ``tic_top``, first release run (commit c61f684)
      - SIGNOFF FAIL, 30 checks passed and electrical failed: one output net's slew, 2.542 ns against 2.507 ns at the
        slow corner. Its sample clock reached the top's registers 5.403 ns after the ADC clock pin at the slow corner,
@@ -434,12 +434,18 @@ layout of its own.
        every mode at both corners, crossings and electrical met, and the sample clock at the top's registers 4.163 ns
        after the ADC clock pin
      - the same
+   * - ``tic_top``, fourth release run (RTL of commit 0638274, flow of commit a35db2a)
+     - SIGNOFF FAIL, 30 checks passed, mutants failed (25 of 30 against 26). Setup +0.125 ns and hold +0.092 ns in
+       every mode at both corners, crossings and electrical met, and the sample clock at the top's registers 4.518 ns
+       after the ADC clock pin
+     - the same
 
 Release 1.3's top is not signed off: its design bench catches 25 of 30 mutants against the bar of 26, and one of the
 five that it misses changes no output, which the sign-off command's proof does not decide. Until it is, use release
-1.2's top. The third release run carries the two RTL mends that followed the first, the edge copy that takes the
-reset synchronizer's last stage, a clock trunk driven from beside the test mux and a repair of the output ports'
-nets in each ECO round (Release 1.3, sections Mends after the release run, Second release run and Third release run).
+1.2's top. The fourth release run carries the two RTL mends that followed the first, the edge copy that takes the
+reset synchronizer's last stage, a clock trunk driven from beside the test mux, a repair of the output ports' nets
+in each ECO round, and a sample clock tree that keeps the duty cycle from the band mux output on (Release 1.3,
+sections Mends after the release run, Second release run, Third release run and Fourth release run).
 
 On release 1.2's top the band-switch netlist simulation with routed delays stays open in the pending list: its
 shortest phase is 4.1641 ns at the band mux output and 4.1648 ns at a partition's clock pin (slow) against 4.2015 ns,

@@ -741,3 +741,14 @@ stage did not produce the figure.
      - 0
      - 8,009,560 die
      - Release 1.3, section Fourth release run
+   * - tic_top
+     - release 1.3, fourth release run, ``signoff run signoff/tic_top.toml -j 7 --release`` on the final top of commit
+       a35db2a's flow, with the record renewed from it
+     - sign-off (SIGNOFF FAIL: mutants, 25 of 30)
+     - +0.125
+     - 0
+     - +0.092
+     - 
+     - 0
+     - 8,009,560 die
+     - Release 1.3, section Fourth release run

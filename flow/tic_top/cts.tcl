@@ -206,9 +206,9 @@ puts "Test mux OR gate placed at [$mux_or getLocation], trunk driver [$trunk_dri
 # Keep the sample clock's duty cycle between the band mux output and the sinks
 # Lightly loaded, the test mux's double-drive OR gate falls about 74 ps slower than it rises at the slow corner
 # (25 ps at the fast corner), and its AND gate rises 29 ps slower than it falls, so the two stretched the high phase
-# at every sink of the tree. The flat timing of release 1.3's routed top read the high phase at the partitions' clock
-# pins 51 ps longer than at the band mux output at the slow corner and 26 ps longer at the fast corner, which left the
-# low phase 4.1161 and 4.1604 ns (Release 1.3, section Fourth release run). The OR gate, which now drives only the
+# at every sink of the tree. On release 1.3's top, routed without the mend below, timing read the high phase at the
+# partitions' clock pins 51 ps longer than at the band mux output at the slow corner and 26 ps longer at the fast
+# corner, which left the low phase 4.1161 and 4.1604 ns (Release 1.3, section Fourth release run). The OR gate, which now drives only the
 # buffers beside it, becomes the single-drive one (47 and 15 ps), and three four-drive buffers, which rise about 24 ps
 # slower than they fall at this load at the slow corner and 11 ps at the fast corner, go in between it and the trunk's
 # driver. On the tree stage's estimate they bring the high phase at the partitions' clock pins to 4.1982 to 4.2030 ns
